@@ -1,0 +1,75 @@
+# Kootenay-SRS sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the planned 52,000 placed cells
+cells = 104000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# 2.5 mW for each data bank, 3 mW for the sequence and UE RAMs
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeram_256x128 = 3.0
+
+# Clocks by mode
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.904
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.300, 0.300]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.300, 0.300]
+
+# Port budgets outside the block, from the mean clock arrival at the registers
+
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Throughput, from the testbench's full-slot workload
+
+[[goal]]
+figure = "bench_slot_cycles"
+max = 553000
+
+[[goal]]
+figure = "bench_transform_cycles"
+max = 1370
