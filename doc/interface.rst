@@ -1,0 +1,201 @@
+Kootenay-SRS interface
+======================
+
+This page gives what is seen at the ports and registers of ``kootenay_srs``, fully enough to
+verify the block from outside. The arithmetic behind the reports is in the specification
+(Kootenay-SRS specification).
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ===============================================
+port                   dir  width  clock       meaning
+=====================  ===  =====  ==========  ===============================================
+``core_clk``           in   1                  core clock, 1,105.92 MHz, south edge centre
+``core_rst_n``         in   1      async       core reset, active low
+``s_axis_tvalid``      in   1      core_clk    element valid
+``s_axis_tready``      out  1      core_clk    element accepted when both are high
+``s_axis_tdata``       in   32     core_clk    Q in [31:16], I in [15:0], signed
+``s_axis_tuser``       in   7      core_clk    antenna [2:0], symbol [4:3], comb [6:5]
+``s_axis_tlast``       in   1      core_clk    last element of a symbol
+``rpt_valid``          out  1      core_clk    report valid
+``rpt_ready``          in   1      core_clk    report taken when both are high
+``rpt_data``           out  64     core_clk    report word
+``ring_clk``           in   1                  ring clock, 100 MHz
+``ring_rst_n``         in   1      async       ring node reset, active low
+``ring_in_valid``      in   1      ring_clk    byte valid; one burst is one packet
+``ring_in_data``       in   8      ring_clk    packet byte
+``ring_out_valid``     out  1      ring_clk    byte valid
+``ring_out_data``      out  8      ring_clk    packet byte
+``scan_en``            in   1      both        scan shift enable
+``test_mode``          in   1      static      test mode: reset synchronizers bypassed
+``scan_in``            in   16     both        scan chain inputs
+``scan_out``           out  16     both        scan chain outputs
+=====================  ===  =====  ==========  ===============================================
+
+Both streams follow the AXI4-Stream rules: a transfer happens on a rising edge of ``core_clk``
+with valid and ready high, and valid, once raised, is held with its data until the transfer.
+``s_axis_tready`` and ``rpt_valid`` are low while the core is in reset and until the UE RAM is
+cleared after it.
+
+Element stream
+--------------
+
+The order of symbols in a slot and the checks on TUSER and TLAST are in the specification (Slot
+structure and Order checking). ``s_axis_tready`` is high only in the ingest phases, while
+``CONTROL.enable`` is set, and at the slot boundary once any pending commit has been carried out.
+At the slot boundary ready stays high while mismatching elements are discarded. An element that
+breaks the order is accepted, discarded, counted in ``ORDER_ERRORS``, and sends the block back to
+the slot boundary.
+
+Report stream
+-------------
+
+One 64-bit report leaves for each enabled user of a comb after that comb's last pass. The field
+map is in the specification (Report). Reports of one comb leave in user-table order, and combs in
+slot order. While ``rpt_ready`` is low the 8-entry FIFO fills and then the estimator waits. The
+datapath runs on until the estimator is needed for the next comb, so a held report stream can
+finally hold the element stream through the commit rule (see Meetings below).
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes, one per block, closed back to the host. A packet is one burst
+of ``ring_in_valid``: consecutive cycles with the bytes below. A node stores each burst, checks its
+length against its header when the burst ends, and then consumes, forwards or drops it.
+
+Packet format
+~~~~~~~~~~~~~
+
+====  ===============================================================================
+byte  contents
+====  ===============================================================================
+0     header: command [7:6], hop count [5:0]
+1     address [15:8]
+2     address [7:0]
+3-6   data [31:24], [23:16], [15:8], [7:0] (write requests and responses only)
+====  ===============================================================================
+
+=======  =========  ======  ===========================================================
+command  meaning    length  handling
+=======  =========  ======  ===========================================================
+0        read       3       hop count 0: consumed; else forwarded with hop count - 1
+1        write      7       hop count 0: consumed; else forwarded with hop count - 1
+2        ACK        7       forwarded unchanged
+3        NACK       7       forwarded unchanged
+=======  =========  ======  ===========================================================
+
+A consumed request is answered with a response packet (command ACK or NACK, hop count 0, the
+request's address, and the read data, or for a write the written data) sent from this node's
+output. The host reaches the n-th node on the ring with hop count n-1.
+
+A node forwards or answers one packet at a time. The host keeps one packet outstanding on the
+whole ring and waits for it to return, or for a time-out, before sending the next one. Bursts are
+separated by at least one idle cycle. A forwarded packet leaves a node within 3 ring cycles of its
+last byte. A response leaves when the core has answered: within about 30 ring cycles for a register, and
+within about 200 for a RAM access that waits for the ingest or for an open read-modify-write.
+
+Bursts that the node drops, and counts in its drop counter (address 0xFFFF):
+
+* a burst whose length differs from the one its command gives, or longer than 7 bytes,
+* a burst that arrives while the node is still sending a forwarded packet or a response, or
+  while an access of its own is pending in the core.
+
+After a ring reset the node parses and forwards nothing until ``ring_in_valid`` has been low for
+one cycle, so a burst cut by the reset is never taken for a packet. ``ring_out_valid`` is low
+during the reset.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 16 bits and data 32 bits. An access to an address not in the table, a write to a
+read-only register or a write out of range is answered with NACK and changes nothing.
+
+=================  ====  ===========  =============================================================
+address            kind  reset        contents
+=================  ====  ===========  =============================================================
+0x0000 ``ID``      RO    0x4B535253   block identifier
+0x0001 ``CONTROL`` RW    0x00000028   [0] enable, [3:2] timing gain shift g_t, [5:4] frequency
+                                      gain shift g_f
+0x0002 ``SEQ_LEN`` RW    816          [10:0] sequence length L, 1 to 1,024
+0x0003 ``COMMIT``  WO                 any write requests a commit of the staging table
+0x0004 ``STATUS``  RO                 [0] commit pending, [1] sequence writes allowed, [2] UE RAM
+                                      clear running, [3] slot in progress, [4] estimator busy
+0x0005             RO    0            ``ORDER_ERRORS``, [15:0], saturating
+0x0006             RO    0            ``SLOTS``, [15:0], completed slots, wrapping
+0x0007             RO    0            ``REPORTS``, [15:0], reports pushed, wrapping
+0x0008             RO    0            ``TRANSFORM_CYCLES``, [15:0], length of the last transform
+0x0100 + u         RW    0            staging user entry u, u = 0 to 47
+0x0200 + u         RO    0            committed user entry u
+0x4000 + 4w + j    RW                 sequence RAM word w = 0 to 255, part j = 0 to 2
+0x8000 + 4u + j    RW    0            UE RAM word u = 0 to 255, part j = 0 to 3
+0xFFFF             RO    0            node drop counter, [15:0], saturating, answered by the node
+=================  ====  ===========  =============================================================
+
+``TRANSFORM_CYCLES`` counts from the cycle of a transform's first bank read to the cycle of its
+last bank write, both included.
+
+User entry:
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[7:0]      UE number, 0 to 255
+[9:8]      comb
+[19:10]    window start S, tap index
+[26:20]    window length minus one (N = 1 to 128)
+[30:27]    zero
+[31]       enable
+=========  =====================================================
+
+A UE number must appear in at most one enabled entry. With duplicates the block does not hang,
+but the duplicated UE's sums mix and its reports are not defined.
+
+RAM parts
+~~~~~~~~~
+
+Part j of a RAM word is bits [32*j +: 32]. A read returns part j of the word as it is in the RAM.
+A write of a part is held in the node's staging register for that part; a write of the last part
+(part 2 of a sequence word, part 3 of a UE word) writes the whole word from the held parts and
+this one. The held parts are cleared by a core reset. A write to part 3 of a sequence word is
+answered with NACK.
+
+Meetings
+--------
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+=========================================  ================================================================
+meeting                                    outcome
+=========================================  ================================================================
+ring access to the sequence RAM while the  the access waits for a cycle in which the ingest does not use the
+ingest reads it                            port; reads are served during a slot
+ring write to the sequence RAM or          answered with NACK from a slot's first element until its last
+``SEQ_LEN`` during a slot                  element is ingested (``STATUS[1]`` low); writes at the slot
+                                           boundary are allowed
+ring access to the UE RAM while the        the access waits until no datapath read-modify-write is open on
+window unit or estimator uses it           the UE RAM, from its read to its write-back, even in cycles in
+                                           which the port is free; the written word is then final
+UE RAM access during the clear after       waits until the clear has finished
+core reset
+window unit and estimator on the UE RAM    the window unit goes first; the other waits for the open
+                                           read-modify-write to finish
+staging write while a commit is pending    answered with NACK; the entry is unchanged
+commit request while one is pending        ACK, no further effect
+commit while a slot runs                   waits for the slot boundary and for the estimator to finish the
+                                           previous slot's users; the next slot's first element waits too
+ring request while the core is in reset    NACK, including a request already pending in the core
+or announcing its reset
+core reset during a pending write          NACK; whether the write took effect is not defined
+ring reset during a pending access         the access may complete in the core; no response is sent
+second request to this node while one is   dropped and counted; no response
+pending
+burst while the node's output is busy      dropped and counted
+core reset alone                           core state, tables, counters and UE RAM cleared; ring node and
+                                           its drop counter unchanged; streams not ready until UE RAM clear
+                                           ends; stream realigned as in Order checking
+ring reset alone                           ring node cleared, core runs on with its committed table
+``rpt_ready`` low                          FIFO fills to 8, then the estimator waits; see Report stream
+TUSER error, short or long symbol          element discarded, ``ORDER_ERRORS`` + 1, slot abandoned
+``s_axis_tvalid`` low in a symbol          the ingest waits; there is no time-out
+=========================================  ================================================================

@@ -1,0 +1,387 @@
+Kootenay-SRS specification
+==========================
+
+Kootenay-SRS estimates the uplink timing and frequency offset of up to 48 users per slot from
+their sounding reference signals. One block serves one 100 MHz carrier with eight receive
+antennas. Frequency-domain resource elements arrive on the west edge, are multiplied by the
+conjugate base sequence, turned into delay profiles by a 1,024-point IFFT and reduced to three
+sums per user. A CORDIC and a first-order loop per UE turn the sums into timing-advance commands
+and frequency-offset reports, which leave on the east edge. Configuration arrives on a byte-wide
+register ring on its own clock.
+
+Ports, registers, the ring packet format and the outcome of every meeting of requests are in the
+interface description (Kootenay-SRS interface). This document fixes the data flow, the arithmetic
+to the bit, the timing of the engine, the floorplan and the clocking. The reference model in
+``model/`` implements the arithmetic below and is the arbiter of any doubt about a bit.
+
+Slot structure
+--------------
+
+The front end sends one antenna and one comb at a time, the first symbol of a repeated pair and
+then its repetition, each in subcarrier order. We call the two symbols of one antenna and comb an
+antenna-comb pass. A slot is 64 passes in this order::
+
+    for comb in 0..3
+      for pair in 0..1
+        for antenna in 0..7
+          symbol 2*pair     (L elements, TLAST on the last)
+          symbol 2*pair + 1 (L elements, TLAST on the last)
+
+L is the sequence length (register ``SEQ_LEN``, 1 to 1,024, reset value 816, which is 272 PRBs on
+comb 4). Each pass is processed in five phases that do not overlap:
+
+=========  ====================================================  ==============
+phase      work                                                  cycles (L=816)
+=========  ====================================================  ==============
+ingest A   first symbol, one element a cycle into half-word A    816
+ingest B   second symbol into half-word B                        816
+IFFT A     transform of half-word A in place                     1,361
+IFFT B     transform of half-word B in place                     1,361
+window     each user of this comb reads its window of taps       sum of window lengths
+=========  ====================================================  ==============
+
+``s_axis_tready`` is high only while the ingest phases can accept an element, so the front end
+holds its stream during the transforms and the window phase. After the last pass of a comb (pair
+1, antenna 7) the estimator works through that comb's users while the next passes run.
+
+A slot boundary is the state in which the block waits for the first element of a slot. It is
+reached after the window phase of the slot's last pass, after core reset, and after an order
+error. A pending commit of the user table is carried out only at a slot boundary, and only once
+the estimator has finished every user of the previous slot, so a slot is always finished with the
+table it started with. The first element of the next slot is not accepted until then.
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement integers. ``x >>> n`` is an arithmetic shift right (floor
+division by 2^n). ``rhe(x, n)`` is x / 2^n rounded to the nearest integer with ties to even, and
+``rhe(x, 0) = x``::
+
+    q = x >>> n;  r = x - q * 2^n;  h = 2^(n-1)
+    rhe(x, n) = q + 1   if r > h or (r == h and q is odd)
+              = q       otherwise
+
+``sat16(x)`` clamps x to [-32768, 32767]. A complex value is written (I, Q). Bank points and taps
+are 32 bits with I in [15:0] and Q in [31:16].
+
+Ingest
+------
+
+Element k (0 to L-1) of a symbol is multiplied by the conjugate of base-sequence value r[k] and
+written to IFFT bin k. With x = (xI, xQ) from ``s_axis_tdata`` and r = (rI, rQ) at 12 bits::
+
+    yI = sat16(rhe(xI*rI + xQ*rQ, 11))
+    yQ = sat16(rhe(xQ*rI - xI*rQ, 11))
+
+The sequence RAM holds r[k] in word k >>> 2, bits [24*(k mod 4) +: 24], with I in the low 12 bits
+and Q in the high 12 bits. Bits [127:96] of each word are unused and written as zero.
+
+Bins L to 1,023 are not written. They hold the taps of the previous transform, or unknown data
+after reset, so the engine's first pass reads zero for every bin at or above L.
+
+For each symbol the ingest records two peak flags over the values it writes: ``flag13`` when any
+component lies outside [-8192, 8191] and ``flag14`` when any lies outside [-16384, 16383]. They
+set the first pass's exponent shift (see below).
+
+Order checking
+~~~~~~~~~~~~~~
+
+The ingest knows which antenna, symbol and comb come next and checks ``s_axis_tuser`` on every
+element. These are order errors:
+
+* an element whose TUSER differs from the expected one,
+* TLAST on element k < L-1 (short symbol),
+* element L-1 without TLAST (long symbol).
+
+An order error abandons the slot. The erroneous element is accepted and discarded, the order-error
+counter is incremented and the block returns to the slot boundary. The sums of the comb in
+progress are never reported; the next slot's first pass of that comb starts them from zero.
+
+At the slot boundary every accepted element is discarded until one arrives that is aligned and
+carries antenna 0, symbol 0, comb 0. That element starts the slot as its element 0. An element is
+aligned when the previous accepted element had TLAST or when no element has been accepted since
+core reset. After an error on an element without TLAST the ingest is not aligned until it has
+discarded a TLAST. The front end is not reset with the core, so after a core reset in mid-slot the
+stream drains through this rule. A slot whose first symbol was cut by the reset ends in a short
+symbol error and is dropped.
+
+Banks and bank map
+------------------
+
+Eight two-port banks of 128 words of 64 bits hold the pair of one antenna and comb: bin or tap
+index i of symbol A in bits [31:0] and of symbol B in bits [63:32] of one word. The bank and word
+of index i are::
+
+    bank = { ^i[9:2], i[1], i[0] }      (bit 2 is the parity of i[9:2])
+    word = i[9:3]
+
+Writes use the bit mask, so each symbol's half-word is written alone.
+
+Engine
+------
+
+The engine runs a radix-2 decimation-in-frequency IFFT of 1,024 points in place, on one half-word
+at a time. Input is in natural order and output in bit-reversed order, so tap n of the delay
+profile is at index ``bitrev10(n)``. ``LANES`` points move through the engine each cycle, in
+``LANES/2`` butterflies (``LANES`` is 8 in this build; 4 to 8 are allowed).
+
+Address schedule
+~~~~~~~~~~~~~~~~
+
+There are 10 passes s = 0..9, each of P = 1,024/LANES read cycles c = 0..P-1. In pass s the span
+is h = 512 >>> s. Lane l = 0..LANES/2-1 in cycle c takes butterfly q = (LANES/2)*c + l (9 bits)
+and the index pair::
+
+    i    = q with a 0 inserted at bit position 9-s      (10 bits)
+    i+h  = the same with a 1 at that position
+    t    = (q mod h) << s                               (twiddle index, 10 bits)
+
+At LANES = 8 the eight points of every read cycle fall in eight different banks in every pass. The
+reference model checks this, and that no point is read before the previous pass has written it.
+
+Pass s starts its first read at T_s = T_0 + s*(P + 8). Read cycle c of pass s drives the read
+address in cycle T_s + c and the point is written back at the clock edge that ends cycle
+T_s + c + 8. Each pass therefore starts 9 cycles after the previous pass's last read, and the last
+write of a pass lands one edge before the next pass's first read of the same point at the latest.
+A read and a write of one address never fall in the same cycle (the bank's result would be
+undefined). A transform takes 9*(P+8) + P + 9 cycles: 1,361 at 8 lanes and 2,641 at 4.
+
+Butterfly
+~~~~~~~~~
+
+With inputs a (index i) and b (index i+h), twiddle W = W[t] and exponent shift sh of this pass::
+
+    a' = sat16(rhe(a + b, sh))                    per component
+    d  = a - b                                    (17 bits a component)
+    p  = (dI*WI - dQ*WQ, dI*WQ + dQ*WI)
+    b' = sat16(rhe(p, 13 + sh))                   per component
+
+a' goes back to index i and b' to index i+h. The twiddles are 14-bit values of e^(+j*2*pi*t/1024)::
+
+    WI[t] = clamp(round(8192*cos(2*pi*t/1024)), -8192, 8191)
+    WQ[t] = clamp(round(8192*sin(2*pi*t/1024)), -8192, 8191)
+
+where round is to the nearest integer (no value of t gives a tie). So W[0] = (8191, 0).
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Each pass's shift sh is 2 if ``flag14`` was set over the previous pass's outputs (for pass 0,
+over the values that the ingest wrote), 1 if only ``flag13`` was set, and 0 otherwise. The flags
+are those of the Ingest section, taken over every output component of the pass. The transform's
+block exponent E is the sum of the ten shifts. Taps then stand for the IFFT output divided by 2^E.
+Zero-filled bins count as zeros.
+
+Pipeline
+~~~~~~~~
+
+Bank read to bank write is 8 edges, within the 9-cycle bound:
+
+=====  ===========================================================================
+cycle  stage
+=====  ===========================================================================
+0      read address register drives the bank
+1      bank read data captured beside the bank, half-word selected, zero fill
+2      read crossbar, captured at the butterfly
+3      add and subtract
+4      twiddle multiply, partial products
+5      twiddle multiply, final addition
+6      exponent shift, round half even, saturation, peak flags
+7      write crossbar, captured beside the bank
+8      registered write into the bank
+=====  ===========================================================================
+
+Window unit
+-----------
+
+After both transforms of a pass on comb c, the window unit serves each enabled user of the
+committed table whose comb is c, in table order. User u has a window start S (tap index) and a
+length N (1 to 128). Its taps are n = (S + d) mod 1,024 for d = 0..N-1, read one word a cycle at
+index ``bitrev10(n)``, with a from half-word A and b from half-word B.
+
+The two symbols' exponents EA and EB are aligned to e = max(EA, EB)::
+
+    a = rhe(a, e - EA)        b = rhe(b, e - EB)           per component
+
+For each tap the unit forms, with H = N >>> 1 and phasor index t = (4*(d - H)) mod 1,024::
+
+    power   P  = aI^2 + aQ^2 + bI^2 + bQ^2                 (at most 2^32)
+    slope   SI = rhe(P*WI[t], 13)    SQ = rhe(P*WQ[t], 13)
+    offset  OI = bI*aI + bQ*aQ       OQ = bQ*aI - bI*aQ
+
+The phasor turns once per 256 taps, so the slope's angle is the power-weighted mean delay from the
+window's centre in units of 256/2^16 taps. The five terms are added over the window in 48-bit
+accumulators at scale 2^(2e).
+
+Sums in the UE RAM
+~~~~~~~~~~~~~~~~~~
+
+A UE's sums run over 8 antennas and 2 pairs with different exponents, so they are kept as five
+18-bit mantissas M[k] with one shared exponent X, standing for M[k] * 2^X. At the end of each
+window the accumulators A[k] are normalized and added to the UE's stored sums:
+
+1. r is the smallest r >= 0 for which every ``A[k] >>> r`` lies in [-2^17, 2^17);
+   m[k] = A[k] >>> r and x = 2e + r.
+2. The stored sums (M, X) are read from the UE word. On the comb's first pass of the slot (pair
+   0, antenna 0) they are taken as zero with X = 0, and the loop state is kept.
+3. Y = max(X, x); S[k] = (M[k] >>> (Y - X)) + (m[k] >>> (Y - x)).
+4. If any S[k] lies outside [-2^17, 2^17), every S[k] becomes S[k] >>> 1 and Y becomes Y + 1.
+5. (S, Y) is written back with the loop state unchanged.
+
+X and Y never exceed 63, because e <= 20 and a window's power is below 2^39.
+
+UE word
+~~~~~~~
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[17:0]     power mantissa
+[35:18]    slope mantissa, I
+[53:36]    slope mantissa, Q
+[71:54]    offset mantissa, I
+[89:72]    offset mantissa, Q
+[95:90]    shared exponent
+[111:96]   timing loop residual, signed, 1/256 tap
+[127:112]  frequency loop state, signed angle, 2^16 to a turn
+=========  =====================================================
+
+After core reset a sequencer writes zero to all 256 words, one a cycle. The element stream is not
+ready until it finishes.
+
+Estimator
+---------
+
+After the window phase of the last pass of comb c, the estimator serves each enabled user of that
+comb in table order. It reads the UE word, runs the CORDIC on the slope mantissas and on the
+offset mantissas, updates the loop state, writes the word back with the sums unchanged and pushes
+one report into the report FIFO (8 entries). When the FIFO is full the estimator waits.
+
+CORDIC
+~~~~~~
+
+The CORDIC works in vectoring mode on an 18-bit (I, Q) with 21-bit internal values and returns a
+16-bit angle z, 2^16 to a turn::
+
+    if I < 0:  x = -I, y = -Q, z = 0x8000       else:  x = I, y = Q, z = 0
+    for i in 0..13:
+      if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+      else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+    angle = z mod 2^16
+
+with ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. Both updates of one
+step read the values before the step. An input of (0, 0) gives angle 0.
+
+Loops
+~~~~~
+
+The timing loop keeps a residual R in 1/256 tap. With the slope angle θs as a signed 16-bit value
+(1/256 tap, since the phasor turns once per 256 taps) and gain shift g_t (``CONTROL`` bits [3:2])::
+
+    v  = R + (θs >>> g_t)                         (17 bits)
+    c  = clamp(rhe(v, 13), -31, 32)               (one step is 32 taps)
+    R' = sat16(v - c*8192)
+    TA = c + 31                                   (6 bits; 31 means no change)
+
+The frequency loop keeps a filtered angle F. With the offset angle θf and gain shift g_f
+(``CONTROL`` bits [5:4])::
+
+    diff = (θf - F) mod 2^16, read as signed
+    F'   = (F + (diff >>> g_f)) mod 2^16
+
+F' is the frequency-offset report, an angle of the phase advance between the two symbols of a
+pair.
+
+Report
+~~~~~~
+
+==========  ======================================
+bits        field
+==========  ======================================
+[7:0]       UE number
+[9:8]       comb
+[15:10]     timing-advance command TA
+[31:16]     frequency-offset report F'
+[47:32]     slope angle θs
+[53:48]     shared exponent Y of the sums
+[63:54]     power mantissa bits [17:8]
+==========  ======================================
+
+A power field of zero marks a user with no energy in its window; its TA is 31.
+
+Registers and ring
+------------------
+
+The ring node is the only logic on ``ring_clk``. It parses packets, forwards those for other
+nodes, and passes accesses for this node to the core one at a time through a four-phase
+request and acknowledge handshake with held address and data. Every register, both user tables
+and the status counters are on ``core_clk``. The user table has a staging copy, written by the
+ring, and a committed copy, used by the datapath. A commit copies the staging copy into the
+committed copy in one core cycle at the next slot boundary (see Slot structure).
+
+Clocks, resets and modes
+------------------------
+
+=============  =====================  ==========================================
+clock          frequency              logic
+=============  =====================  ==========================================
+``core_clk``   1,105.92 MHz (904 ps)  everything but the ring node
+``ring_clk``   100 MHz, asynchronous  the ring node
+=============  =====================  ==========================================
+
+Every flip-flop has a synchronous reset or none, because the kit's scan flops have no
+asynchronous reset. ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes
+through a two-flop synchronizer in its own domain, bypassed by ``test_mode``, and is also
+synchronized into the other domain. A clock gate's enable is its functional enable OR the domain's
+synchronized reset, so every gated flop sees the reset, and the test enable is ``scan_en`` OR
+``test_mode``. The reset synchronizers are never gated.
+
+A core reset alone clears the engine, the FIFO, the registers and both user tables, clears the UE
+RAM, and holds ``s_axis_tready`` and ``rpt_valid`` low until the UE RAM is cleared. The sequence
+RAM keeps its contents. A ring reset alone clears the ring node and holds ``ring_out_valid`` low;
+the core keeps running on its committed configuration.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The ring node raises ``request`` with address, data and direction held, the core performs the
+access and raises ``acknowledge`` with the response held, the node lowers ``request`` and the core
+lowers ``acknowledge``. The node raises a new request only when it sees ``acknowledge`` low, so a
+reset of either end can never start an access of its own.
+
+A short core reset must still be seen by the ring. The core therefore announces each reset: from
+its reset it holds a ``core_resetting`` level high until the node has echoed it back through its
+synchronizer, then low until the echo is low again, and only then serves requests. While the node
+sees ``core_resetting`` high it answers every core access with a NACK, including one that was
+pending. A pending write met by a core reset is answered with NACK whether or not it took effect,
+and the reset clears what it wrote except in the sequence RAM.
+
+The ring reset reaches the core through its own synchronizer and clears the core's end of the
+handshake. A request is never lost to a ring reset in a way that the host could observe, because
+the ring reset also discards the packet that carried it.
+
+Modes
+~~~~~
+
+``func`` is the mission mode. ``shift`` is scan shift with both clocks at 10 ns, ``scan_en`` and
+``test_mode`` high. There are 16 scan chains. A chain never mixes the two clocks and never ends on
+a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized so that the standard cells after
+scan insertion plus the macros fill 46% of the core at global placement. Data flows from west to
+east. The sequence RAM stands in the north-west corner with its pins facing east, the UE RAM in the
+north-east corner with its pins facing west, and the eight banks in a cluster in the middle: four
+columns of two, columns 1 and 3 mirrored, columns 1 and 2 facing pin channel A (banks 0 to 3) and
+columns 3 and 4 facing channel B (banks 4 to 7). The crossbars, butterflies and twiddle tables sit
+in bands north and south of the cluster. Signals route on M1 to M7, and M8 and M9 carry power
+only.
+
+Throughput
+----------
+
+At 8 lanes and L = 816 a pass takes about 2*816 + 2*1,361 + 1,032 + 30 = 5,416 cycles, so the 64
+passes of a slot take about 347,000 of the 553,000 cycles in 0.5 ms. At 4 lanes a pass takes about
+7,976 cycles and the slot about 510,000.
