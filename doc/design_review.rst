@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work, by reading concrete
+cases through it and recomputing its budgets. A second review of the plan added cases C1 to C6.
+Each row gives the failing case, its severity, the fix now in the specification or the interface
+description, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A UE's sums over 1,376 terms need about 217 bits at one fixed scale, against a 128-bit word,
+       and antennas with different block exponents would enter at the wrong weight.
+     - high
+     - A 6-bit shared exponent, five 18-bit mantissas and 32 bits of loop state per word. Each
+       window's sums are normalized and added at the UE's exponent, products shifted by twice the
+       exponent difference.
+     - Reference model field map; bench run ``r1_gain`` (antennas 6 dB apart, full-scale taps)
+   * - R2
+     - Bins at or above the sequence length keep the previous transform's taps, or X after reset,
+       and leak one antenna's energy into the next.
+     - medium
+     - The engine's first pass reads zero for every bin at or above ``SEQ_LEN``.
+     - Bench run ``r2_leak``; the four-state run after reset
+   * - R3
+     - A reset of one domain alone leaves the register handshake out of step, so the core runs a
+       phantom access or the ring completes a read with reset data.
+     - high
+     - A four-phase handshake in which a new request waits for acknowledge low; each reset is
+       synchronized into the other domain; the core announces its reset until the ring echoes
+       it, and the node answers NACK meanwhile.
+     - Bench runs ``core_reset``, ``core_reset_short`` and ``ring_reset``
+   * - R4
+     - A commit waiting for the slot boundary can copy a torn user table when a write for the next
+       slot lands in the copy cycle.
+     - high
+     - Staging and committed tables are both on ``core_clk``; staging writes between the commit
+       request and the copy are answered with NACK.
+     - Bench run ``ring_meetings``
+   * - R5
+     - A synchronous reset never reaches a flop behind a closed clock gate.
+     - medium
+     - Every clock gate's enable is its functional enable OR the synchronized reset; reset
+       synchronizers are never gated.
+     - Four-state run; gate-level simulation from random and all-ones starts
+   * - R6
+     - A packet straddling the end of a ring reset is misframed and forwarded truncated.
+     - medium
+     - After reset the node does nothing until ``ring_in_valid`` has been low; one burst is one
+       packet; a burst whose length disagrees with its header is dropped and counted.
+     - Bench run ``ring_reset``
+   * - R7
+     - With 1,250 ring-domain flops, 300 ps of hold uncertainty would cost thousands of delay cells.
+     - high
+     - Only the ring node is on ``ring_clk``; the HB delay cells are allowed; hold cells at the RAM
+       pins are counted in the cell budget.
+     - Hold slack in both modes at FF and the placed cell count by type in the first full run
+   * - R8
+     - The IR-drop budget rests on an average density; the bank cluster reaches about 3.3 W/mm2.
+     - medium
+     - The M8 and M9 mesh is sized for the cluster; the feed model is one bump per rail on a 40 um
+       grid, each fed along the M9 strap under its pad.
+     - ``signoff`` ir check with those sources, and the drop map in the run record
+   * - R9
+     - Only M6 crosses a bank column, with about 680 usable tracks against 420 to 680 nets.
+     - medium
+     - Crossbars and butterflies in bands north and south of the cluster, reached through the pin
+       channels on M5 and M7, with the half-word selected in the channel.
+     - Global-route overflow and the congestion map at the first placement
+   * - C1
+     - A commit at the slot boundary changes the user table while the estimator still works on the
+       previous slot's last comb, so it reports a new UE from sums the slot never formed.
+     - high
+     - The commit and the next slot's first element wait until the estimator has finished the
+       previous slot's users. Idle after reset is a slot boundary.
+     - Bench run ``ring_meetings`` (commit during a held report stream)
+   * - C2
+     - A core reset shorter than two ring cycles is missed by the ring, and a held write is
+       repeated when the core comes out of reset.
+     - high
+     - The core holds ``core_resetting`` until the ring has echoed it, and the four-phase
+       handshake never starts an access from a reset end.
+     - Bench run ``core_reset_short``
+   * - C3
+     - A ring write to a UE word lands between the window unit's read and its write-back and is
+       then overwritten.
+     - high
+     - Ring accesses to the UE RAM wait while any datapath read-modify-write is open, even when
+       the port is free.
+     - Bench run ``ring_meetings``
+   * - C4
+     - A response and a forwarded packet meet on the ring output, which has no back-pressure.
+     - medium
+     - One packet outstanding on the whole ring; a burst that meets a busy output or a pending
+       access is dropped and counted.
+     - Bench run ``ring_meetings``
+   * - C5
+     - After a core reset in mid-slot the element stream hangs, or an element in mid-symbol is
+       taken as bin 0.
+     - medium
+     - Elements that break the order are accepted and discarded until an aligned slot-first
+       element; TLAST at any other count than the sequence length is an order error.
+     - Bench runs ``core_reset`` and ``order_errors``
+   * - C6
+     - Loading the next slot's base sequence during a slot de-spreads part of the slot with the new
+       values.
+     - medium
+     - Writes to the sequence RAM and ``SEQ_LEN`` are answered with NACK from a slot's first
+       element until its last element is ingested; ``STATUS[1]`` shows when they are allowed.
+     - Bench run ``ring_meetings``
+
+Budgets rechecked
+-----------------
+
+A conflict-free bank map exists (bank from index bits 0 and 1 and the parity of bits 2 to 9), the
+last write of a pass lands one edge before the next pass's first read at the latest, and the slot
+fits at 8 lanes (about 347,000 cycles) and at 4 (about 510,000) of the 553,000 available. A pass
+is 136 cycles at 8 lanes, so a transform is 1,361 cycles against the bound of 1,370. The reference
+model proves the schedule (``model/check_schedule.py``).
