@@ -400,6 +400,7 @@ class Block:
         self.transform_cycles = 0
         self.discarded = 0
         self.exponents = {comb: [] for comb in range(4)}
+        self.shifts = []
         self.at_boundary = True
         self.aligned = True
         self.begin_pass(0)
@@ -451,8 +452,9 @@ class Block:
         transforms = []
         for symbol in self.symbols:
             points = zero_fill(symbol, self.length)
-            taps, exponent, _ = ifft_bfp_detail(points, peak_flags(symbol), self.lanes)
+            taps, exponent, shifts = ifft_bfp_detail(points, peak_flags(symbol), self.lanes)
             transforms.append((taps, exponent))
+            self.shifts.append((self.pass_index, shifts))
             self.transform_cycles = transform_cycles(self.lanes)
         (taps_a, exponent_a), (taps_b, exponent_b) = transforms
         self.exponents[comb].append((exponent_a, exponent_b))
@@ -499,3 +501,12 @@ def run(writes, elements, lanes=8):
         block.element(tdata, tuser, tlast)
     return block
 
+
+
+def slot_cycles_estimate(length, window_taps_by_comb, lanes=8, overhead=30, window_latency=8):
+    """Cycles of one slot's 64 passes: two ingests, two transforms and the window phase."""
+    total = 0
+    for comb in range(4):
+        per_pass = 2 * length + 2 * transform_cycles(lanes) + window_taps_by_comb[comb]
+        total += 16 * (per_pass + window_latency + overhead)
+    return total
