@@ -2,6 +2,7 @@
 A configuration and a raw element stream go in, the exact sequence of 64-bit reports comes out."""
 
 import math
+import sys
 
 SEQ_LEN_RESET = 816
 CONTROL_RESET = 0x28
@@ -510,3 +511,38 @@ def slot_cycles_estimate(length, window_taps_by_comb, lanes=8, overhead=30, wind
         per_pass = 2 * length + 2 * transform_cycles(lanes) + window_taps_by_comb[comb]
         total += 16 * (per_pass + window_latency + overhead)
     return total
+
+
+# Case files
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def run_case(folder, lanes=8):
+    """Runs config.hex and elements.hex of a case folder; returns the Block and the expected reports."""
+    writes = [(word >> 32 & 0xFFFF, word & 0xFFFFFFFF)
+              for word in read_hex(f"{folder}/config.hex")]
+    elements = []
+    for word in read_hex(f"{folder}/elements.hex"):
+        if word >> 40 & 1:
+            break
+        elements.append((word & 0xFFFFFFFF, word >> 32 & 0x7F, word >> 39 & 1))
+    return run(writes, elements, lanes), read_hex(f"{folder}/reports.hex")
+
+
+def main(arguments):
+    failed = False
+    for folder in arguments:
+        block, expected = run_case(folder)
+        match = block.reports == expected
+        failed = failed or not match
+        print(f"{folder}: {len(block.reports)} reports ({'match' if match else 'DIFFER from'} "
+              f"reports.hex), ORDER_ERRORS {block.order_errors}, SLOTS {block.slots}, "
+              f"TRANSFORM_CYCLES {block.transform_cycles}")
+    return 1 if failed or not arguments else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
