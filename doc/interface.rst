@@ -132,8 +132,9 @@ address            kind  reset        contents
 0xFFFF             RO    0            node drop counter, [15:0], saturating, answered by the node
 =================  ====  ===========  =============================================================
 
-``TRANSFORM_CYCLES`` counts from the cycle of a transform's first bank read to the cycle of its
-last bank write, both included.
+``TRANSFORM_CYCLES`` counts the clock edges of a transform, from the edge that loads its first
+read address into the address register to the edge that writes its last point into a bank, both
+included: 1,361 at 8 lanes.
 
 User entry:
 

@@ -79,7 +79,8 @@ and Q in the high 12 bits. Bits [127:96] of each word are unused and written as 
 Bins L to 1,023 are not written. They hold the taps of the previous transform, or unknown data
 after reset, so the engine's first pass reads zero for every bin at or above L.
 
-For each symbol the ingest records two peak flags over the values it writes: ``flag13`` when any
+``SEQ_LEN`` is sampled at a slot's first element and holds for the whole slot. For each symbol the
+ingest records two peak flags over the saturated values it writes: ``flag13`` when any
 component lies outside [-8192, 8191] and ``flag14`` when any lies outside [-16384, 16383]. They
 set the first pass's exponent shift (see below).
 
@@ -94,7 +95,9 @@ element. These are order errors:
 * element L-1 without TLAST (long symbol).
 
 An order error abandons the slot. The erroneous element is accepted and discarded, the order-error
-counter is incremented and the block returns to the slot boundary. The sums of the comb in
+counter is incremented once and the block returns to the slot boundary. Elements discarded at the
+slot boundary are not counted. Combs of the abandoned slot that were already reported keep their
+reports, and ``SLOTS`` does not count the slot. The sums of the comb in
 progress are never reported; the next slot's first pass of that comb starts them from zero.
 
 At the slot boundary every accepted element is discarded until one arrives that is aligned and
@@ -228,7 +231,10 @@ window the accumulators A[k] are normalized and added to the UE's stored sums:
 4. If any S[k] lies outside [-2^17, 2^17), every S[k] becomes S[k] >>> 1 and Y becomes Y + 1.
 5. (S, Y) is written back with the loop state unchanged.
 
-X and Y never exceed 63, because e <= 20 and a window's power is below 2^39.
+The last pass always uses W[0], so tap components stay within 2^14, a tap's power within 2^30
+and a window's within 2^37. The exponent field is 6 bits and is not saturated. Over every case
+that the reference model runs, E stays at most 10 and Y well below 63, and the model checks that
+Y never passes 63.
 
 UE word
 ~~~~~~~
@@ -270,7 +276,8 @@ The CORDIC works in vectoring mode on an 18-bit (I, Q) with 21-bit internal valu
     angle = z mod 2^16
 
 with ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. Both updates of one
-step read the values before the step. An input of (0, 0) gives angle 0.
+step read the values before the step. An input of exactly (0, 0) is taken apart and gives angle 0
+(the iterations alone would give 18,181).
 
 Loops
 ~~~~~
@@ -290,7 +297,9 @@ The frequency loop keeps a filtered angle F. With the offset angle θf and gain 
     F'   = (F + (diff >>> g_f)) mod 2^16
 
 F' is the frequency-offset report, an angle of the phase advance between the two symbols of a
-pair.
+pair. The loop state is kept across slots; only a core reset (through the UE RAM clear) or a ring
+write of the UE word changes it otherwise. With 17-bit v the command stays within 23 to 39, so the
+clamp and the saturation are guards that do not act.
 
 Report
 ~~~~~~
@@ -307,7 +316,8 @@ bits        field
 [63:54]     power mantissa bits [17:8]
 ==========  ======================================
 
-A power field of zero marks a user with no energy in its window; its TA is 31.
+The power mantissa is never negative, so bit 63 is always zero. A user with no energy in its window
+has a power field of zero and TA 31.
 
 Registers and ring
 ------------------
