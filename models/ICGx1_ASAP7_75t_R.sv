@@ -10,10 +10,12 @@ module ICGx1_ASAP7_75t_R (
 
   // Transparent while CLK is low. The non-blocking update keeps the latch
   // value seen at a rising edge the one from before that edge in Verilator
-  // and Icarus alike.
+  // and Icarus alike. Lint sees ENA both here and at the flops that drive it.
+  /* verilator lint_off SYNCASYNCNET */
   always @(CLK or ENA or SE)
     if (!CLK)
       enable_latched <= ENA | SE;
+  /* verilator lint_on SYNCASYNCNET */
 
   assign GCLK = CLK & enable_latched;
 
