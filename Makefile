@@ -1,0 +1,86 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+OPENROAD ?= openroad
+
+STAGES := build/flow
+ORFS_WORK := $(CURDIR)/build/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/kootenay_srs/base
+
+# The platform bars the scan flops and clock gates, and maps every flop to
+# DFFHQx4, which has no scan twin. Given here, since the platform overwrites it.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Stage runs
+define openroad_stage
+	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(STAGES)/$(1).log flow/$(1).tcl
+endef
+
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage reruns on a changed input and never on a touched one.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn scan place check-floorplan ci-flow clean-flow
+
+# Synthesis
+$(STAGES)/synth.stamp: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) flow/config.mk constraints/func.sdc,$(DONT_USE_CELLS))
+
+$(STAGES)/kootenay_srs.v: $(STAGES)/synth.stamp
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	  'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/kootenay_srs/base/synth_stat.txt $(STAGES)/synth_stat.txt
+
+synth: $(STAGES)/kootenay_srs.v
+
+# Floorplan, power grid, scan and placement
+$(STAGES)/floorplan.stamp: $(STAGES)/kootenay_srs.v FORCE
+	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl constraints/func.sdc)
+
+$(STAGES)/floorplan.odb: $(STAGES)/floorplan.stamp
+	$(call openroad_stage,floorplan)
+
+$(STAGES)/pdn.stamp: $(STAGES)/floorplan.odb FORCE
+	$(call content_stamp,$< flow/pdn.tcl)
+
+$(STAGES)/pdn.odb: $(STAGES)/pdn.stamp
+	$(call openroad_stage,pdn)
+
+$(STAGES)/scan.stamp: $(STAGES)/pdn.odb FORCE
+	$(call content_stamp,$< flow/scan.tcl flow/setup.tcl constraints/func.sdc)
+
+$(STAGES)/scan.odb: $(STAGES)/scan.stamp
+	$(call openroad_stage,scan)
+
+$(STAGES)/place.stamp: $(STAGES)/scan.odb FORCE
+	$(call content_stamp,$< flow/place.tcl flow/pins.tcl flow/setup.tcl constraints/func.sdc)
+
+$(STAGES)/place.odb: $(STAGES)/place.stamp
+	$(call openroad_stage,place)
+
+floorplan: $(STAGES)/floorplan.odb
+pdn: $(STAGES)/pdn.odb
+scan: $(STAGES)/scan.odb
+place: $(STAGES)/place.odb
+
+# Checks
+check-floorplan: $(STAGES)/place.odb
+	$(OPENROAD) -no_init -exit -log $(STAGES)/check_floorplan.log flow/check_floorplan.tcl
+
+ci-flow: $(STAGES)/place.odb
+	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(STAGES)/ci_checks.log flow/ci_checks.tcl
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(STAGES) $(ORFS_WORK)

@@ -1,0 +1,41 @@
+# Kootenay-SRS power grid
+
+read_db build/flow/floorplan.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# M8 and M9 carry only power and meet the bumps, so the block's supply pins
+# are on M9. M7 straps are there only to join M6 to M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen packs the V6 and V8 arrays closer than the layout rules allow
+# (45 nm between V6 cuts), so their pitch is given.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grids
+# The macros' supply pins are M4 rails across their whole width, reached by
+# the core grid's M5 straps, which pass over the macros.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeregfile_128x64} -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+write_db build/flow/pdn.odb

@@ -1,0 +1,34 @@
+# Kootenay-SRS placement
+
+read_db build/flow/scan.odb
+source flow/setup.tcl
+read_libraries
+timing_setup
+
+# Pins, ordered against the chains' trial placement
+source flow/pins.tcl
+
+# Port buffers
+# Synthesis buffers are taken out first, so that timing-driven placement
+# sizes and buffers from the start.
+remove_buffers
+buffer_ports
+
+# Global placement
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design
+
+# Detailed placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db build/flow/place.odb
+
+# Reports
+source flow/reports.tcl
