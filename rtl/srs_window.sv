@@ -1,0 +1,506 @@
+// Window unit: after both transforms of a pass it walks the committed user table and reads the
+// window of taps of each enabled user of the pass's comb, one bank word a cycle. The tap pipeline
+// aligns the two symbols' exponents and adds power, power times the delay phasor, and B times
+// conjugate A into five 48-bit accumulators. At the end of a user we lock the UE RAM port, read
+// the UE word, normalize the accumulators, add them to the stored sums and write the word back.
+module srs_window (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic         window_start,
+  input  logic [1:0]   window_comb,
+  input  logic         window_first_pass,
+  input  logic [4:0]   window_exponent_a,
+  input  logic [4:0]   window_exponent_b,
+  output logic         window_done,
+  output logic         window_busy,
+
+  output logic [5:0]   window_user_index,
+  input  logic [31:0]  window_user_entry,
+
+  output logic         window_read_valid,
+  output logic [9:0]   window_read_index,
+  input  logic [63:0]  window_read_data,
+
+  output logic         window_ue_request,
+  input  logic         window_ue_grant,
+  output logic         window_ue_enable,
+  output logic         window_ue_write,
+  output logic [7:0]   window_ue_address,
+  output logic [127:0] window_ue_write_data,
+  input  logic [127:0] ue_read_data
+);
+
+  localparam logic [5:0] LAST_USER = 6'd47;
+  localparam int         FINISH_STAGES = 5;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    TAPS,
+    DRAIN,
+    NORMALIZE,
+    WRITE,
+    FINISH
+  } state_t;
+
+  // control
+  state_t      state;
+  logic [1:0]  comb;
+  logic        first_pass;
+  logic [4:0]  exponent;
+  logic [5:0]  scan_index;
+  logic [31:0] entry;
+  logic [5:0]  entry_index;
+  logic        entry_live;
+  logic        entry_match;
+  logic [7:0]  user;
+  logic [7:0]  phasor_base;
+  logic [6:0]  taps_left;
+  logic [9:0]  read_position;
+  logic        read_first;
+  logic        read_issued;
+  logic [1:0]  read_delay;
+  logic        word_ready;
+  logic [2:0]  finish_count;
+  logic        write_landing;
+  logic        pipeline_busy;
+
+  // alignment of the symbol with the smaller exponent
+  logic        zero_a;
+  logic        zero_b;
+  logic [3:0]  shift_a;
+  logic [3:0]  shift_b;
+  logic [15:0] half_mask_a;
+  logic [15:0] half_mask_b;
+  logic [15:0] below_mask_a;
+  logic [15:0] below_mask_b;
+
+  // tap pipeline, stage k is k cycles after the read; bank data arrives in stage 3
+  logic [8:1]  stage_valid;
+  logic [8:1]  stage_first;
+  logic        stage_clock [3:7];
+
+  logic [63:0]        tap;
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
+  logic signed [31:0] square_a_i;
+  logic signed [31:0] square_a_q;
+  logic signed [31:0] square_b_i;
+  logic signed [31:0] square_b_q;
+  logic signed [31:0] cross_ii;
+  logic signed [31:0] cross_qq;
+  logic signed [31:0] cross_qi;
+  logic signed [31:0] cross_iq;
+  logic [7:0]         phasor_index;
+  logic signed [13:0] phasor_i;
+  logic signed [13:0] phasor_q;
+  logic signed [13:0] weight_i;
+  logic signed [13:0] weight_q;
+  logic signed [33:0] power;
+  logic signed [32:0] offset_i;
+  logic signed [32:0] offset_q;
+  logic signed [47:0] slope_product_i;
+  logic signed [47:0] slope_product_q;
+  logic signed [33:0] power_delayed;
+  logic signed [32:0] offset_i_delayed;
+  logic signed [32:0] offset_q_delayed;
+  logic signed [47:0] slope_term_i;
+  logic signed [47:0] slope_term_q;
+  logic               round_i;
+  logic               round_q;
+  logic signed [47:0] sum [5];
+  logic               sum_clock;
+
+  // end of user
+  logic [127:0]       word;
+  logic               word_clock;
+  logic               finish_clock;
+  logic [46:0]        magnitude;
+  logic [4:0]         scale_shift;
+  logic [6:0]         scale;
+  logic [6:0]         stored_scale;
+  logic [6:0]         common_scale;
+  logic [6:0]         stored_shift;
+  logic [6:0]         window_shift;
+  logic signed [17:0] stored [5];
+  logic signed [18:0] total [5];
+  logic [6:0]         total_scale;
+  logic               total_wide;
+  logic [95:0]        sums_out;
+
+  // table walk, one entry a cycle, each entry registered before it is checked
+  assign window_user_index = scan_index;
+  assign entry_match = entry_live && entry[31] && entry[9:8] == comb;
+
+  assign pipeline_busy = |stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      comb <= '0;
+      first_pass <= 1'b0;
+      exponent <= '0;
+      scan_index <= '0;
+      entry <= '0;
+      entry_index <= '0;
+      entry_live <= 1'b0;
+      user <= '0;
+      phasor_base <= '0;
+      taps_left <= '0;
+      read_position <= '0;
+      read_first <= 1'b0;
+      window_read_valid <= 1'b0;
+      window_ue_request <= 1'b0;
+      read_issued <= 1'b0;
+      read_delay <= '0;
+      word_ready <= 1'b0;
+      finish_count <= '0;
+      write_landing <= 1'b0;
+      window_busy <= 1'b0;
+      window_done <= 1'b0;
+    end else begin
+      window_done <= 1'b0;
+      write_landing <= state == WRITE;
+      read_delay <= {read_delay[0], window_ue_enable && !window_ue_write};
+      if (read_delay[1])
+        word_ready <= 1'b1;
+      case (state)
+        IDLE: begin
+          if (window_start) begin
+            comb <= window_comb;
+            first_pass <= window_first_pass;
+            exponent <= window_exponent_a > window_exponent_b ? window_exponent_a : window_exponent_b;
+            scan_index <= '0;
+            entry_live <= 1'b0;
+            window_busy <= 1'b1;
+            state <= SCAN;
+          end
+        end
+        SCAN: begin
+          entry <= window_user_entry;
+          entry_index <= scan_index;
+          entry_live <= scan_index <= LAST_USER;
+          scan_index <= scan_index + 6'd1;
+          if (entry_match) begin
+            user <= entry[7:0];
+            read_position <= entry[19:10];
+            taps_left <= entry[26:20];
+            phasor_base <= 8'd0 - 8'(({1'b0, entry[26:20]} + 8'd1) >> 1);
+            read_first <= 1'b1;
+            window_read_valid <= 1'b1;
+            scan_index <= entry_index + 6'd1;
+            entry_live <= 1'b0;
+            state <= TAPS;
+          end else if (entry_live && entry_index == LAST_USER) begin
+            entry_live <= 1'b0;
+            state <= FINISH;
+          end
+        end
+        TAPS: begin
+          read_first <= 1'b0;
+          read_position <= read_position + 10'd1;
+          taps_left <= taps_left - 7'd1;
+          if (taps_left == 7'd0) begin
+            window_read_valid <= 1'b0;
+            window_ue_request <= 1'b1;
+            read_issued <= 1'b0;
+            word_ready <= 1'b0;
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (window_ue_grant)
+            read_issued <= 1'b1;
+          if (word_ready && !pipeline_busy) begin
+            finish_count <= '0;
+            state <= NORMALIZE;
+          end
+        end
+        NORMALIZE: begin
+          finish_count <= finish_count + 3'd1;
+          if (finish_count == 3'(FINISH_STAGES - 1))
+            state <= WRITE;
+        end
+        WRITE: begin
+          window_ue_request <= 1'b0;
+          state <= SCAN;
+          if (scan_index > LAST_USER)
+            state <= FINISH;
+        end
+        FINISH: begin
+          if (!write_landing) begin
+            window_busy <= 1'b0;
+            window_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // tap read address
+  for (genvar k = 0; k < 10; k++) begin : gen_bitrev
+    assign window_read_index[k] = read_position[9 - k];
+  end
+
+  // UE accesses
+  assign window_ue_enable = (state == DRAIN && window_ue_grant && !read_issued) || state == WRITE;
+  assign window_ue_write = state == WRITE;
+  assign window_ue_address = user;
+  assign window_ue_write_data = {word[127:96], sums_out};
+
+  // Exponent alignment settings, fixed for the whole window phase. A shift of 16 or more
+  // rounds every 16-bit value to zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_a <= 1'b0;
+      zero_b <= 1'b0;
+      shift_a <= '0;
+      shift_b <= '0;
+      half_mask_a <= '0;
+      half_mask_b <= '0;
+      below_mask_a <= '0;
+      below_mask_b <= '0;
+    end else if (state == IDLE && window_start) begin
+      if (window_exponent_a > window_exponent_b) begin
+        zero_a <= 1'b0;
+        shift_a <= '0;
+        half_mask_a <= '0;
+        below_mask_a <= '0;
+        zero_b <= window_exponent_a - window_exponent_b > 5'd15;
+        shift_b <= 4'(window_exponent_a - window_exponent_b);
+        half_mask_b <= 16'(17'd1 << (window_exponent_a - window_exponent_b)) >> 1;
+        below_mask_b <= (16'(17'd1 << (window_exponent_a - window_exponent_b)) >> 1) - 16'd1;
+      end else begin
+        zero_b <= 1'b0;
+        shift_b <= '0;
+        half_mask_b <= '0;
+        below_mask_b <= '0;
+        zero_a <= window_exponent_b - window_exponent_a > 5'd15;
+        shift_a <= 4'(window_exponent_b - window_exponent_a);
+        half_mask_a <= 16'(17'd1 << (window_exponent_b - window_exponent_a)) >> 1;
+        below_mask_a <= (16'(17'd1 << (window_exponent_b - window_exponent_a)) >> 1) - 16'd1;
+      end
+    end
+  end
+
+  // valid and first-tap flags along the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+    end else begin
+      stage_valid <= {stage_valid[7:1], window_read_valid};
+      stage_first <= {stage_first[7:1], read_first};
+    end
+  end
+
+  for (genvar s = 3; s <= 7; s++) begin : gen_stage_gate
+    srs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[s] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clock[s])
+    );
+  end
+
+  // stage 3: bank word
+  always_ff @(posedge stage_clock[3])
+    tap <= window_read_data;
+
+  // stage 4: exponent alignment
+  always_ff @(posedge stage_clock[4]) begin
+    a_i <= zero_a ? '0 : align(tap[15:0], shift_a, half_mask_a, below_mask_a);
+    a_q <= zero_a ? '0 : align(tap[31:16], shift_a, half_mask_a, below_mask_a);
+    b_i <= zero_b ? '0 : align(tap[47:32], shift_b, half_mask_b, below_mask_b);
+    b_q <= zero_b ? '0 : align(tap[63:48], shift_b, half_mask_b, below_mask_b);
+  end
+
+  // stage 5: products
+  always_ff @(posedge stage_clock[5]) begin
+    square_a_i <= a_i * a_i;
+    square_a_q <= a_q * a_q;
+    square_b_i <= b_i * b_i;
+    square_b_q <= b_q * b_q;
+    cross_ii <= b_i * a_i;
+    cross_qq <= b_q * a_q;
+    cross_qi <= b_q * a_i;
+    cross_iq <= b_i * a_q;
+  end
+
+  // delay phasor, index (d - H) mod 256 of the tap in stage 6
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      phasor_index <= '0;
+    else if (stage_valid[5])
+      phasor_index <= stage_first[5] ? phasor_base : phasor_index + 8'd1;
+  end
+
+  srs_phasor_rom u_phasor (
+    .index    (phasor_index),
+    .phasor_i (phasor_i),
+    .phasor_q (phasor_q)
+  );
+
+  // stage 6: power, offset and phasor
+  always_ff @(posedge stage_clock[6]) begin
+    power <= 34'(square_a_i) + 34'(square_a_q) + 34'(square_b_i) + 34'(square_b_q);
+    offset_i <= 33'(cross_ii) + 33'(cross_qq);
+    offset_q <= 33'(cross_qi) - 33'(cross_iq);
+    weight_i <= phasor_i;
+    weight_q <= phasor_q;
+  end
+
+  // stage 7: slope products
+  always_ff @(posedge stage_clock[7]) begin
+    slope_product_i <= power * weight_i;
+    slope_product_q <= power * weight_q;
+    power_delayed <= power;
+    offset_i_delayed <= offset_i;
+    offset_q_delayed <= offset_q;
+  end
+
+  // stage 8: accumulators, restarted by the first tap of a user. The slope's half-even rounding
+  // enters as the carry of the accumulating add.
+  assign slope_term_i = slope_product_i >>> 13;
+  assign slope_term_q = slope_product_q >>> 13;
+  assign round_i = slope_product_i[12] && (slope_product_i[13] || slope_product_i[11:0] != 12'd0);
+  assign round_q = slope_product_q[12] && (slope_product_q[13] || slope_product_q[11:0] != 12'd0);
+
+  srs_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage_valid[8] || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 5; k++)
+        sum[k] <= '0;
+    end else if (stage_first[8]) begin
+      sum[0] <= 48'(power_delayed);
+      sum[1] <= slope_term_i + 48'(round_i);
+      sum[2] <= slope_term_q + 48'(round_q);
+      sum[3] <= 48'(offset_i_delayed);
+      sum[4] <= 48'(offset_q_delayed);
+    end else begin
+      sum[0] <= sum[0] + 48'(power_delayed);
+      sum[1] <= sum[1] + slope_term_i + 48'(round_i);
+      sum[2] <= sum[2] + slope_term_q + 48'(round_q);
+      sum[3] <= sum[3] + 48'(offset_i_delayed);
+      sum[4] <= sum[4] + 48'(offset_q_delayed);
+    end
+  end
+
+  // UE word, captured two cycles after the read
+  srs_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_delay[1] || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock)
+    word <= ue_read_data;
+
+  // The end-of-user stages run freely while the gate is open. Accumulators and word stay put
+  // from DRAIN to WRITE, so each stage settles one cycle after the one before.
+  srs_clock_gate u_finish_gate (
+    .clk         (clk),
+    .enable      (state == NORMALIZE || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (finish_clock)
+  );
+
+  // stored sums, zero on the comb's first pass of the slot
+  for (genvar k = 0; k < 5; k++) begin : gen_stored
+    assign stored[k] = first_pass ? '0 : word[18 * k +: 18];
+  end
+  assign stored_scale = first_pass ? '0 : {1'b0, word[95:90]};
+
+  // finish 1: leading bit over all five accumulators
+  always_ff @(posedge finish_clock) begin
+    magnitude <= (sum[0][46:0] ^ {47{sum[0][47]}})
+               | (sum[1][46:0] ^ {47{sum[1][47]}})
+               | (sum[2][46:0] ^ {47{sum[2][47]}})
+               | (sum[3][46:0] ^ {47{sum[3][47]}})
+               | (sum[4][46:0] ^ {47{sum[4][47]}});
+  end
+
+  // finish 2: scale of the window, 2e + r
+  always_comb begin
+    scale_shift = '0;
+    for (int k = 17; k < 47; k++)
+      if (magnitude[k])
+        scale_shift = 5'(k - 16);
+  end
+
+  always_ff @(posedge finish_clock)
+    scale <= {1'b0, exponent, 1'b0} + 7'(scale_shift);
+
+  // finish 3: common scale and the two shifts
+  always_ff @(posedge finish_clock) begin
+    if (stored_scale > scale) begin
+      common_scale <= stored_scale;
+      stored_shift <= '0;
+      window_shift <= stored_scale - {1'b0, exponent, 1'b0};
+    end else begin
+      common_scale <= scale;
+      stored_shift <= scale - stored_scale;
+      window_shift <= scale - {1'b0, exponent, 1'b0};
+    end
+  end
+
+  // finish 4: add at the common scale; A >>> (r + Y - x) equals (A >>> r) >>> (Y - x)
+  for (genvar k = 0; k < 5; k++) begin : gen_total
+    logic signed [47:0] window_part;
+    logic signed [17:0] stored_part;
+
+    assign window_part = sum[k] >>> window_shift;
+    assign stored_part = stored[k] >>> stored_shift;
+
+    always_ff @(posedge finish_clock)
+      total[k] <= 19'(stored_part) + 19'(signed'(window_part[17:0]));
+  end
+
+  always_ff @(posedge finish_clock)
+    total_scale <= common_scale;
+
+  // finish 5: one renormalizing shift if any sum left 18 bits
+  always_comb begin
+    total_wide = 1'b0;
+    for (int k = 0; k < 5; k++)
+      if (total[k][18] != total[k][17])
+        total_wide = 1'b1;
+  end
+
+  always_ff @(posedge finish_clock) begin
+    for (int k = 0; k < 5; k++)
+      sums_out[18 * k +: 18] <= total_wide ? total[k][18:1] : total[k][17:0];
+    sums_out[95:90] <= 6'(total_scale + 7'(total_wide));
+  end
+
+  // Round half to even of a 16-bit value by 0 to 15 bits. The masks mark the half bit and the
+  // bits below it, and are zero for no shift.
+  function automatic logic signed [15:0] align(
+    input logic signed [15:0] value,
+    input logic [3:0]         shift,
+    input logic [15:0]        half_mask,
+    input logic [15:0]        below_mask
+  );
+    logic signed [15:0] quotient;
+    logic               half;
+    logic               below;
+    quotient = value >>> shift;
+    half = (value & half_mask) != 16'd0;
+    below = (value & below_mask) != 16'd0;
+    align = quotient + 16'(half && (below || quotient[0]));
+  endfunction
+
+endmodule
