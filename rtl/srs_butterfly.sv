@@ -2,8 +2,10 @@
 //
 // The butterfly takes a and b from the read crossbar in cycle 2 and returns a' = a + b and
 // b' = (a - b) * W, each rounded half to even by the pass's shift and saturated, from registers
-// in cycle 7. The twiddle W comes from a quarter-wave table looked up in cycle 2 and unfolded in
-// cycle 3. The four real products take cycle 4 on their own, and cycle 5 combines them.
+// in cycle 7. W comes from an eighth-wave table, looked up in cycle 2 and unfolded in cycle 3.
+// We form the complex product from three real products, WI*(dI + dQ), dQ*(WI + WQ) and
+// dI*(WQ - WI), each split on the upper and lower bits of its twiddle operand, so that cycle 4
+// holds six short partial products and cycle 5 adds four of them for each component.
 module srs_butterfly (
   input  logic        clk,
   input  logic        test_enable,
@@ -19,34 +21,46 @@ module srs_butterfly (
 
   logic gated_clk;
 
+  logic               fold;
+  logic [7:0]         table_angle;
+  logic [13:0]        table_cosine;
+  logic [12:0]        table_sine;
+
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [15:0] b_i;
   logic signed [15:0] b_q;
-  logic [12:0]        table_cosine;
-  logic [13:0]        table_sine;
-  logic [12:0]        cosine;
+  logic [13:0]        cosine;
   logic [13:0]        sine;
   logic               upper;
+
+  logic [13:0]        cosine_clamped;
+  logic [13:0]        sine_clamped;
+  logic signed [14:0] twiddle_i_next;
+  logic signed [14:0] twiddle_q_next;
 
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
+  logic signed [17:0] difference_sum;
   logic signed [13:0] twiddle_i;
-  logic signed [13:0] twiddle_q;
+  logic signed [14:0] twiddle_sum;
+  logic signed [14:0] twiddle_difference;
+  logic [1:0]         sum_shift;
 
-  logic signed [16:0] product_sum_i;
-  logic signed [16:0] product_sum_q;
-  logic signed [30:0] product_ii;
-  logic signed [30:0] product_qq;
-  logic signed [30:0] product_iq;
-  logic signed [30:0] product_qi;
+  logic [31:0]        rounded_a;
+  logic signed [24:0] common_high;
+  logic signed [24:0] common_low;
+  logic signed [24:0] real_high;
+  logic signed [24:0] real_low;
+  logic signed [24:0] imaginary_high;
+  logic signed [24:0] imaginary_low;
 
-  logic signed [16:0] rotated_sum_i;
-  logic signed [16:0] rotated_sum_q;
+  logic [31:0]        rotated_a;
   logic signed [30:0] rotated_i;
   logic signed [30:0] rotated_q;
+  logic [1:0]         product_shift;
 
   srs_clock_gate u_clock_gate (
     .clk         (clk),
@@ -55,61 +69,72 @@ module srs_butterfly (
     .gated_clk   (gated_clk)
   );
 
+  // Cycle 2: fold the angle into 0 to 128 and look up cos and sin. Above 128 the two swap.
+  assign fold = twiddle_angle[7] & |twiddle_angle[6:0];
+  assign table_angle = fold ? 8'd0 - twiddle_angle[7:0] : twiddle_angle[7:0];
+
   srs_twiddle_rom u_twiddle_rom (
-    .angle  (twiddle_angle[7:0]),
+    .angle  (table_angle),
     .cosine (table_cosine),
     .sine   (table_sine)
   );
 
-  // Cycle 2: inputs and table entry
   always_ff @(posedge gated_clk) begin
     a_i <= point_a[15:0];
     a_q <= point_a[31:16];
     b_i <= point_b[15:0];
     b_q <= point_b[31:16];
-    cosine <= table_cosine;
-    sine <= table_sine;
+    cosine <= fold ? {1'b0, table_sine} : table_cosine;
+    sine <= fold ? table_cosine : {1'b0, table_sine};
     upper <= twiddle_angle[8];
   end
 
-  // Cycle 3: add, subtract and unfold the twiddle. W[t + 256] is (-sin, cos) of t, and the
-  // sine entry is kept unclamped so that -8192 comes out exactly.
+  // Cycle 3: add and subtract, and unfold the twiddle. W[t + 256] is (-sin, cos) of t. Only
+  // the positive uses are clamped to 8191, so that -8192 comes out exactly.
+  assign cosine_clamped = cosine[13] ? 14'd8191 : cosine;
+  assign sine_clamped = sine[13] ? 14'd8191 : sine;
+  assign twiddle_i_next = upper ? -$signed({1'b0, sine}) : $signed({1'b0, cosine_clamped});
+  assign twiddle_q_next = upper ? $signed({1'b0, cosine_clamped}) : $signed({1'b0, sine_clamped});
+
   always_ff @(posedge gated_clk) begin
     sum_i <= a_i + b_i;
     sum_q <= a_q + b_q;
     difference_i <= a_i - b_i;
     difference_q <= a_q - b_q;
-    if (upper) begin
-      twiddle_i <= -sine;
-      twiddle_q <= $signed({1'b0, cosine});
-    end else begin
-      twiddle_i <= $signed({1'b0, cosine});
-      twiddle_q <= sine[13] ? 14'sd8191 : $signed(sine);
-    end
+    difference_sum <= 18'(a_i) - 18'(b_i) + 18'(a_q) - 18'(b_q);
+    twiddle_i <= twiddle_i_next[13:0];
+    twiddle_sum <= twiddle_i_next + twiddle_q_next;
+    twiddle_difference <= twiddle_q_next - twiddle_i_next;
   end
 
-  // Cycle 4: real products
+  // Cycle 4: round a', and partial products on the twiddle operands' halves
   always_ff @(posedge gated_clk) begin
-    product_sum_i <= sum_i;
-    product_sum_q <= sum_q;
-    product_ii <= difference_i * twiddle_i;
-    product_qq <= difference_q * twiddle_q;
-    product_iq <= difference_i * twiddle_q;
-    product_qi <= difference_q * twiddle_i;
+    rounded_a <= {round_sum(sum_q, sum_shift), round_sum(sum_i, sum_shift)};
+    common_high <= difference_sum * $signed(twiddle_i[13:7]);
+    common_low <= difference_sum * $signed({1'b0, twiddle_i[6:0]});
+    real_high <= difference_q * $signed(twiddle_sum[14:7]);
+    real_low <= difference_q * $signed({1'b0, twiddle_sum[6:0]});
+    imaginary_high <= difference_i * $signed(twiddle_difference[14:7]);
+    imaginary_low <= difference_i * $signed({1'b0, twiddle_difference[6:0]});
   end
 
-  // Cycle 5: complex combination
+  // Cycle 5: complex combination, four terms to a component
   always_ff @(posedge gated_clk) begin
-    rotated_sum_i <= product_sum_i;
-    rotated_sum_q <= product_sum_q;
-    rotated_i <= product_ii - product_qq;
-    rotated_q <= product_iq + product_qi;
+    rotated_a <= rounded_a;
+    rotated_i <= 31'($signed({common_high, 7'd0}) + 32'(common_low) - $signed({real_high, 7'd0}) - 32'(real_low));
+    rotated_q <= 31'($signed({common_high, 7'd0}) + 32'(common_low) + $signed({imaginary_high, 7'd0}) + 32'(imaginary_low));
   end
 
-  // Cycle 6: shift, round and saturate
+  // Cycle 6: round b'
   always_ff @(posedge gated_clk) begin
-    result_a <= {round_sum(rotated_sum_q, shift), round_sum(rotated_sum_i, shift)};
-    result_b <= {round_product(rotated_q, shift), round_product(rotated_i, shift)};
+    result_a <= rotated_a;
+    result_b <= {round_product(rotated_q, product_shift), round_product(rotated_i, product_shift)};
+  end
+
+  // Local copies of the pass's shift, which holds for a whole pass
+  always_ff @(posedge gated_clk) begin
+    sum_shift <= shift;
+    product_shift <= shift;
   end
 
   // Peak flags, outside 14 bits in [0] and outside 15 bits in [1]

@@ -6,8 +6,7 @@
 // they are needed instead of being carried. The peak flags of each pass's outputs set the next
 // pass's shift, and the shifts add up to the transform's block exponent.
 module srs_engine #(
-  parameter int LANES = 8,
-  localparam int POINT_BITS = $clog2(LANES)
+  parameter int LANES = 8
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -57,26 +56,24 @@ module srs_engine #(
   logic [8:0][3:0]               stage_pass;
   logic [8:0][CYCLE_BITS-1:0]    stage_cycle;
 
-  logic [LANES-1:0][2:0]         read_point_bank;
   logic [BUTTERFLIES-1:0][8:0]   read_twiddle_angle;
-  logic [7:0][POINT_BITS-1:0]    read_bank_point;
+  logic [7:0][LANES-1:0]         read_bank_hit;
 
-  logic [LANES-1:0][2:0]         select_point_bank;
   logic [BUTTERFLIES-1:0][8:0]   select_twiddle_angle;
+  logic [7:0][LANES-1:0]         select_bank_hit;
   logic [7:0]                    select_bank_enable;
   logic [7:0]                    select_bank_zero;
   logic [7:0][6:0]               select_bank_address;
-  logic [7:0][POINT_BITS-1:0]    select_bank_point;
-  logic [LANES-1:0][2:0]         read_select;
+  logic [LANES-1:0][7:0]         select_point_hit;
+  logic [LANES-1:0][7:0]         read_select;
   logic [BUTTERFLIES-1:0][8:0]   twiddle_angle;
 
-  logic [LANES-1:0][2:0]         write_point_bank;
   logic [BUTTERFLIES-1:0][8:0]   write_twiddle_angle;
+  logic [7:0][LANES-1:0]         write_bank_hit;
   logic [7:0]                    write_bank_enable;
   logic [7:0]                    write_bank_zero;
   logic [7:0][6:0]               write_bank_address;
-  logic [7:0][POINT_BITS-1:0]    write_bank_point;
-  logic [7:0][POINT_BITS-1:0]    write_select;
+  logic [7:0][LANES-1:0]         write_select;
 
   logic [LANES-1:0][31:0]        crossbar_points;
   logic [LANES-1:0][31:0]        results;
@@ -200,12 +197,11 @@ module srs_engine #(
     .read_cycle    (pass_cycle[CYCLE_BITS-1:0]),
     .read_valid    (read_valid),
     .seq_length    (length),
-    .point_bank    (read_point_bank),
     .twiddle_angle (read_twiddle_angle),
+    .bank_hit      (read_bank_hit),
     .bank_enable   (bank_read_enable),
     .bank_zero     (bank_read_zero),
-    .bank_address  (bank_read_address),
-    .bank_point    (read_bank_point)
+    .bank_address  (bank_read_address)
   );
 
   // Cycle 1: read crossbar selects and twiddle angles
@@ -216,16 +212,21 @@ module srs_engine #(
     .read_cycle    (stage_cycle[1]),
     .read_valid    (stage_valid[1]),
     .seq_length    (length),
-    .point_bank    (select_point_bank),
     .twiddle_angle (select_twiddle_angle),
+    .bank_hit      (select_bank_hit),
     .bank_enable   (select_bank_enable),
     .bank_zero     (select_bank_zero),
-    .bank_address  (select_bank_address),
-    .bank_point    (select_bank_point)
+    .bank_address  (select_bank_address)
   );
 
+  for (genvar k = 0; k < LANES; k++) begin : gen_select
+    for (genvar b = 0; b < 8; b++) begin : gen_bank
+      assign select_point_hit[k][b] = select_bank_hit[b][k];
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
-    read_select <= select_point_bank;
+    read_select <= select_point_hit;
     twiddle_angle <= select_twiddle_angle;
   end
 
@@ -262,12 +263,11 @@ module srs_engine #(
     .read_cycle    (stage_cycle[6]),
     .read_valid    (stage_valid[6]),
     .seq_length    (length),
-    .point_bank    (write_point_bank),
     .twiddle_angle (write_twiddle_angle),
+    .bank_hit      (write_bank_hit),
     .bank_enable   (write_bank_enable),
     .bank_zero     (write_bank_zero),
-    .bank_address  (write_bank_address),
-    .bank_point    (write_bank_point)
+    .bank_address  (write_bank_address)
   );
 
   always_ff @(posedge datapath_clk)
@@ -278,7 +278,7 @@ module srs_engine #(
 
   always_ff @(posedge datapath_clk) begin
     bank_write_address <= write_bank_address;
-    write_select <= write_bank_point;
+    write_select <= write_bank_hit;
   end
 
   // Cycle 7: write crossbar, registered beside the banks

@@ -2,24 +2,22 @@
 //
 // Lane l of read cycle c in pass s takes butterfly q = (LANES/2)*c + l and the index pair that
 // we get by inserting a 0 and a 1 at bit 9-s of q. Each point is then placed in its bank, and we
-// turn the list of points into one address, enable and point number per bank. The engine keeps
-// three copies of this logic, for the read addresses, the read crossbar and twiddles, and the
-// write addresses, each fed from its own stage of the pass and cycle pipeline.
+// turn the list of points into one address and enable per bank, plus a bank-by-point hit matrix
+// that serves as the one-hot select of both crossbars. The engine keeps three copies of this
+// logic, each fed from its own stage of the pass and cycle pipeline.
 module srs_engine_address #(
   parameter int LANES = 8,
-  localparam int CYCLE_BITS = $clog2(1024 / LANES),
-  localparam int POINT_BITS = $clog2(LANES)
+  localparam int CYCLE_BITS = $clog2(1024 / LANES)
 ) (
-  input  logic [3:0]                 pass_index,
-  input  logic [CYCLE_BITS-1:0]      read_cycle,
-  input  logic                       read_valid,
-  input  logic [10:0]                seq_length,
-  output logic [LANES-1:0][2:0]      point_bank,
-  output logic [LANES/2-1:0][8:0]    twiddle_angle,
-  output logic [7:0]                 bank_enable,
-  output logic [7:0]                 bank_zero,
-  output logic [7:0][6:0]            bank_address,
-  output logic [7:0][POINT_BITS-1:0] bank_point
+  input  logic [3:0]              pass_index,
+  input  logic [CYCLE_BITS-1:0]   read_cycle,
+  input  logic                    read_valid,
+  input  logic [10:0]             seq_length,
+  output logic [LANES/2-1:0][8:0] twiddle_angle,
+  output logic [7:0][LANES-1:0]   bank_hit,
+  output logic [7:0]              bank_enable,
+  output logic [7:0]              bank_zero,
+  output logic [7:0][6:0]         bank_address
 );
 
   localparam int LANE_BITS = $clog2(LANES / 2);
@@ -28,6 +26,8 @@ module srs_engine_address #(
   logic [9:0]             span;
   logic [LANES-1:0][9:0]  point_index;
   logic [LANES-1:0]       point_zero;
+  logic [LANES-1:0][2:0]  point_bank;
+  logic [6:0]             point_word [LANES];
 
   // Bits below the inserted one, and the inserted one
   assign low_mask = 10'h1ff >> pass_index;
@@ -47,23 +47,33 @@ module srs_engine_address #(
   for (genvar k = 0; k < LANES; k++) begin : gen_point
     assign point_bank[k] = {^point_index[k][9:2], point_index[k][1:0]};
     assign point_zero[k] = pass_index == 4'd0 && {1'b0, point_index[k]} >= seq_length;
+    assign point_word[k] = point_index[k][9:3];
   end
 
   // Per-bank view. The points of one cycle sit in different banks, so an OR of the hits
   // selects without priority.
-  always_comb begin
-    bank_enable = '0;
-    bank_zero = '0;
-    bank_address = '0;
-    bank_point = '0;
-    for (int b = 0; b < 8; b++)
-      for (int k = 0; k < LANES; k++)
-        if (read_valid && point_bank[k] == 3'(b)) begin
-          bank_enable[b] = 1'b1;
-          bank_zero[b] = bank_zero[b] | point_zero[k];
-          bank_address[b] = bank_address[b] | point_index[k][9:3];
-          bank_point[b] = bank_point[b] | POINT_BITS'(k);
-        end
+  for (genvar b = 0; b < 8; b++) begin : gen_bank
+    logic [LANES-1:0] hit;
+    logic             zero;
+    logic [6:0]       address;
+
+    for (genvar k = 0; k < LANES; k++) begin : gen_hit
+      assign hit[k] = read_valid && point_bank[k] == 3'(b);
+    end
+
+    always_comb begin
+      zero = 1'b0;
+      address = '0;
+      for (int k = 0; k < LANES; k++) begin
+        zero = zero | (hit[k] & point_zero[k]);
+        address = address | ({7{hit[k]}} & point_word[k]);
+      end
+    end
+
+    assign bank_hit[b] = hit;
+    assign bank_zero[b] = zero;
+    assign bank_address[b] = address;
+    assign bank_enable[b] = |hit;
   end
 
 endmodule
