@@ -1,7 +1,8 @@
 // Vectoring CORDIC, 18-bit (I, Q) in, 16-bit angle out (2^16 to a turn). The first stage folds
-// the left half-plane onto the right one, and seven more stages run two of the fourteen
-// iterations each on 21-bit values, so an input gives its angle eight cycles later. Inputs may
-// follow each other in consecutive cycles.
+// the left half-plane onto the right one, and fourteen more stages run one iteration each on
+// 21-bit values, so an input gives its angle fifteen cycles later. We keep one iteration a stage
+// because two dependent 21-bit additions do not fit 904 ps. Inputs may follow each other in
+// consecutive cycles.
 module srs_cordic (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +14,7 @@ module srs_cordic (
   output logic [15:0] output_angle
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 15;
 
   localparam logic [15:0] ATAN [14] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
@@ -75,14 +76,10 @@ module srs_cordic (
   assign z[0] = first_z;
   assign zero[0] = first_zero;
 
-  // two iterations a stage
+  // one iteration a stage
   for (genvar s = 1; s < STAGES; s++) begin : gen_stage
-    localparam int FIRST = 2 * s - 2;
-    localparam int SECOND = 2 * s - 1;
+    localparam int STEP = s - 1;
 
-    logic signed [20:0] middle_x;
-    logic signed [20:0] middle_y;
-    logic        [15:0] middle_z;
     logic signed [20:0] next_x;
     logic signed [20:0] next_y;
     logic        [15:0] next_z;
@@ -93,23 +90,13 @@ module srs_cordic (
 
     always_comb begin
       if (!y[s - 1][20]) begin
-        middle_x = x[s - 1] + (y[s - 1] >>> FIRST);
-        middle_y = y[s - 1] - (x[s - 1] >>> FIRST);
-        middle_z = z[s - 1] + ATAN[FIRST];
+        next_x = x[s - 1] + (y[s - 1] >>> STEP);
+        next_y = y[s - 1] - (x[s - 1] >>> STEP);
+        next_z = z[s - 1] + ATAN[STEP];
       end else begin
-        middle_x = x[s - 1] - (y[s - 1] >>> FIRST);
-        middle_y = y[s - 1] + (x[s - 1] >>> FIRST);
-        middle_z = z[s - 1] - ATAN[FIRST];
-      end
-
-      if (!middle_y[20]) begin
-        next_x = middle_x + (middle_y >>> SECOND);
-        next_y = middle_y - (middle_x >>> SECOND);
-        next_z = middle_z + ATAN[SECOND];
-      end else begin
-        next_x = middle_x - (middle_y >>> SECOND);
-        next_y = middle_y + (middle_x >>> SECOND);
-        next_z = middle_z - ATAN[SECOND];
+        next_x = x[s - 1] - (y[s - 1] >>> STEP);
+        next_y = y[s - 1] + (x[s - 1] >>> STEP);
+        next_z = z[s - 1] - ATAN[STEP];
       end
     end
 

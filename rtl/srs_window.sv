@@ -1,8 +1,11 @@
 // Window unit: after both transforms of a pass it walks the committed user table and reads the
 // window of taps of each enabled user of the pass's comb, one bank word a cycle. The tap pipeline
 // aligns the two symbols' exponents and adds power, power times the delay phasor, and B times
-// conjugate A into five 48-bit accumulators. At the end of a user we lock the UE RAM port, read
-// the UE word, normalize the accumulators, add them to the stored sums and write the word back.
+// conjugate A into five 48-bit accumulators. We get all three from six squares: with u = a + b,
+// v = a - b and w = b + ja, power is (|u|^2 + |v|^2) / 2, the offset's real part
+// (|u|^2 - |v|^2) / 4 and its imaginary part (|w|^2 - power) / 2, all exact. At the end of a user
+// we lock the UE RAM port, read the UE word, normalize the accumulators, add them to the stored
+// sums and write the word back.
 module srs_window (
   input  logic         clk,
   input  logic         rst_n,
@@ -78,42 +81,50 @@ module srs_window (
   logic [15:0] below_mask_b;
 
   // tap pipeline, stage k is k cycles after the read; bank data arrives in stage 3
-  logic [8:1]  stage_valid;
-  logic [8:1]  stage_first;
-  logic        stage_clock [3:7];
+  logic [12:1] stage_valid;
+  logic [12:1] stage_first;
+  logic        stage_clock [3:10];
 
   logic [63:0]        tap;
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [15:0] b_i;
   logic signed [15:0] b_q;
-  logic signed [31:0] square_a_i;
-  logic signed [31:0] square_a_q;
-  logic signed [31:0] square_b_i;
-  logic signed [31:0] square_b_q;
-  logic signed [31:0] cross_ii;
-  logic signed [31:0] cross_qq;
-  logic signed [31:0] cross_qi;
-  logic signed [31:0] cross_iq;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+  logic signed [16:0] difference_i;
+  logic signed [16:0] difference_q;
+  logic signed [16:0] turned_i;
+  logic signed [16:0] turned_q;
+  logic [32:0]        square [6];
   logic [7:0]         phasor_index;
   logic signed [13:0] phasor_i;
   logic signed [13:0] phasor_q;
   logic signed [13:0] weight_i;
   logic signed [13:0] weight_q;
-  logic signed [33:0] power;
+  logic [33:0]        sum_norm;
+  logic [33:0]        difference_norm;
+  logic [33:0]        turned_norm;
+  logic [35:0]        norm_sum;
+  logic [35:0]        norm_difference;
+  logic [33:0]        turned_delayed;
+  logic [34:0]        turned_excess;
+  logic [32:0]        power;
   logic signed [32:0] offset_i;
   logic signed [32:0] offset_q;
+  logic [95:0]        slope_rows_i;
+  logic [95:0]        slope_rows_q;
   logic signed [47:0] slope_product_i;
   logic signed [47:0] slope_product_q;
-  logic signed [33:0] power_delayed;
-  logic signed [32:0] offset_i_delayed;
-  logic signed [32:0] offset_q_delayed;
   logic signed [47:0] slope_term_i;
   logic signed [47:0] slope_term_q;
   logic               round_i;
   logic               round_q;
+  logic signed [47:0] term [5];
+  logic               term_valid [5];
+  logic               term_first [5];
+  logic               term_carry [5];
   logic signed [47:0] sum [5];
-  logic               sum_clock;
 
   // end of user
   logic [127:0]       word;
@@ -127,6 +138,8 @@ module srs_window (
   logic [6:0]         stored_shift;
   logic [6:0]         window_shift;
   logic signed [17:0] stored [5];
+  logic signed [17:0] stored_part [5];
+  logic signed [17:0] window_part [5];
   logic signed [18:0] total [5];
   logic [6:0]         total_scale;
   logic               total_wide;
@@ -295,12 +308,12 @@ module srs_window (
       stage_valid <= '0;
       stage_first <= '0;
     end else begin
-      stage_valid <= {stage_valid[7:1], window_read_valid};
-      stage_first <= {stage_first[7:1], read_first};
+      stage_valid <= {stage_valid[11:1], window_read_valid};
+      stage_first <= {stage_first[11:1], read_first};
     end
   end
 
-  for (genvar s = 3; s <= 7; s++) begin : gen_stage_gate
+  for (genvar s = 3; s <= 10; s++) begin : gen_stage_gate
     srs_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_valid[s] || !rst_n),
@@ -321,24 +334,39 @@ module srs_window (
     b_q <= zero_b ? '0 : align(tap[63:48], shift_b, half_mask_b, below_mask_b);
   end
 
-  // stage 5: products
+  // stage 5: sum, difference and a turned by 90 degrees
   always_ff @(posedge stage_clock[5]) begin
-    square_a_i <= a_i * a_i;
-    square_a_q <= a_q * a_q;
-    square_b_i <= b_i * b_i;
-    square_b_q <= b_q * b_q;
-    cross_ii <= b_i * a_i;
-    cross_qq <= b_q * a_q;
-    cross_qi <= b_q * a_i;
-    cross_iq <= b_i * a_q;
+    sum_i <= 17'(a_i) + 17'(b_i);
+    sum_q <= 17'(a_q) + 17'(b_q);
+    difference_i <= 17'(a_i) - 17'(b_i);
+    difference_q <= 17'(a_q) - 17'(b_q);
+    turned_i <= 17'(b_i) - 17'(a_q);
+    turned_q <= 17'(b_q) + 17'(a_i);
   end
 
-  // delay phasor, index (d - H) mod 256 of the tap in stage 6
+  // stage 6: squares
+  always_ff @(posedge stage_clock[6]) begin
+    square[0] <= square_of(sum_i);
+    square[1] <= square_of(sum_q);
+    square[2] <= square_of(difference_i);
+    square[3] <= square_of(difference_q);
+    square[4] <= square_of(turned_i);
+    square[5] <= square_of(turned_q);
+  end
+
+  // stage 7: squared norms
+  always_ff @(posedge stage_clock[7]) begin
+    sum_norm <= 34'(square[0]) + 34'(square[1]);
+    difference_norm <= 34'(square[2]) + 34'(square[3]);
+    turned_norm <= 34'(square[4]) + 34'(square[5]);
+  end
+
+  // delay phasor, index (d - H) mod 256 of the tap in stage 8
   always_ff @(posedge clk) begin
     if (!rst_n)
       phasor_index <= '0;
-    else if (stage_valid[5])
-      phasor_index <= stage_first[5] ? phasor_base : phasor_index + 8'd1;
+    else if (stage_valid[7])
+      phasor_index <= stage_first[7] ? phasor_base : phasor_index + 8'd1;
   end
 
   srs_phasor_rom u_phasor (
@@ -347,55 +375,113 @@ module srs_window (
     .phasor_q (phasor_q)
   );
 
-  // stage 6: power, offset and phasor
-  always_ff @(posedge stage_clock[6]) begin
-    power <= 34'(square_a_i) + 34'(square_a_q) + 34'(square_b_i) + 34'(square_b_q);
-    offset_i <= 33'(cross_ii) + 33'(cross_qq);
-    offset_q <= 33'(cross_qi) - 33'(cross_iq);
+  // stage 8: power, offset and phasor
+  assign norm_sum = 36'(sum_norm) + 36'(difference_norm);
+  assign norm_difference = 36'(sum_norm) - 36'(difference_norm);
+
+  always_ff @(posedge stage_clock[8]) begin
+    power <= norm_sum[33:1];
+    offset_i <= norm_difference[34:2];
+    turned_delayed <= turned_norm;
     weight_i <= phasor_i;
     weight_q <= phasor_q;
   end
 
-  // stage 7: slope products
-  always_ff @(posedge stage_clock[7]) begin
-    slope_product_i <= power * weight_i;
-    slope_product_q <= power * weight_q;
-    power_delayed <= power;
-    offset_i_delayed <= offset_i;
-    offset_q_delayed <= offset_q;
+  // stage 9: imaginary part of the offset, a stage after the power it needs
+  assign turned_excess = 35'(turned_delayed) - 35'(power);
+
+  always_ff @(posedge stage_clock[9])
+    offset_q <= 33'(signed'(turned_excess[34:1]));
+
+  // stage 9: slope products in carry-save form
+  always_ff @(posedge stage_clock[9]) begin
+    slope_rows_i <= phasor_product(power, weight_i);
+    slope_rows_q <= phasor_product(power, weight_q);
   end
 
-  // stage 8: accumulators, restarted by the first tap of a user. The slope's half-even rounding
-  // enters as the carry of the accumulating add.
+  // stage 10: slope products
+  always_ff @(posedge stage_clock[10]) begin
+    slope_product_i <= slope_rows_i[95:48] + slope_rows_i[47:0];
+    slope_product_q <= slope_rows_q[95:48] + slope_rows_q[47:0];
+  end
+
+  // The slope's half-even rounding enters as the carry of its accumulating add.
   assign slope_term_i = slope_product_i >>> 13;
   assign slope_term_q = slope_product_q >>> 13;
   assign round_i = slope_product_i[12] && (slope_product_i[13] || slope_product_i[11:0] != 12'd0);
   assign round_q = slope_product_q[12] && (slope_product_q[13] || slope_product_q[11:0] != 12'd0);
 
-  srs_clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (stage_valid[8] || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (sum_clock)
-  );
+  // accumulator terms: power and real offset in stage 9, imaginary offset in stage 10, slope in
+  // stage 11
+  assign term[0] = 48'(power);
+  assign term[1] = slope_term_i;
+  assign term[2] = slope_term_q;
+  assign term[3] = 48'(offset_i);
+  assign term[4] = 48'(offset_q);
+  assign term_valid[0] = stage_valid[9];
+  assign term_valid[1] = stage_valid[11];
+  assign term_valid[2] = stage_valid[11];
+  assign term_valid[3] = stage_valid[9];
+  assign term_valid[4] = stage_valid[10];
+  assign term_first[0] = stage_first[9];
+  assign term_first[1] = stage_first[11];
+  assign term_first[2] = stage_first[11];
+  assign term_first[3] = stage_first[9];
+  assign term_first[4] = stage_first[10];
+  assign term_carry[0] = 1'b0;
+  assign term_carry[1] = round_i;
+  assign term_carry[2] = round_q;
+  assign term_carry[3] = 1'b0;
+  assign term_carry[4] = 1'b0;
 
-  always_ff @(posedge sum_clock) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 5; k++)
-        sum[k] <= '0;
-    end else if (stage_first[8]) begin
-      sum[0] <= 48'(power_delayed);
-      sum[1] <= slope_term_i + 48'(round_i);
-      sum[2] <= slope_term_q + 48'(round_q);
-      sum[3] <= 48'(offset_i_delayed);
-      sum[4] <= 48'(offset_q_delayed);
-    end else begin
-      sum[0] <= sum[0] + 48'(power_delayed);
-      sum[1] <= sum[1] + slope_term_i + 48'(round_i);
-      sum[2] <= sum[2] + slope_term_q + 48'(round_q);
-      sum[3] <= sum[3] + 48'(offset_i_delayed);
-      sum[4] <= sum[4] + 48'(offset_q_delayed);
+  // Accumulators, restarted by the first tap of a user. Each adds its low 24 bits in the term's
+  // stage and its high 24 bits, with the low half's carry, one cycle later, because one 48-bit
+  // carry chain did not fit 904 ps.
+  for (genvar k = 0; k < 5; k++) begin : gen_sum
+    logic        low_clock;
+    logic        high_clock;
+    logic [24:0] low_next;
+    logic [23:0] low;
+    logic [23:0] high;
+    logic [23:0] high_term;
+    logic        high_carry;
+    logic        high_first;
+    logic        high_valid;
+
+    assign low_next = (term_first[k] ? 25'd0 : {1'b0, low}) + {1'b0, term[k][23:0]} + 25'(term_carry[k]);
+
+    srs_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (term_valid[k] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      low <= low_next[23:0];
+      high_carry <= low_next[24];
+      high_term <= term[k][47:24];
+      high_first <= term_first[k];
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        high_valid <= 1'b0;
+      else
+        high_valid <= term_valid[k];
+    end
+
+    srs_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_valid || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (high_clock)
+    );
+
+    always_ff @(posedge high_clock)
+      high <= (high_first ? 24'd0 : high) + high_term + 24'(high_carry);
+
+    assign sum[k] = {high, low};
   end
 
   // UE word, captured two cycles after the read
@@ -457,27 +543,29 @@ module srs_window (
     end
   end
 
-  // finish 4: add at the common scale; A >>> (r + Y - x) equals (A >>> r) >>> (Y - x)
-  for (genvar k = 0; k < 5; k++) begin : gen_total
-    logic signed [47:0] window_part;
-    logic signed [17:0] stored_part;
+  // finish 4: both sides at the common scale; A >>> (r + Y - x) equals (A >>> r) >>> (Y - x)
+  for (genvar k = 0; k < 5; k++) begin : gen_part
+    logic signed [47:0] shifted;
 
-    assign window_part = sum[k] >>> window_shift;
-    assign stored_part = stored[k] >>> stored_shift;
+    assign shifted = sum[k] >>> window_shift;
 
-    always_ff @(posedge finish_clock)
-      total[k] <= 19'(stored_part) + 19'(signed'(window_part[17:0]));
+    always_ff @(posedge finish_clock) begin
+      stored_part[k] <= stored[k] >>> stored_shift;
+      window_part[k] <= shifted[17:0];
+    end
   end
 
   always_ff @(posedge finish_clock)
     total_scale <= common_scale;
 
-  // finish 5: one renormalizing shift if any sum left 18 bits
+  // finish 5: add, and shift once more if any sum left 18 bits
   always_comb begin
     total_wide = 1'b0;
-    for (int k = 0; k < 5; k++)
+    for (int k = 0; k < 5; k++) begin
+      total[k] = 19'(stored_part[k]) + 19'(window_part[k]);
       if (total[k][18] != total[k][17])
         total_wide = 1'b1;
+    end
   end
 
   always_ff @(posedge finish_clock) begin
@@ -485,6 +573,78 @@ module srs_window (
       sums_out[18 * k +: 18] <= total_wide ? total[k][18:1] : total[k][17:0];
     sums_out[95:90] <= 6'(total_scale + 7'(total_wide));
   end
+
+  // Square of a 17-bit value. With m = |x| - s, where s is the sign, x^2 = m^2 + s * (2m + 1), and
+  // m^2 is summed from its folded partial products.
+  function automatic logic [32:0] square_of(input logic signed [16:0] value);
+    logic        sign;
+    logic [15:0] folded;
+    logic [32:0] row [17];
+    logic [32:0] accumulated;
+    sign = value[16];
+    folded = value[15:0] ^ {16{sign}};
+    for (int i = 0; i < 16; i++) begin
+      row[i] = '0;
+      if (folded[i])
+        row[i] = 33'(folded >> (i + 1)) << (2 * i + 2);
+      row[i][2 * i] = folded[i];
+    end
+    row[16] = sign ? {16'd0, folded, 1'b1} : '0;
+    accumulated = '0;
+    for (int i = 0; i < 17; i++)
+      accumulated = accumulated + row[i];
+    square_of = accumulated;
+  endfunction
+
+  // Power times a 14-bit phasor component, radix-4 Booth rows reduced by carry-save adders to
+  // two rows, returned as {carry row, sum row}. Each row carries its sign as an inverted top bit,
+  // and one constant row takes back the 2^34 that this adds per row.
+  function automatic logic [95:0] phasor_product(
+    input logic [32:0]        multiplicand,
+    input logic signed [13:0] multiplier
+  );
+    logic [47:0] row [9];
+    logic [2:0]  digit;
+    logic        negative;
+    logic [33:0] multiple;
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] third;
+    int          count;
+    int          groups;
+    row[7] = '0;
+    for (int i = 0; i < 7; i++) begin
+      digit = {multiplier[2 * i + 1], multiplier[2 * i], i == 0 ? 1'b0 : multiplier[2 * i - 1]};
+      negative = digit[2] && digit != 3'b111;
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {1'b0, multiplicand};
+        3'b011, 3'b100:                 multiple = {multiplicand, 1'b0};
+        default:                        multiple = '0;
+      endcase
+      row[i] = 48'({!negative, multiple ^ {34{negative}}}) << (2 * i);
+      row[7][2 * i] = negative;
+    end
+    row[8] = 48'd0 - (48'h1555 << 34);
+
+    count = 9;
+    while (count > 2) begin
+      groups = count / 3;
+      for (int g = 0; g < 3; g++) begin
+        if (g < groups) begin
+          first = row[3 * g];
+          second = row[3 * g + 1];
+          third = row[3 * g + 2];
+          row[2 * g] = first ^ second ^ third;
+          row[2 * g + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+      end
+      for (int r = 0; r < 9; r++)
+        if (r >= 3 * groups && r < count)
+          row[r - groups] = row[r];
+      count = count - groups;
+    end
+    phasor_product = {row[1], row[0]};
+  endfunction
 
   // Round half to even of a 16-bit value by 0 to 15 bits. The masks mark the half bit and the
   // bits below it, and are zero for no shift.
