@@ -29,11 +29,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place check-floorplan ci-flow clean-flow
+.PHONY: FORCE synth floorplan pdn scan place images check-floorplan ci-flow clean-flow
 
 # Synthesis
 $(STAGES)/synth.stamp: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) flow/config.mk constraints/func.sdc,$(DONT_USE_CELLS))
+	$(call content_stamp,design.json $(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS))
 
 $(STAGES)/kootenay_srs.v: $(STAGES)/synth.stamp
 	rm -rf $(ORFS_WORK)
@@ -74,12 +74,17 @@ pdn: $(STAGES)/pdn.odb
 scan: $(STAGES)/scan.odb
 place: $(STAGES)/place.odb
 
+# Pictures of the placed design, drawn offscreen
+images: $(STAGES)/place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(NUM_CORES) -gui -no_init -log $(STAGES)/images.log flow/images.tcl
+
 # Checks
 check-floorplan: $(STAGES)/place.odb
 	$(OPENROAD) -no_init -exit -log $(STAGES)/check_floorplan.log flow/check_floorplan.tcl
 
 ci-flow: $(STAGES)/place.odb
-	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(STAGES)/ci_checks.log flow/ci_checks.tcl
+	SDC_MODE=func $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_func.log flow/ci_checks.tcl
+	SDC_MODE=shift $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_shift.log flow/ci_checks.tcl
 	$(MAKE) check-floorplan
 
 clean-flow:

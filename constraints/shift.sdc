@@ -63,6 +63,10 @@ set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
+# The reset pins get an input delay only to be timed from a clocked start;
+# the bound below replaces their clock relation.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set resets [get_ports {core_rst_n ring_rst_n}]
 # Both reset pins are asynchronous and enter two-flop synchronizers in both
 # domains, so they are bounded by one core period.

@@ -28,6 +28,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Supplies of the port and repair buffers
+global_connect
+
 write_db build/flow/place.odb
 
 # Reports
