@@ -35,17 +35,17 @@ endef
 $(STAGES)/synth.stamp: FORCE
 	$(call content_stamp,design.json $(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS))
 
-$(STAGES)/kootenay_srs.v: $(STAGES)/synth.stamp
+$(STAGES)/1_synth.v: $(STAGES)/synth.stamp
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	  'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/kootenay_srs/base/synth_stat.txt $(STAGES)/synth_stat.txt
 
-synth: $(STAGES)/kootenay_srs.v
+synth: $(STAGES)/1_synth.v
 
 # Floorplan, power grid, scan and placement
-$(STAGES)/floorplan.stamp: $(STAGES)/kootenay_srs.v FORCE
+$(STAGES)/floorplan.stamp: $(STAGES)/1_synth.v FORCE
 	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl constraints/func.sdc)
 
 $(STAGES)/floorplan.odb: $(STAGES)/floorplan.stamp

@@ -11,7 +11,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 source flow/setup.tcl
 read_libraries
-read_verilog build/flow/kootenay_srs.v
+read_verilog build/flow/1_synth.v
 link_design kootenay_srs
 
 # Outline
