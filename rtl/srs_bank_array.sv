@@ -1,10 +1,10 @@
 // Eight data banks with the registers beside them
 //
-// Each bank's read and write ports are shared by the engine and by the ingest (writes) and the
-// window unit (reads), and engine_busy picks the engine. The muxes sit in front of the address,
-// data and mask registers, so every macro pin is driven straight from a register. Engine reads
-// are captured beside the bank with the symbol's half-word already selected and zero fill
-// applied, while a window read returns the whole word from one register three cycles on.
+// Each bank's ports are shared by the engine, the ingest (writes) and the window unit (reads),
+// and engine_busy picks the engine. The muxes sit in front of the registers, so every macro pin
+// is driven straight from a register. Engine reads are captured beside the bank with the
+// symbol's half-word selected and zero fill applied, and a window read returns the whole word
+// from one register three cycles after its index.
 module srs_bank_array (
   input  logic             clk,
   input  logic             rst_n,

@@ -53,8 +53,10 @@ module srs_engine #(
   logic                          datapath_enable;
   logic                          datapath_clk;
   logic [8:0]                    stage_valid;
-  logic [8:0][3:0]               stage_pass;
-  logic [8:0][CYCLE_BITS-1:0]    stage_cycle;
+  logic [6:0][3:0]               stage_pass;
+  logic [6:0][CYCLE_BITS-1:0]    stage_cycle;
+  logic [8:7]                    stage_pass_end;
+  logic [8:7]                    stage_last_pass;
 
   logic [BUTTERFLIES-1:0][8:0]   read_twiddle_angle;
   logic [7:0][LANES-1:0]         read_bank_hit;
@@ -114,11 +116,12 @@ module srs_engine #(
       length <= seq_length;
     end
 
-  // Block exponent. The last output of a pass leaves cycle 7 at least 8 cycles before the
-  // first output of the next pass enters cycle 6, so one shift register serves every pass.
+  // Block exponent. A pass's shift is set the cycle after the last output of the pass before
+  // has been flagged, and four cycles before the butterflies first copy it, so one register
+  // serves every pass.
   assign next_shift = peak[1] ? 2'd2 : {1'b0, peak[0]};
-  assign pass_finished = stage_valid[8] && stage_cycle[8] == CYCLE_BITS'(READ_CYCLES - 1);
-  assign transform_finished = pass_finished && stage_pass[8] == 4'd9;
+  assign pass_finished = stage_valid[8] & stage_pass_end[8];
+  assign transform_finished = pass_finished & stage_last_pass[8];
 
   always_comb begin
     result_peak = '0;
@@ -145,8 +148,8 @@ module srs_engine #(
       peak <= peak | result_peak;
     end
 
-  // Busy, done and the cycle count, from the cycle that forms the first read address to the
-  // cycle of the last write
+  // Busy, done and the cycle count. Busy covers the edges from the one that loads the first
+  // read address beside the banks to the one that writes the last point, so we count its cycles.
   always_ff @(posedge clk)
     if (!rst_n) begin
       busy <= 1'b0;
@@ -185,8 +188,12 @@ module srs_engine #(
       stage_valid <= {stage_valid[7:0], read_valid};
 
   always_ff @(posedge datapath_clk) begin
-    stage_pass <= {stage_pass[7:0], pass_index};
-    stage_cycle <= {stage_cycle[7:0], pass_cycle[CYCLE_BITS-1:0]};
+    stage_pass <= {stage_pass[5:0], pass_index};
+    stage_cycle <= {stage_cycle[5:0], pass_cycle[CYCLE_BITS-1:0]};
+    stage_pass_end[7] <= stage_cycle[6] == CYCLE_BITS'(READ_CYCLES - 1);
+    stage_pass_end[8] <= stage_pass_end[7];
+    stage_last_pass[7] <= stage_pass[6] == 4'd9;
+    stage_last_pass[8] <= stage_last_pass[7];
   end
 
   // Cycle -1: read addresses, registered beside the banks
