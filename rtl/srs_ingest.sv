@@ -24,6 +24,7 @@ module srs_ingest (
   input  logic         pass_pair,
   input  logic [2:0]   pass_antenna,
   input  logic [9:0]   last_index,
+  output logic [10:0]  slot_seq_length,
   output logic         slot_start,
   output logic         pass_written,
   output logic [1:0]   first_shift_a,
@@ -92,8 +93,10 @@ module srs_ingest (
   logic       keep;
   logic       error;
 
+  logic [9:0] slot_last_index;
+
   assign expected_user = {pass_comb, pass_pair, half, pass_antenna};
-  assign at_last = index == last_index;
+  assign at_last = index == slot_last_index;
   assign length_error = element_last ^ at_last;
   assign user_match = element_user == expected_user;
   assign start_match = aligned & (element_user == 7'd0);
@@ -150,6 +153,16 @@ module srs_ingest (
         aligned <= element_last;
     end
 
+  // Sequence length, sampled while at the slot boundary and held for the whole slot
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      slot_last_index <= '0;
+      slot_seq_length <= 11'd1;
+    end else if (mode_next == BOUNDARY) begin
+      slot_last_index <= last_index;
+      slot_seq_length <= {1'b0, last_index} + 11'd1;
+    end
+
   // Ready for cycle t+1 is decided in cycle t from the order state as it will stand after the
   // element now being checked, so the element on the pins is never seen by deep logic. With a
   // commit pending, ready also drops after any TLAST, because an order error on that element
@@ -157,7 +170,7 @@ module srs_ingest (
   logic ready_next;
   logic last_next;
 
-  assign last_next = half_next & (index_next == last_index);
+  assign last_next = half_next & (index_next == slot_last_index);
 
   always_comb begin
     ready_next = 1'b0;
