@@ -1,6 +1,6 @@
 // UE RAM port: clear after reset, then a lock arbiter for the window unit, the estimator and the
-// registers. A client raises request and keeps it for its whole read-modify-write; the grant is
-// taken only when the owner drops request, and a free port goes to the window unit first, then the
+// registers. A client raises request and keeps it for its whole read-modify-write, and the grant
+// moves only when the owner drops request. A free port goes to the window unit first, then the
 // estimator, then the registers. Every RAM pin comes straight from a register, so read data is on
 // ue_read_data two cycles after the client's enable cycle.
 module srs_ue_port (

@@ -80,7 +80,7 @@ module srs_window (
   logic [15:0] below_mask_a;
   logic [15:0] below_mask_b;
 
-  // tap pipeline, stage k is k cycles after the read; bank data arrives in stage 3
+  // tap pipeline, stage k being k cycles after the read, with bank data in stage 3
   logic [12:1] stage_valid;
   logic [12:1] stage_first;
   logic        stage_clock [3:10];
@@ -96,7 +96,7 @@ module srs_window (
   logic signed [16:0] difference_q;
   logic signed [16:0] turned_i;
   logic signed [16:0] turned_q;
-  logic [32:0]        square [6];
+  logic [67:0]        square [6];
   logic [7:0]         phasor_index;
   logic signed [13:0] phasor_i;
   logic signed [13:0] phasor_q;
@@ -114,6 +114,8 @@ module srs_window (
   logic signed [32:0] offset_q;
   logic [95:0]        slope_rows_i;
   logic [95:0]        slope_rows_q;
+  logic [13:0]        low_product_i;
+  logic [13:0]        low_product_q;
   logic signed [47:0] slope_product_i;
   logic signed [47:0] slope_product_q;
   logic signed [47:0] slope_term_i;
@@ -145,11 +147,11 @@ module srs_window (
   logic               total_wide;
   logic [95:0]        sums_out;
 
+  assign pipeline_busy = |stage_valid;
+
   // table walk, one entry a cycle, each entry registered before it is checked
   assign window_user_index = scan_index;
   assign entry_match = entry_live && entry[31] && entry[9:8] == comb;
-
-  assign pipeline_busy = |stage_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,7 +346,7 @@ module srs_window (
     turned_q <= 17'(b_q) + 17'(a_i);
   end
 
-  // stage 6: squares
+  // stage 6: squares in carry-save form
   always_ff @(posedge stage_clock[6]) begin
     square[0] <= square_of(sum_i);
     square[1] <= square_of(sum_q);
@@ -356,9 +358,9 @@ module srs_window (
 
   // stage 7: squared norms
   always_ff @(posedge stage_clock[7]) begin
-    sum_norm <= 34'(square[0]) + 34'(square[1]);
-    difference_norm <= 34'(square[2]) + 34'(square[3]);
-    turned_norm <= 34'(square[4]) + 34'(square[5]);
+    sum_norm <= add_four(square[0][33:0], square[0][67:34], square[1][33:0], square[1][67:34]);
+    difference_norm <= add_four(square[2][33:0], square[2][67:34], square[3][33:0], square[3][67:34]);
+    turned_norm <= add_four(square[4][33:0], square[4][67:34], square[5][33:0], square[5][67:34]);
   end
 
   // delay phasor, index (d - H) mod 256 of the tap in stage 8
@@ -399,17 +401,20 @@ module srs_window (
     slope_rows_q <= phasor_product(power, weight_q);
   end
 
-  // stage 10: slope products
+  // stage 10: slope products, and their half-even rounding from the low 14 bits alone
+  assign low_product_i = slope_rows_i[61:48] + slope_rows_i[13:0];
+  assign low_product_q = slope_rows_q[61:48] + slope_rows_q[13:0];
+
   always_ff @(posedge stage_clock[10]) begin
     slope_product_i <= slope_rows_i[95:48] + slope_rows_i[47:0];
     slope_product_q <= slope_rows_q[95:48] + slope_rows_q[47:0];
+    round_i <= low_product_i[12] && (low_product_i[13] || low_product_i[11:0] != 12'd0);
+    round_q <= low_product_q[12] && (low_product_q[13] || low_product_q[11:0] != 12'd0);
   end
 
   // The slope's half-even rounding enters as the carry of its accumulating add.
   assign slope_term_i = slope_product_i >>> 13;
   assign slope_term_q = slope_product_q >>> 13;
-  assign round_i = slope_product_i[12] && (slope_product_i[13] || slope_product_i[11:0] != 12'd0);
-  assign round_q = slope_product_q[12] && (slope_product_q[13] || slope_product_q[11:0] != 12'd0);
 
   // accumulator terms: power and real offset in stage 9, imaginary offset in stage 10, slope in
   // stage 11
@@ -448,7 +453,12 @@ module srs_window (
     logic        high_first;
     logic        high_valid;
 
-    assign low_next = (term_first[k] ? 25'd0 : {1'b0, low}) + {1'b0, term[k][23:0]} + 25'(term_carry[k]);
+    logic [25:0] low_wide;
+    logic [24:0] high_wide;
+
+    // The carry in rides on an extra low bit of both operands, which keeps one two-operand add.
+    assign low_wide = {1'b0, term_first[k] ? 24'd0 : low, term_carry[k]} + {1'b0, term[k][23:0], term_carry[k]};
+    assign low_next = low_wide[25:1];
 
     srs_clock_gate u_low_gate (
       .clk         (clk),
@@ -478,8 +488,10 @@ module srs_window (
       .gated_clk   (high_clock)
     );
 
+    assign high_wide = {high_first ? 24'd0 : high, high_carry} + {high_term, high_carry};
+
     always_ff @(posedge high_clock)
-      high <= (high_first ? 24'd0 : high) + high_term + 24'(high_carry);
+      high <= high_wide[24:1];
 
     assign sum[k] = {high, low};
   end
@@ -543,7 +555,7 @@ module srs_window (
     end
   end
 
-  // finish 4: both sides at the common scale; A >>> (r + Y - x) equals (A >>> r) >>> (Y - x)
+  // finish 4: both sides at the common scale, using A >>> (r + Y - x) = (A >>> r) >>> (Y - x)
   for (genvar k = 0; k < 5; k++) begin : gen_part
     logic signed [47:0] shifted;
 
@@ -574,26 +586,64 @@ module srs_window (
     sums_out[95:90] <= 6'(total_scale + 7'(total_wide));
   end
 
-  // Square of a 17-bit value. With m = |x| - s, where s is the sign, x^2 = m^2 + s * (2m + 1), and
-  // m^2 is summed from its folded partial products.
-  function automatic logic [32:0] square_of(input logic signed [16:0] value);
+  // Square of a 17-bit value as {carry row, sum row}, 34 bits each. With sign s and m = |x| - s
+  // (x with its bits inverted when negative), x^2 = m^2 + s * (2m + 1), and m^2 comes from its
+  // folded partial products.
+  function automatic logic [67:0] square_of(input logic signed [16:0] value);
     logic        sign;
     logic [15:0] folded;
-    logic [32:0] row [17];
-    logic [32:0] accumulated;
+    logic [33:0] row [17];
+    logic [33:0] first;
+    logic [33:0] second;
+    logic [33:0] third;
+    int          count;
+    int          groups;
     sign = value[16];
     folded = value[15:0] ^ {16{sign}};
     for (int i = 0; i < 16; i++) begin
       row[i] = '0;
       if (folded[i])
-        row[i] = 33'(folded >> (i + 1)) << (2 * i + 2);
+        row[i] = 34'(folded >> (i + 1)) << (2 * i + 2);
       row[i][2 * i] = folded[i];
     end
-    row[16] = sign ? {16'd0, folded, 1'b1} : '0;
-    accumulated = '0;
-    for (int i = 0; i < 17; i++)
-      accumulated = accumulated + row[i];
-    square_of = accumulated;
+    row[16] = sign ? {17'd0, folded, 1'b1} : '0;
+
+    count = 17;
+    while (count > 2) begin
+      groups = count / 3;
+      for (int g = 0; g < 5; g++) begin
+        if (g < groups) begin
+          first = row[3 * g];
+          second = row[3 * g + 1];
+          third = row[3 * g + 2];
+          row[2 * g] = first ^ second ^ third;
+          row[2 * g + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+      end
+      for (int r = 0; r < 17; r++)
+        if (r >= 3 * groups && r < count)
+          row[r - groups] = row[r];
+      count = count - groups;
+    end
+    square_of = {row[1], row[0]};
+  endfunction
+
+  // Sum of four 34-bit rows through two carry-save adders and one carry-propagate adder
+  function automatic logic [33:0] add_four(
+    input logic [33:0] first,
+    input logic [33:0] second,
+    input logic [33:0] third,
+    input logic [33:0] fourth
+  );
+    logic [33:0] sum_row;
+    logic [33:0] carry_row;
+    logic [33:0] next_sum;
+    logic [33:0] next_carry;
+    sum_row = first ^ second ^ third;
+    carry_row = ((first & second) | (first & third) | (second & third)) << 1;
+    next_sum = sum_row ^ carry_row ^ fourth;
+    next_carry = ((sum_row & carry_row) | (sum_row & fourth) | (carry_row & fourth)) << 1;
+    add_four = next_sum + next_carry;
   endfunction
 
   // Power times a 14-bit phasor component, radix-4 Booth rows reduced by carry-save adders to
