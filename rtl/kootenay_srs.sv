@@ -81,6 +81,7 @@ module kootenay_srs #(
   logic         pass_pair;
   logic [2:0]   pass_antenna;
   logic [9:0]   last_index;
+  logic [10:0]  slot_seq_length;
   logic         slot_start;
   logic         pass_written;
   logic [1:0]   first_shift_a;
@@ -272,6 +273,7 @@ module kootenay_srs #(
     .pass_pair          (pass_pair),
     .pass_antenna       (pass_antenna),
     .last_index         (last_index),
+    .slot_seq_length    (slot_seq_length),
     .slot_start         (slot_start),
     .pass_written       (pass_written),
     .first_shift_a      (first_shift_a),
@@ -347,7 +349,7 @@ module kootenay_srs #(
     .test_enable        (test_enable),
     .start              (engine_start),
     .half               (engine_half),
-    .seq_length         (seq_length),
+    .seq_length         (slot_seq_length),
     .first_shift        (engine_first_shift),
     .busy               (engine_busy),
     .done               (engine_done),

@@ -96,6 +96,8 @@ module srs_ring_node (
   assign burst_first = armed && in_valid && !storing && !discarding;
   assign burst_end = storing && !in_valid;
 
+  // In reset we keep sampling the input, so a packet that starts after the release is taken
+  // whole and a burst already running at the release is skipped to its end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= !in_valid;
