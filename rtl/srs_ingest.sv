@@ -94,9 +94,11 @@ module srs_ingest (
   logic       error;
 
   logic [9:0] slot_last_index;
+  logic       single_element;
+  logic [9:0] remaining;
 
   assign expected_user = {pass_comb, pass_pair, half, pass_antenna};
-  assign at_last = index == slot_last_index;
+  assign at_last = remaining == 10'd0;
   assign length_error = element_last ^ at_last;
   assign user_match = element_user == expected_user;
   assign start_match = aligned & (element_user == 7'd0);
@@ -158,10 +160,21 @@ module srs_ingest (
     if (!rst_n) begin
       slot_last_index <= '0;
       slot_seq_length <= 11'd1;
+      single_element <= 1'b1;
     end else if (mode_next == BOUNDARY) begin
       slot_last_index <= last_index;
       slot_seq_length <= {1'b0, last_index} + 11'd1;
+      single_element <= last_index == 10'd0;
     end
+
+  // Elements left in the symbol after the expected one, which keeps an incrementer out of ready
+  always_ff @(posedge clk)
+    if (!rst_n)
+      remaining <= '0;
+    else if (mode_next == BOUNDARY)
+      remaining <= last_index;
+    else if (keep)
+      remaining <= at_last ? slot_last_index : remaining - 10'd1;
 
   // Ready for cycle t+1 is decided in cycle t from the order state as it will stand after the
   // element now being checked, so the element on the pins is never seen by deep logic. With a
@@ -170,7 +183,14 @@ module srs_ingest (
   logic ready_next;
   logic last_next;
 
-  assign last_next = half_next & (index_next == slot_last_index);
+  always_comb begin
+    if (keep && at_last)
+      last_next = half_next & single_element;
+    else if (keep)
+      last_next = half_next & (remaining == 10'd1);
+    else
+      last_next = half_next & at_last;
+  end
 
   always_comb begin
     ready_next = 1'b0;
@@ -334,10 +354,10 @@ module srs_ingest (
     multiply_pass_end <= select_pass_end;
   end
 
-  logic signed [15:0] x_i;
-  logic signed [15:0] x_q;
-  logic signed [11:0] r_i;
-  logic signed [11:0] r_q;
+  logic [15:0] x_i;
+  logic [15:0] x_q;
+  logic [11:0] r_i;
+  logic [11:0] r_q;
 
   assign x_i = multiply_element[15:0];
   assign x_q = multiply_element[31:16];
@@ -345,15 +365,66 @@ module srs_ingest (
   assign r_q = multiply_sequence[23:12];
 
   // Product stage
-  logic               product_valid;
-  logic signed [27:0] product_ii;
-  logic signed [27:0] product_qq;
-  logic signed [27:0] product_qi;
-  logic signed [27:0] product_iq;
-  logic [9:0]         product_index;
-  logic               product_half;
-  logic               product_pass_end;
-  logic               product_clk;
+  // Both products of a component are formed as radix-4 Booth rows and reduced to a carry-save
+  // pair in this cycle, so that the next one holds only the carry-propagate addition. A row
+  // that is negated carries its +1 in a separate correction row.
+  function automatic logic [6:0][28:0] booth_rows(input logic [15:0] x, input logic [11:0] r,
+                                                  input logic subtract);
+    logic [28:0] single;
+    logic [28:0] magnitude;
+    logic [2:0]  digit;
+    logic        negative;
+    booth_rows = '0;
+    single = 29'($signed(x));
+    for (int j = 0; j < 6; j++) begin
+      digit = {r[2*j+1], r[2*j], (j == 0) ? 1'b0 : r[2*j-1]};
+      negative = digit[2] ^ subtract;
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = single;
+        3'b011, 3'b100:                 magnitude = single << 1;
+        default:                        magnitude = '0;
+      endcase
+      booth_rows[j] = (magnitude ^ {29{negative}}) << (2 * j);
+      booth_rows[6][2*j] = negative;
+    end
+  endfunction
+
+  function automatic logic [1:0][28:0] carry_save(input logic [13:0][28:0] rows);
+    logic [13:0][28:0] level;
+    logic [13:0][28:0] reduced;
+    int                count;
+    int                groups;
+    level = rows;
+    count = 14;
+    for (int step = 0; step < 6; step++) begin
+      reduced = '0;
+      groups = count / 3;
+      for (int g = 0; g < groups; g++) begin
+        reduced[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+        reduced[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
+                       | (level[3*g+1] & level[3*g+2])) << 1;
+      end
+      for (int i = 3 * groups; i < count; i++)
+        reduced[2*groups+i-3*groups] = level[i];
+      count = 2 * groups + count - 3 * groups;
+      level = reduced;
+    end
+    return level[1:0];
+  endfunction
+
+  logic [1:0][28:0] save_i;
+  logic [1:0][28:0] save_q;
+
+  assign save_i = carry_save({booth_rows(x_i, r_i, 1'b0), booth_rows(x_q, r_q, 1'b0)});
+  assign save_q = carry_save({booth_rows(x_q, r_i, 1'b0), booth_rows(x_i, r_q, 1'b1)});
+
+  logic             product_valid;
+  logic [1:0][28:0] product_i;
+  logic [1:0][28:0] product_q;
+  logic [9:0]       product_index;
+  logic             product_half;
+  logic             product_pass_end;
+  logic             product_clk;
 
   srs_clock_gate u_product_gate (
     .clk         (clk),
@@ -369,23 +440,21 @@ module srs_ingest (
       product_valid <= multiply_valid;
 
   always_ff @(posedge product_clk) begin
-    product_ii <= x_i * r_i;
-    product_qq <= x_q * r_q;
-    product_qi <= x_q * r_i;
-    product_iq <= x_i * r_q;
+    product_i <= save_i;
+    product_q <= save_q;
     product_index <= multiply_index;
     product_half <= multiply_half;
     product_pass_end <= multiply_pass_end;
   end
 
   // Sum stage
-  logic               sum_valid;
-  logic signed [28:0] sum_i;
-  logic signed [28:0] sum_q;
-  logic [9:0]         sum_index;
-  logic               sum_half;
-  logic               sum_pass_end;
-  logic               sum_clk;
+  logic        sum_valid;
+  logic [28:0] sum_i;
+  logic [28:0] sum_q;
+  logic [9:0]  sum_index;
+  logic        sum_half;
+  logic        sum_pass_end;
+  logic        sum_clk;
 
   srs_clock_gate u_sum_gate (
     .clk         (clk),
@@ -401,8 +470,8 @@ module srs_ingest (
       sum_valid <= product_valid;
 
   always_ff @(posedge sum_clk) begin
-    sum_i <= product_ii + product_qq;
-    sum_q <= product_qi - product_iq;
+    sum_i <= product_i[0] + product_i[1];
+    sum_q <= product_q[0] + product_q[1];
     sum_index <= product_index;
     sum_half <= product_half;
     sum_pass_end <= product_pass_end;
