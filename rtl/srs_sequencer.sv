@@ -76,16 +76,17 @@ module srs_sequencer (
   assign comb_last_pass = pass_pair & (pass_antenna == 3'd7);
   assign slot_last_pass = comb_last_pass & (pass_comb == 2'd3);
 
+  // The request still reads high in the cycle of the commit pulse and may in the one after it
+  assign commit_hold = commit_pending & !commit & !commit_blank;
+
   // A commit needs the ingest idle at the boundary, with no first element in flight, and an
   // estimator that has had time to raise busy after its last start.
   logic commit_ready;
 
-  // The request still reads high in the cycle of the commit pulse and may in the one after it
-  assign commit_hold = commit_pending & !commit & !commit_blank;
-
   assign commit_ready = (state == BOUNDARY) & commit_hold & stream_quiet & !slot_start
                       & !estimator_busy & !estimator_start & !estimator_recent;
 
+  // High from the cycle after the first element is checked, two cycles after it is accepted
   assign slot_in_progress = slot_running | slot_start;
 
   always_ff @(posedge clk)
