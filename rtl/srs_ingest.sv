@@ -366,25 +366,27 @@ module srs_ingest (
 
   // Product stage
   // Both products of a component are formed as radix-4 Booth rows and reduced to a carry-save
-  // pair in this cycle, so that the next one holds only the carry-propagate addition. A row
-  // that is negated carries its +1 in a separate correction row.
+  // pair in this cycle, so that the next one holds only the carry-propagate addition. Each row
+  // keeps 17 bits with its sign bit inverted instead of a sign extension, and the last row
+  // carries the constant that this costs together with the +1 of every negated row.
   function automatic logic [6:0][28:0] booth_rows(input logic [15:0] x, input logic [11:0] r,
                                                   input logic subtract);
-    logic [28:0] single;
-    logic [28:0] magnitude;
+    logic [16:0] magnitude;
+    logic [16:0] field;
     logic [2:0]  digit;
     logic        negative;
     booth_rows = '0;
-    single = 29'($signed(x));
+    booth_rows[6] = 29'h1aab0000;
     for (int j = 0; j < 6; j++) begin
       digit = {r[2*j+1], r[2*j], (j == 0) ? 1'b0 : r[2*j-1]};
       negative = digit[2] ^ subtract;
       case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = single;
-        3'b011, 3'b100:                 magnitude = single << 1;
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {x[15], x};
+        3'b011, 3'b100:                 magnitude = {x, 1'b0};
         default:                        magnitude = '0;
       endcase
-      booth_rows[j] = (magnitude ^ {29{negative}}) << (2 * j);
+      field = magnitude ^ {17{negative}};
+      booth_rows[j] = 29'({!field[16], field[15:0]}) << (2 * j);
       booth_rows[6][2*j] = negative;
     end
   endfunction
