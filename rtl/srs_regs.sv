@@ -98,6 +98,7 @@ module srs_regs (
   logic [USERS-1:0]    staging_write;
   logic [USERS-1:0]    staging_clock;
   logic [USERS-1:0][27:0] staging;
+  logic                reset_follow;
   logic                committed_clock;
   logic [USERS-1:0][27:0] committed;
 
@@ -357,20 +358,20 @@ module srs_regs (
     assign staging[u] = entry;
   end
 
-  // committed table, copied in one cycle
+  // Committed table, copied in one cycle. It has no reset of its own: we keep its gate open for
+  // one cycle after a core reset, when it copies the staging table that the reset has cleared.
+  always_ff @(posedge clk)
+    reset_follow <= !rst_n;
+
   srs_clock_gate u_committed_gate (
     .clk         (clk),
-    .enable      (commit || !rst_n),
+    .enable      (commit || !rst_n || reset_follow),
     .test_enable (test_enable),
     .gated_clk   (committed_clock)
   );
 
-  always_ff @(posedge committed_clock) begin
-    if (!rst_n)
-      committed <= '0;
-    else
-      committed <= staging;
-  end
+  always_ff @(posedge committed_clock)
+    committed <= staging;
 
   // table read ports
   function automatic logic [31:0] entry_word(input logic [27:0] entry);
