@@ -2,27 +2,29 @@
 //
 // The butterfly takes a and b from the read crossbar in cycle 2 and returns a' = a + b and
 // b' = (a - b) * W, each rounded half to even by the pass's shift and saturated, from registers
-// in cycle 7. W comes from an eighth-wave table, looked up in cycle 2 and unfolded in cycle 3.
-// We form the complex product from three real products, WI*(dI + dQ), dQ*(WI + WQ) and
-// dI*(WQ - WI), each split on the upper and lower bits of its twiddle operand, so that cycle 4
-// holds six short partial products and cycle 5 adds four of them for each component.
+// in cycle 7. W comes from an eighth-wave table, folded in cycle 1, looked up in cycle 2 and
+// unfolded in cycle 3. We form the rotation from three real products, WI*(dI + dQ),
+// dQ*(WI + WQ) and dI*(WQ - WI), kept in carry-save form through cycle 4 and added in cycle 5.
 module srs_butterfly (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        enable,
   input  logic [1:0]  shift,
+  input  logic [8:0]  twiddle_angle,
   input  logic [31:0] point_a,
   input  logic [31:0] point_b,
-  input  logic [8:0]  twiddle_angle,
   output logic [31:0] result_a,
   output logic [31:0] result_b,
   output logic [1:0]  peak
 );
 
   logic gated_clk;
+  logic [1:0]         local_shift;
 
-  logic               fold;
+  logic               fold_next;
   logic [7:0]         table_angle;
+  logic               fold;
+  logic               upper_early;
   logic [13:0]        table_cosine;
   logic [12:0]        table_sine;
 
@@ -47,20 +49,30 @@ module srs_butterfly (
   logic signed [13:0] twiddle_i;
   logic signed [14:0] twiddle_sum;
   logic signed [14:0] twiddle_difference;
-  logic [1:0]         sum_shift;
 
+  logic [31:0]        common_sum;
+  logic [31:0]        common_carry;
+  logic [31:0]        real_sum;
+  logic [31:0]        real_carry;
+  logic [31:0]        imaginary_sum;
+  logic [31:0]        imaginary_carry;
+  logic [31:0]        partial_i_sum;
+  logic [31:0]        partial_i_carry;
+  logic [31:0]        partial_q_sum;
+  logic [31:0]        partial_q_carry;
+
+  logic [18:0]        rounding_a_i;
+  logic [18:0]        rounding_a_q;
+  logic [31:0]        rotated_i_sum;
+  logic [31:0]        rotated_i_carry;
+  logic [31:0]        rotated_q_sum;
+  logic [31:0]        rotated_q_carry;
+
+  logic [30:0]        rotated_i;
+  logic [30:0]        rotated_q;
   logic [31:0]        rounded_a;
-  logic signed [24:0] common_high;
-  logic signed [24:0] common_low;
-  logic signed [24:0] real_high;
-  logic signed [24:0] real_low;
-  logic signed [24:0] imaginary_high;
-  logic signed [24:0] imaginary_low;
-
-  logic [31:0]        rotated_a;
-  logic signed [30:0] rotated_i;
-  logic signed [30:0] rotated_q;
-  logic [1:0]         product_shift;
+  logic [18:0]        rounding_b_i;
+  logic [18:0]        rounding_b_q;
 
   srs_clock_gate u_clock_gate (
     .clk         (clk),
@@ -69,10 +81,20 @@ module srs_butterfly (
     .gated_clk   (gated_clk)
   );
 
-  // Cycle 2: fold the angle into 0 to 128 and look up cos and sin. Above 128 the two swap.
-  assign fold = twiddle_angle[7] & |twiddle_angle[6:0];
-  assign table_angle = fold ? 8'd0 - twiddle_angle[7:0] : twiddle_angle[7:0];
+  // The pass's shift holds for a whole pass, so one local copy serves cycles 4 and 5.
+  always_ff @(posedge gated_clk)
+    local_shift <= shift;
 
+  // Cycle 1: fold the angle into 0 to 128. Above 128, cos and sin swap.
+  assign fold_next = twiddle_angle[7] & |twiddle_angle[6:0];
+
+  always_ff @(posedge gated_clk) begin
+    table_angle <= fold_next ? 8'd0 - twiddle_angle[7:0] : twiddle_angle[7:0];
+    fold <= fold_next;
+    upper_early <= twiddle_angle[8];
+  end
+
+  // Cycle 2: inputs and table entry
   srs_twiddle_rom u_twiddle_rom (
     .angle  (table_angle),
     .cosine (table_cosine),
@@ -86,7 +108,7 @@ module srs_butterfly (
     b_q <= point_b[31:16];
     cosine <= fold ? {1'b0, table_sine} : table_cosine;
     sine <= fold ? table_cosine : {1'b0, table_sine};
-    upper <= twiddle_angle[8];
+    upper <= upper_early;
   end
 
   // Cycle 3: add and subtract, and unfold the twiddle. W[t + 256] is (-sin, cos) of t. Only
@@ -107,34 +129,68 @@ module srs_butterfly (
     twiddle_difference <= twiddle_q_next - twiddle_i_next;
   end
 
-  // Cycle 4: round a', and partial products on the twiddle operands' halves
+  // Cycle 4: the three products in carry-save form, then two more full-adder rows for each
+  // component. The real part subtracts as ~sum + ~carry + 2, and the two carry rows' free
+  // low bits take the 2.
+  srs_carry_save_multiplier #(
+    .DATA_BITS   (18),
+    .FACTOR_BITS (14)
+  ) u_common_multiplier (
+    .data   (difference_sum),
+    .factor (twiddle_i),
+    .sum    (common_sum),
+    .carry  (common_carry)
+  );
+
+  srs_carry_save_multiplier #(
+    .DATA_BITS   (17),
+    .FACTOR_BITS (15)
+  ) u_real_multiplier (
+    .data   (difference_q),
+    .factor (twiddle_sum),
+    .sum    (real_sum),
+    .carry  (real_carry)
+  );
+
+  srs_carry_save_multiplier #(
+    .DATA_BITS   (17),
+    .FACTOR_BITS (15)
+  ) u_imaginary_multiplier (
+    .data   (difference_i),
+    .factor (twiddle_difference),
+    .sum    (imaginary_sum),
+    .carry  (imaginary_carry)
+  );
+
+  assign partial_i_sum = common_sum ^ common_carry ^ ~real_sum;
+  assign partial_i_carry = {majority(common_sum, common_carry, ~real_sum), 1'b1};
+  assign partial_q_sum = common_sum ^ common_carry ^ imaginary_sum;
+  assign partial_q_carry = {majority(common_sum, common_carry, imaginary_sum), 1'b0};
+
   always_ff @(posedge gated_clk) begin
-    rounded_a <= {round_sum(sum_q, sum_shift), round_sum(sum_i, sum_shift)};
-    common_high <= difference_sum * $signed(twiddle_i[13:7]);
-    common_low <= difference_sum * $signed({1'b0, twiddle_i[6:0]});
-    real_high <= difference_q * $signed(twiddle_sum[14:7]);
-    real_low <= difference_q * $signed({1'b0, twiddle_sum[6:0]});
-    imaginary_high <= difference_i * $signed(twiddle_difference[14:7]);
-    imaginary_low <= difference_i * $signed({1'b0, twiddle_difference[6:0]});
+    rounding_a_i <= prepare_sum(sum_i, local_shift);
+    rounding_a_q <= prepare_sum(sum_q, local_shift);
+    rotated_i_sum <= partial_i_sum ^ partial_i_carry ^ ~real_carry;
+    rotated_i_carry <= {majority(partial_i_sum, partial_i_carry, ~real_carry), 1'b1};
+    rotated_q_sum <= partial_q_sum ^ partial_q_carry ^ imaginary_carry;
+    rotated_q_carry <= {majority(partial_q_sum, partial_q_carry, imaginary_carry), 1'b0};
   end
 
-  // Cycle 5: complex combination, four terms to a component
+  // Cycle 5: carry-propagate addition, with the rounding position and round-up bit of b'
+  // chosen behind it. The products fit in 31 bits, so the sums modulo 2^32 are exact.
+  assign rotated_i = 31'(rotated_i_sum + rotated_i_carry);
+  assign rotated_q = 31'(rotated_q_sum + rotated_q_carry);
+
   always_ff @(posedge gated_clk) begin
-    rotated_a <= rounded_a;
-    rotated_i <= 31'($signed({common_high, 7'd0}) + 32'(common_low) - $signed({real_high, 7'd0}) - 32'(real_low));
-    rotated_q <= 31'($signed({common_high, 7'd0}) + 32'(common_low) + $signed({imaginary_high, 7'd0}) + 32'(imaginary_low));
+    rounded_a <= {finish(rounding_a_q), finish(rounding_a_i)};
+    rounding_b_i <= prepare_product(rotated_i, local_shift);
+    rounding_b_q <= prepare_product(rotated_q, local_shift);
   end
 
-  // Cycle 6: round b'
+  // Cycle 6: round and saturate b'
   always_ff @(posedge gated_clk) begin
-    result_a <= rotated_a;
-    result_b <= {round_product(rotated_q, product_shift), round_product(rotated_i, product_shift)};
-  end
-
-  // Local copies of the pass's shift, which holds for a whole pass
-  always_ff @(posedge gated_clk) begin
-    sum_shift <= shift;
-    product_shift <= shift;
+    result_a <= rounded_a;
+    result_b <= {finish(rounding_b_q), finish(rounding_b_i)};
   end
 
   // Peak flags, outside 14 bits in [0] and outside 15 bits in [1]
@@ -145,18 +201,17 @@ module srs_butterfly (
     return !(&top) && |top;
   endfunction
 
-  function automatic logic [15:0] saturate(input logic [18:0] value);
-    if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111)
-      return value[15:0];
-    else
-      return value[18] ? 16'h8000 : 16'h7fff;
+  function automatic logic [30:0] majority(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    logic [31:0] vote;
+    vote = (x & y) | (x & z) | (y & z);
+    return vote[30:0];
   endfunction
 
-  function automatic logic [15:0] round_sum(input logic signed [16:0] value, input logic [1:0] shift_by);
+  // Quotient of rhe(value, shift) in [18:1] and its round-up bit in [0]
+  function automatic logic [18:0] prepare_sum(input logic signed [16:0] value, input logic [1:0] shift_by);
     logic signed [16:0] quotient;
     logic               guard;
     logic               sticky;
-    logic               round_up;
     case (shift_by)
       2'd1: begin
         quotient = value >>> 1;
@@ -174,15 +229,14 @@ module srs_butterfly (
         sticky = 1'b0;
       end
     endcase
-    round_up = guard & (sticky | quotient[0]);
-    return saturate(19'(quotient) + 19'(round_up));
+    return {18'(quotient), guard & (sticky | quotient[0])};
   endfunction
 
-  function automatic logic [15:0] round_product(input logic signed [30:0] value, input logic [1:0] shift_by);
+  // The same for rhe(value, 13 + shift)
+  function automatic logic [18:0] prepare_product(input logic signed [30:0] value, input logic [1:0] shift_by);
     logic signed [17:0] quotient;
     logic               guard;
     logic               sticky;
-    logic               round_up;
     case (shift_by)
       2'd1: begin
         quotient = 18'(value >>> 14);
@@ -200,8 +254,17 @@ module srs_butterfly (
         sticky = |value[11:0];
       end
     endcase
-    round_up = guard & (sticky | quotient[0]);
-    return saturate(19'(quotient) + 19'(round_up));
+    return {quotient, guard & (sticky | quotient[0])};
+  endfunction
+
+  // Rounded quotient, saturated to 16 bits
+  function automatic logic [15:0] finish(input logic [18:0] rounding);
+    logic [18:0] value;
+    value = 19'($signed(rounding[18:1])) + 19'(rounding[0]);
+    if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111)
+      return value[15:0];
+    else
+      return value[18] ? 16'h8000 : 16'h7fff;
   endfunction
 
 endmodule

@@ -68,7 +68,6 @@ module srs_engine #(
   logic [7:0][6:0]               select_bank_address;
   logic [LANES-1:0][7:0]         select_point_hit;
   logic [LANES-1:0][7:0]         read_select;
-  logic [BUTTERFLIES-1:0][8:0]   twiddle_angle;
 
   logic [BUTTERFLIES-1:0][8:0]   write_twiddle_angle;
   logic [7:0][LANES-1:0]         write_bank_hit;
@@ -211,7 +210,7 @@ module srs_engine #(
     .bank_address  (bank_read_address)
   );
 
-  // Cycle 1: read crossbar selects and twiddle angles
+  // Cycle 1: read crossbar selects and twiddle angles, which the butterflies register
   srs_engine_address #(
     .LANES (LANES)
   ) u_select_address (
@@ -232,10 +231,8 @@ module srs_engine #(
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge datapath_clk)
     read_select <= select_point_hit;
-    twiddle_angle <= select_twiddle_angle;
-  end
 
   // Cycle 2: read crossbar
   srs_read_crossbar #(
@@ -246,16 +243,16 @@ module srs_engine #(
     .point_data (crossbar_points)
   );
 
-  // Cycles 2 to 6: butterflies
+  // Cycles 1 to 6: butterflies
   for (genvar l = 0; l < BUTTERFLIES; l++) begin : gen_butterfly
     srs_butterfly u_butterfly (
       .clk           (clk),
       .test_enable   (test_enable),
       .enable        (datapath_enable),
       .shift         (shift),
+      .twiddle_angle (select_twiddle_angle[l]),
       .point_a       (crossbar_points[2*l]),
       .point_b       (crossbar_points[2*l+1]),
-      .twiddle_angle (twiddle_angle[l]),
       .result_a      (results[2*l]),
       .result_b      (results[2*l+1]),
       .peak          (lane_peak[l])
