@@ -477,21 +477,17 @@ module srs_regs (
     endcase
   end
 
+  // The node reads the response only while acknowledge is high, so it needs no reset.
   srs_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (load_response || !rst_n),
+    .enable      (load_response),
     .test_enable (test_enable),
     .gated_clk   (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    if (!rst_n) begin
-      response_data <= '0;
-      response_nack <= 1'b0;
-    end else begin
-      response_data <= response_next;
-      response_nack <= nack_next;
-    end
+    response_data <= response_next;
+    response_nack <= nack_next;
   end
 
   // Sequence RAM port. The own access takes the port for one cycle after a cycle in which the
