@@ -4,6 +4,7 @@
     "rtl/srs_bank.sv",
     "rtl/srs_bank_array.sv",
     "rtl/srs_butterfly.sv",
+    "rtl/srs_carry_save_multiplier.sv",
     "rtl/srs_clock_gate.sv",
     "rtl/srs_cordic.sv",
     "rtl/srs_engine.sv",
