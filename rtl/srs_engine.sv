@@ -46,6 +46,7 @@ module srs_engine #(
   logic [1:0]                    shift;
   logic [1:0]                    peak;
   logic [1:0]                    next_shift;
+  logic [1:0]                    first_pass_shift;
   logic [11:0]                   cycle_count;
   logic                          pass_finished;
   logic                          transform_finished;
@@ -119,6 +120,9 @@ module srs_engine #(
   // has been flagged, and four cycles before the butterflies first copy it, so one register
   // serves every pass.
   assign next_shift = peak[1] ? 2'd2 : {1'b0, peak[0]};
+
+  // A first shift of 3 is outside the specification, and we take it as 2.
+  assign first_pass_shift = first_shift[1] ? 2'd2 : first_shift;
   assign pass_finished = stage_valid[8] & stage_pass_end[8];
   assign transform_finished = pass_finished & stage_last_pass[8];
 
@@ -134,8 +138,8 @@ module srs_engine #(
       exponent <= '0;
       peak <= '0;
     end else if (accepted) begin
-      shift <= first_shift;
-      exponent <= {3'd0, first_shift};
+      shift <= first_pass_shift;
+      exponent <= {3'd0, first_pass_shift};
       peak <= '0;
     end else if (pass_finished) begin
       peak <= '0;
