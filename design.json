@@ -24,6 +24,7 @@
     "rtl/srs_ue_port.sv",
     "rtl/srs_ue_ram.sv",
     "rtl/srs_window.sv",
+    "rtl/srs_window_taps.sv",
     "rtl/srs_write_crossbar.sv",
     "rtl/kootenay_srs.sv"
   ],
