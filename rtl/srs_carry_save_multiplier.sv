@@ -1,10 +1,10 @@
 // Signed multiplier that stops at two carry-save rows
 //
-// One partial-product row per factor bit is reduced by rows of full adders, three rows to two,
-// until two rows are left, whose sum is the product modulo 2^32. The carry-propagate addition
-// can then move to the next pipeline cycle. The sign row is negated as ~data plus one, and each
-// row keeps its own width with its sign bit inverted, while one constant row makes up for the
-// inversions, so that no row is sign-extended across the upper columns.
+// The factor is recoded into radix-4 Booth digits, one partial-product row each, and the rows
+// are reduced by full adders, three rows to two, until two rows are left, whose sum is the
+// product modulo 2^32. The carry-propagate addition can then move to the next pipeline cycle.
+// Each row keeps its own width with its sign bit inverted, and one constant row makes up for
+// the inversions and carries the +1 of every negated row, so no row is sign-extended.
 module srs_carry_save_multiplier #(
   parameter int DATA_BITS = 17,
   parameter int FACTOR_BITS = 15
@@ -15,28 +15,46 @@ module srs_carry_save_multiplier #(
   output logic [31:0]                   carry
 );
 
-  localparam int ROWS = FACTOR_BITS + 2;
+  localparam int DIGITS = (FACTOR_BITS + 1) / 2;
+  localparam int ROWS = DIGITS + 1;
   localparam int LEVELS = levels_for(ROWS);
-  localparam logic [31:0] OFFSET = 32'(-((64'd1 << (DATA_BITS - 1)) * ((64'd1 << FACTOR_BITS) - 1)));
+  localparam logic [31:0] OFFSET = 32'(-(((64'd1 << (2 * DIGITS)) - 1) / 3 << DATA_BITS));
 
+  logic [2*DIGITS:0]     recoded;
+  logic [DATA_BITS:0]    single;
+  logic [DATA_BITS:0]    double;
+  logic [DIGITS-1:0]     negative;
+  logic [31:0]           increments;
   logic [ROWS-1:0][31:0] partial;
 
-  // Partial products, each -s*2^(n-1) sign term written as (1 - s)*2^(n-1) with the
-  // -2^(n-1) gathered into the offset row
-  for (genvar j = 0; j < FACTOR_BITS; j++) begin : gen_row
-    logic [DATA_BITS-1:0] selected;
+  // Booth digits -2 to 2 from overlapping bit triples of the factor
+  assign recoded = {(2 * DIGITS)'(factor), 1'b0};
+  assign single = (DATA_BITS + 1)'(data);
+  assign double = {data, 1'b0};
 
-    if (j < FACTOR_BITS - 1) begin : gen_positive
-      assign selected = {DATA_BITS{factor[j]}} & data;
-    end else begin : gen_negative
-      assign selected = {DATA_BITS{factor[j]}} & ~data;
-    end
+  for (genvar j = 0; j < DIGITS; j++) begin : gen_row
+    logic [2:0]         triple;
+    logic               one;
+    logic               two;
+    logic [DATA_BITS:0] selected;
 
-    assign partial[j] = 32'({~selected[DATA_BITS-1], selected[DATA_BITS-2:0]}) << j;
+    assign triple = recoded[2*j+2:2*j];
+    assign one = triple[1] ^ triple[0];
+    assign two = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+    assign negative[j] = triple[2];
+    assign selected = (({(DATA_BITS + 1){one}} & single) | ({(DATA_BITS + 1){two}} & double)) ^ {(DATA_BITS + 1){negative[j]}};
+    assign partial[j] = 32'({~selected[DATA_BITS], selected[DATA_BITS-1:0]}) << (2 * j);
   end
 
-  assign partial[FACTOR_BITS] = factor[FACTOR_BITS-1] ? 32'd1 << (FACTOR_BITS - 1) : '0;
-  assign partial[FACTOR_BITS+1] = OFFSET;
+  // The sign terms' offset sits at bit DATA_BITS and up, the negated rows' +1 at even bits
+  // below it
+  always_comb begin
+    increments = '0;
+    for (int j = 0; j < DIGITS; j++)
+      increments[2*j] = negative[j];
+  end
+
+  assign partial[DIGITS] = OFFSET | increments;
 
   // Full-adder levels, three rows to two
   for (genvar level = 0; level < LEVELS; level++) begin : gen_level
