@@ -224,12 +224,21 @@ module srs_ingest (
       order_error <= error;
     end
 
-  // The port is claimed one cycle before the read that it may carry
+  // The port is claimed one cycle before the read that an element may carry. At the slot
+  // boundary only an element that can start a slot claims it, so that a stream of discards
+  // leaves the port to the register block.
+  logic aligned_next;
+  logic start_candidate;
+
+  assign aligned_next = element_valid ? element_last : aligned;
+  assign start_candidate = (mode_next == PHASE)
+                         | ((mode_next == BOUNDARY) & aligned_next & (s_axis_tuser == 7'd0));
+
   always_ff @(posedge clk)
     if (!rst_n)
       seq_port_busy <= 1'b0;
     else
-      seq_port_busy <= accept | element_valid | (mode == PHASE);
+      seq_port_busy <= (mode == PHASE) | keep | (accept & start_candidate);
 
   // Sequence read, one word for every four elements
   always_ff @(posedge clk)
