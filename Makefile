@@ -5,6 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 OPENROAD ?= openroad
+export PLACE_TIMING_DRIVEN ?= 1
 
 STAGES := build/flow
 ORFS_WORK := $(CURDIR)/build/orfs
@@ -29,7 +30,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place images check-floorplan ci-flow clean-flow
+.PHONY: FORCE synth floorplan pdn scan place images check-floorplan ci-flow ci-checks clean-flow
 
 # Synthesis
 $(STAGES)/synth.stamp: FORCE
@@ -64,7 +65,7 @@ $(STAGES)/scan.odb: $(STAGES)/scan.stamp
 	$(call openroad_stage,scan)
 
 $(STAGES)/place.stamp: $(STAGES)/scan.odb FORCE
-	$(call content_stamp,$< flow/place.tcl flow/pins.tcl flow/setup.tcl constraints/func.sdc)
+	$(call content_stamp,$< flow/place.tcl flow/pins.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,timing driven $(PLACE_TIMING_DRIVEN))
 
 $(STAGES)/place.odb: $(STAGES)/place.stamp
 	$(call openroad_stage,place)
@@ -82,10 +83,14 @@ images: $(STAGES)/place.odb
 check-floorplan: $(STAGES)/place.odb
 	$(OPENROAD) -no_init -exit -log $(STAGES)/check_floorplan.log flow/check_floorplan.tcl
 
-ci-flow: $(STAGES)/place.odb
+# CI: synthesis through placement, then its gates
+ci-flow:
+	$(MAKE) PLACE_TIMING_DRIVEN=0 ci-checks
+
+ci-checks: $(STAGES)/place.odb
 	SDC_MODE=func $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_func.log flow/ci_checks.tcl
 	SDC_MODE=shift $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_shift.log flow/ci_checks.tcl
-	$(MAKE) check-floorplan
+	$(OPENROAD) -no_init -exit -log $(STAGES)/check_floorplan.log flow/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(STAGES) $(ORFS_WORK)

@@ -57,9 +57,11 @@ set_output_delay {*}$ring_outside -max 4500 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # Test ports, south
-set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_outside -max 400 $test_in
-set_input_delay {*}$core_outside -min 0 $test_in
+# Scan enable and test mode are held in both sign-off modes. Only the layout
+# flow times them, from the clock edge, so that their trees get the period.
+set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

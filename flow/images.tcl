@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     gui::highlight_inst [$inst getName] [dict get $colours $unit]
   }
 }
-save_image -resolution 0.25 -area $area runs/place_layout.png
+save_image -resolution 0.35 -area $area runs/place_layout.png
 gui::clear_highlights -1
 
 # Congestion from a trial global route, which is not kept
@@ -32,5 +32,5 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file build/flow/place_congestion.rpt
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -resolution 0.25 -area $area runs/place_congestion.png
+save_image -resolution 0.35 -area $area runs/place_congestion.png
 exit

@@ -15,7 +15,14 @@ remove_buffers
 buffer_ports
 
 # Global placement
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# CI places by wirelength alone to stay near its time budget; none of its
+# checks depends on timing.
+set timing_driven $::env(PLACE_TIMING_DRIVEN)
+if {$timing_driven} {
+  global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+} else {
+  global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+}
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

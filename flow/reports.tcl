@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 # Timing at the slow corner
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
