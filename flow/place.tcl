@@ -15,8 +15,8 @@ remove_buffers
 buffer_ports
 
 # Global placement
-# CI places by wirelength alone to stay near its time budget; none of its
-# checks depends on timing.
+# CI places by wirelength alone and skips setup repair to stay near its time
+# budget; none of its checks depends on timing.
 set timing_driven $::env(PLACE_TIMING_DRIVEN)
 if {$timing_driven} {
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
@@ -27,6 +27,11 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout
 repair_design
+
+# Setup repair before the clock tree
+if {$timing_driven} {
+  repair_timing -setup -repair_tns 100
+}
 
 # Detailed placement
 set_placement_padding -global -left 0 -right 0
