@@ -59,9 +59,24 @@
       "tb/kootenay_srs_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=core_reset_short",
+      "+test=ring_reset",
+      "+test=ring_meetings",
+      "+test=order_errors",
+      "+test=fullscale",
+      "+test=zeros",
+      "+test=r1_gain",
+      "+test=r2_leak"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/srs_model.py",
