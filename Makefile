@@ -11,8 +11,9 @@ STAGES := build/flow
 ORFS_WORK := $(CURDIR)/build/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/kootenay_srs/base
 
-# The platform bars the scan flops and clock gates, and maps every flop to
-# DFFHQx4, which has no scan twin. Given here, since the platform overwrites it.
+# Replaces the platform's list, which also bars the clock gates. DFFHQx4 has
+# no scan twin, so flops map to DFFHQN instead. It goes on ORFS's command line
+# because the platform overwrites the variable.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -47,7 +48,7 @@ synth: $(STAGES)/1_synth.v
 
 # Floorplan, power grid, scan and placement
 $(STAGES)/floorplan.stamp: $(STAGES)/1_synth.v FORCE
-	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl constraints/func.sdc)
+	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl)
 
 $(STAGES)/floorplan.odb: $(STAGES)/floorplan.stamp
 	$(call openroad_stage,floorplan)
@@ -59,7 +60,7 @@ $(STAGES)/pdn.odb: $(STAGES)/pdn.stamp
 	$(call openroad_stage,pdn)
 
 $(STAGES)/scan.stamp: $(STAGES)/pdn.odb FORCE
-	$(call content_stamp,$< flow/scan.tcl flow/setup.tcl constraints/func.sdc)
+	$(call content_stamp,$< flow/scan.tcl)
 
 $(STAGES)/scan.odb: $(STAGES)/scan.stamp
 	$(call openroad_stage,scan)

@@ -30,7 +30,6 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-timing_setup
 
 set core_left $margin
 set core_right [expr {$margin + $core_width}]
