@@ -76,8 +76,8 @@ cells                         95,595 (64,871 logic, 10,697 flops,
 threshold voltages            43.5% LVT, 56.3% RVT, 0.2% SLVT
 global route                  no overflow, 18.1% of M2 to M7,
                               745 mm of wire
-scan                          15 core chains of 706 flops and one
-                              ring chain of 113
+scan                          15 core chains of 700 to 706 flops
+                              and one ring chain of 113
 ============================  =====================================
 
 The four failing endpoints are in the window's tap pipeline
