@@ -95,3 +95,28 @@ ci-checks: $(STAGES)/place.odb
 
 clean-flow:
 	rm -rf $(STAGES) $(ORFS_WORK)
+
+# Verification and sign-off
+.PHONY: model-check vectors fourstate bench early signoff-function ci
+
+model-check:
+	python3 model/check_schedule.py
+	python3 model/gen_cases.py --check
+
+vectors:
+	python3 model/gen_cases.py
+
+fourstate:
+	checks/fourstate.sh
+
+bench:
+	signoff run signoff/kootenay_srs.toml --only lock,design,bench --out build/signoff/bench
+
+signoff-function:
+	signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(STAGES)/place.odb
+	signoff run signoff/kootenay_srs.toml --early $(STAGES)/place.odb --out build/signoff/early
+
+ci:
+	checks/ci.sh
