@@ -44,6 +44,7 @@ module kootenay_srs_tb;
 
   // Bench limits
   localparam int RING_TIMEOUT = 400;
+  localparam int REGISTER_TIMEOUT = 60;
   localparam int QUIET_TIMEOUT = 60;
   localparam int RESET_GRACE_EDGES = 3;
   localparam int MAX_CONFIG = 1024;
@@ -485,6 +486,9 @@ module kootenay_srs_tb;
     bit got;
     logic [127:0] bytes;
     int length;
+    // A register answers within about 30 ring cycles, a RAM access within about 200
+    if (timeout_cycles == RING_TIMEOUT && (address < ADDRESS_SEQUENCE || address == ADDRESS_DROPS))
+      timeout_cycles = REGISTER_TIMEOUT;
     ring_acquire();
     if (received_lengths.size() != 0)
       fail($sformatf("unexpected ring packet %h before %s", received_bytes[0],
@@ -616,7 +620,6 @@ module kootenay_srs_tb;
     end
   endtask
 
-  // Element stream and report sink of one case
   // The stream may stop after the passes of the first combs, with the reports of those combs
   task automatic start_stream(input int gap_percent, input int mode, input int combs = 4);
     int element_limit;
@@ -906,7 +909,6 @@ module kootenay_srs_tb;
   endtask
 
   task automatic test_core_reset();
-    logic [31:0] drops;
     logic [1:0] response;
     logic [31:0] data;
     load_case("short");
@@ -977,7 +979,6 @@ module kootenay_srs_tb;
   task automatic test_core_reset_short();
     logic [1:0] response;
     logic [31:0] data;
-    logic [31:0] drops;
     load_case("short");
     power_on();
 
@@ -1201,7 +1202,6 @@ module kootenay_srs_tb;
     int length;
     int ue_written [$];
     int ue_word;
-    int last_pass_end;
     load_case("short");
     power_on();
     configure();
@@ -1267,7 +1267,6 @@ module kootenay_srs_tb;
 
     // UE RAM words that no user owns, written and read while the window unit and the
     // estimator run on the others
-    last_pass_end = 16 * 2 * expected_sequence_length;
     ue_word = 100;
     while (report_next < reports_expected) begin
       for (int j = 0; j < 4; j++)
