@@ -389,9 +389,32 @@ columns 3 and 4 facing channel B (banks 4 to 7). The crossbars, butterflies and 
 in bands north and south of the cluster. Signals route on M1 to M7, and M8 and M9 carry power
 only.
 
+The outline was derived from the first synthesis of the full RTL:
+
+==========================================  ===============
+item                                        area, um2
+==========================================  ===============
+standard cells (97,495 cells)               12,360
+scan flops, 10,714 x 0.0729 um2 more        781
+taps                                        100
+macros (2 x 1,404.5 + 8 x 280.9)            5,056
+total                                       18,300
+core at 46%                                 39,780
+==========================================  ===============
+
+The core height is a whole number of 2.16 um steps (75), so that the corner RAMs stand flush with
+the core edges and their pins fall on M4 tracks. That gives a core of 245.16 x 162.00 um, and a
+2.16 um margin on every side gives a die of 249.48 x 166.32 um. Every macro has a 2.16 um halo, and
+each pin channel of the bank cluster is 20 um wide. The plan's estimate was 190 x 127 um for
+52,000 cells; the synthesized design has 1.8 times as many cells, for the reasons given in the
+run record on size and lane count. The outline is fixed at RTL freeze, which has not been
+declared yet.
+
 Throughput
 ----------
 
 At 8 lanes and L = 816 a pass takes about 2*816 + 2*1,361 + 1,032 + 30 = 5,416 cycles, so the 64
 passes of a slot take about 347,000 of the 553,000 cycles in 0.5 ms. At 4 lanes a pass takes about
-7,976 cycles and the slot about 510,000.
+7,976 cycles and the slot about 510,000. The window unit spends about 20 cycles on each user
+beyond its taps, for its read-modify-write of the UE word, so the workload slot of 48 users takes
+364,077 cycles in the testbench's workload run.

@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner (SS, 0.63 V,
+100 C) with OCV and uncertainty, before the clock tree (ideal clocks). Hold, overflow and DRC
+are given once the run reaches them. Area is standard-cell area after placement, without the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS, ps
+     - TNS, ns
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area, um2
+     - record
+   * - first full RTL, hierarchical
+     - 3f6839d
+     - placement, no setup repair
+     - -212.0
+     - -263.8
+     - not run
+     - not run
+     - not run
+     - 97,495 synthesized
+     - 12,360 synthesized
+     - first_placement.rst
+   * - first full RTL, flat
+     - 3f6839d
+     - placement, no setup repair
+     - -430.8
+     - -641.4
+     - not run
+     - not run
+     - not run
+     - 89,006 synthesized
+     - 11,460 synthesized
+     - first_placement.rst
+   * - first full RTL, setup repair
+     - 3f6839d
+     - placement
+     - -30.8
+     - -3.7
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - first_placement.rst
+   * - carry-save butterflies, window split
+     - b66d8d4
+     - placement, trial global route
+     - -3.9
+     - -0.008
+     - not run
+     - 0
+     - not run
+     - 95,595 placed
+     - 11,785 synthesized
+     - first_placement.rst
