@@ -45,9 +45,19 @@ placed design has 95,595 cells including 4,880 taps.
 Mapping
 -------
 
-One synthesis with the flow's own ABC pass in place of ``-noabc`` gave 90,724 cells, 2.4% fewer
-(run in a scratch copy of b72cc77 with only ``SYNTH_ARGS`` changed), so the size comes from the
-architecture and not from the mapping.
+One run with Yosys's own ABC pass in synthesis, in place of ``-noabc``, was taken through
+placement in a scratch copy of b72cc77 with only ``SYNTH_ARGS`` changed:
+
+==============  ========  =========  ========  =====
+synthesis       cells     WNS, ps    TNS, ps   SLVT
+==============  ========  =========  ========  =====
+``-noabc``      92,988    -3.9       -8.3      0.2%
+with ABC pass   90,724    -39.0      -266.5    1.4%
+==============  ========  =========  ========  =====
+
+The ABC pass saves 2.4% of the cells and loses 35 ps, so the size comes from the architecture and
+not from the mapping, and we keep ``-noabc``. (The ``-noabc`` row is b66d8d4; b72cc77 differs only
+in the ingest's port claim at the slot boundary.)
 
 What was not tried: reducing the window's throughput below one tap a cycle, or a CORDIC with
 two iterations a stage. Either would change the plan's pipeline and needs its own review.
