@@ -44,14 +44,19 @@ Element stream
 The order of symbols in a slot and the checks on TUSER and TLAST are in the specification (Slot
 structure and Order checking). ``s_axis_tready`` is high only in the ingest phases, while
 ``CONTROL.enable`` is set, and at the slot boundary once any pending commit has been carried out.
-At the slot boundary ready stays high while mismatching elements are discarded. An element that
+At the slot boundary ready stays high while mismatching elements are discarded, except that
+while a commit is pending ready drops for one cycle after every element with TLAST, so that a new
+slot never starts past a pending commit. An order error on a slot's first element is counted and
+starts no slot. An element that
 breaks the order is accepted, discarded, counted in ``ORDER_ERRORS``, and sends the block back to
 the slot boundary.
 
 Report stream
 -------------
 
-One 64-bit report leaves for each enabled user of a comb after that comb's last pass. The field
+One 64-bit report leaves for each enabled user of a comb after that comb's last pass. The FIFO
+holds 8 reports, counting the one on ``rpt_data``, and the estimator takes the UE RAM for a user
+only when the FIFO has room, so a held report stream never holds the window unit. The field
 map is in the specification (Report). Reports of one comb leave in user-table order, and combs in
 slot order. While ``rpt_ready`` is low the 8-entry FIFO fills and then the estimator waits. The
 datapath runs on until the estimator is needed for the next comb, so a held report stream can
@@ -102,8 +107,8 @@ Bursts that the node drops, and counts in its drop counter (address 0xFFFF):
   while an access of its own is pending in the core.
 
 After a ring reset the node parses and forwards nothing until ``ring_in_valid`` has been low for
-one cycle, so a burst cut by the reset is never taken for a packet. ``ring_out_valid`` is low
-during the reset.
+one cycle, so a burst cut by the reset is never taken for a packet. Such a burst is ignored, not
+counted. ``ring_out_valid`` is low during the reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -136,6 +141,10 @@ address            kind  reset        contents
 read address into the address register to the edge that writes its last point into a bank, both
 included: 1,361 at 8 lanes.
 
+``CONTROL`` keeps bits [5:0], and other bits written are ignored. A read of ``COMMIT`` returns 0.
+A response to a write carries the written data, for NACK as well as ACK, and a NACKed read
+returns 0.
+
 User entry:
 
 =========  =====================================================
@@ -158,8 +167,11 @@ RAM parts
 Part j of a RAM word is bits [32*j +: 32]. A read returns part j of the word as it is in the RAM.
 A write of a part is held in the node's staging register for that part; a write of the last part
 (part 2 of a sequence word, part 3 of a UE word) writes the whole word from the held parts and
-this one. The held parts are cleared by a core reset. A write to part 3 of a sequence word is
-answered with NACK.
+this one. The held parts are cleared by a core reset. There is one holding register for each
+part, shared by the two RAMs, so the parts of one word must be written in a run without an access
+to the other RAM's parts in between. A read or write of part 3 of a sequence word is answered with
+NACK. A sequence-word write of any part during a slot is answered with NACK, and so is one that is
+still waiting for the port when a slot starts.
 
 Meetings
 --------
