@@ -64,3 +64,14 @@ macros.
      - 95,595 placed
      - 11,785 synthesized
      - first_placement.rst
+   * - synthesis with the ABC pass
+     - b72cc77
+     - placement
+     - -39.0
+     - -0.267
+     - not run
+     - not run
+     - not run
+     - 90,724 synthesized
+     -
+     - size_and_lanes.rst
