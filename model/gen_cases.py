@@ -253,6 +253,35 @@ def case_order_errors():
     return writes, elements
 
 
+def case_exact():
+    length = 128
+    rng = random.Random(801)
+    sequence = base_sequence(length, 17)
+    entries = [model.make_user_entry((53 * u + 7) % 256, 0, start, size)
+               for u, (start, size) in enumerate(tiled_windows(24))]
+    entries.append(model.make_user_entry(250, 1, 0, 128))
+
+    # Sparse unit elements keep every tap near 5 and every UE sum below 2^17, so that no
+    # exponent shift or normalization hides a one-LSB tap error
+    def element():
+        return tuple(rng.choice((-1, 1)) if rng.random() < 0.2 else 0 for _ in range(2))
+
+    def comb0_passes():
+        elements = []
+        for pass_index in range(16):
+            for half in range(2):
+                tuser = model.expected_tuser(pass_index, half)
+                elements += symbol_elements([element() for _ in range(length)], tuser)
+        return elements
+
+    # Comb 0 twice, cut by a TUSER error, so that every user is estimated again from its loop state
+    elements = comb0_passes()
+    elements.append((model.pack_point((1, 0)), 0x7F, True))
+    elements += comb0_passes()
+    writes = config_writes(0x19, length, sequence, entries)
+    return writes, elements
+
+
 CASES = {
     "workload": case_workload,
     "short": case_short,
@@ -261,6 +290,7 @@ CASES = {
     "r1_gain": case_r1_gain,
     "r2_leak": case_r2_leak,
     "order_errors": case_order_errors,
+    "exact": case_exact,
 }
 
 
@@ -269,6 +299,19 @@ CASES = {
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
+
+
+def ue_words(block):
+    """Final UE RAM words of the UE numbers in the committed table, with the comb of their entry."""
+    lines = []
+    seen = set()
+    for entry in block.registers.committed:
+        user = model.user_entry(entry)
+        if entry == 0 or user["ue"] in seen:
+            continue
+        seen.add(user["ue"])
+        lines.append(f"{user['comb']:02x}{user['ue']:02x}{block.registers.ue_words[user['ue']]:032x}")
+    return lines
 
 
 def expectation(name, writes, elements, block):
@@ -325,8 +368,11 @@ def generate(name, directory):
     element_lines.append(f"{1 << 40:012x}")
     write_lines(os.path.join(folder, "elements.hex"), element_lines)
     write_lines(os.path.join(folder, "reports.hex"), [f"{r:016x}" for r in block.reports])
+    words = ue_words(block)
+    write_lines(os.path.join(folder, "ue_words.hex"), words)
     write_lines(os.path.join(folder, "counts.hex"),
-                [f"{len(writes):08x}", f"{len(elements):08x}", f"{len(block.reports):08x}"])
+                [f"{len(writes):08x}", f"{len(elements):08x}", f"{len(block.reports):08x}",
+                 f"{len(words):08x}"])
     write_lines(os.path.join(folder, "expect.txt"), expectation(name, writes, elements, block))
     return block, writes, elements
 
