@@ -75,7 +75,8 @@
       "+test=fullscale",
       "+test=zeros",
       "+test=r1_gain",
-      "+test=r2_leak"
+      "+test=r2_leak",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

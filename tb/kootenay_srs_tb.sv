@@ -132,8 +132,10 @@ module kootenay_srs_tb;
   logic [47:0] config_words [0:MAX_CONFIG-1];
   logic [47:0] element_words [0:MAX_ELEMENTS-1];
   logic [63:0] report_words [0:MAX_REPORTS-1];
-  logic [31:0] case_counts [0:2];
+  logic [31:0] case_counts [0:3];
+  logic [143:0] ue_expected [0:255];
   int config_count;
+  int ue_expected_count;
   int element_count;
   int report_count;
   string case_name;
@@ -143,6 +145,10 @@ module kootenay_srs_tb;
   int expected_transform_cycles;
   int expected_sequence_length;
   int timing_gain_shift;
+
+  // UE words compared at the end of a run: users of combs below ue_check_combs against the case
+  int ue_check_combs = 4;
+  bit ue_check_clear = 1'b0;
 
   task automatic require_file(input string path);
     int handle;
@@ -166,12 +172,17 @@ module kootenay_srs_tb;
     require_file({folder, "/elements.hex"});
     require_file({folder, "/reports.hex"});
     require_file({folder, "/expect.txt"});
+    require_file({folder, "/ue_words.hex"});
     $readmemh({folder, "/counts.hex"}, case_counts);
     config_count = int'(case_counts[0]);
     element_count = int'(case_counts[1]);
     report_count = int'(case_counts[2]);
-    if (config_count > MAX_CONFIG || element_count > MAX_ELEMENTS || report_count > MAX_REPORTS)
+    ue_expected_count = int'(case_counts[3]);
+    if (config_count > MAX_CONFIG || element_count > MAX_ELEMENTS || report_count > MAX_REPORTS ||
+        ue_expected_count > 256)
       fail($sformatf("case %s is larger than the bench arrays", name));
+    if (ue_expected_count > 0)
+      $readmemh({folder, "/ue_words.hex"}, ue_expected, 0, ue_expected_count - 1);
     $readmemh({folder, "/config.hex"}, config_words, 0, config_count - 1);
     $readmemh({folder, "/elements.hex"}, element_words, 0, element_count);
     if (report_count > 0)
@@ -294,8 +305,19 @@ module kootenay_srs_tb;
   logic report_waiting = 1'b0;
   logic [63:0] report_waiting_data;
 
+  // Reports of UE numbers from skip_ue_first on (skip_ue_count of them) come from users added
+  // to the case; their values are not defined by the case and only their comb is checked
+  int skip_ue_first = 0;
+  int skip_ue_count = 0;
+  int reports_skipped = 0;
+
   always @(posedge core_clk) begin
-    if (sink_enabled && rpt_valid === 1'b1 && rpt_ready) begin
+    if (sink_enabled && rpt_valid === 1'b1 && rpt_ready &&
+        int'(rpt_data[7:0]) >= skip_ue_first && int'(rpt_data[7:0]) < skip_ue_first + skip_ue_count) begin
+      if (rpt_data[9:8] !== 2'd0)
+        mismatch($sformatf("report %016h of an added user carries the wrong comb", rpt_data));
+      reports_skipped <= reports_skipped + 1;
+    end else if (sink_enabled && rpt_valid === 1'b1 && rpt_ready) begin
       if (report_next >= reports_expected)
         mismatch($sformatf("unexpected report %016h after %0d reports", rpt_data, report_next));
       else if (rpt_data !== report_words[report_next])
@@ -581,7 +603,7 @@ module kootenay_srs_tb;
   endtask
 
   // Configuration writes of the case; CONTROL goes last so that no slot starts on a partial setup
-  task automatic configure();
+  task automatic configure(input bit commit = 1'b1);
     logic [31:0] control;
     bit has_control;
     has_control = 1'b0;
@@ -589,7 +611,7 @@ module kootenay_srs_tb;
       if (config_words[i][47:32] == ADDRESS_CONTROL) begin
         control = config_words[i][31:0];
         has_control = 1'b1;
-      end else
+      end else if (commit || config_words[i][47:32] != ADDRESS_COMMIT)
         ring_write(config_words[i][47:32], config_words[i][31:0]);
     end
     if (has_control)
@@ -742,6 +764,122 @@ module kootenay_srs_tb;
                          report[63:54], part0[17:8]));
   endtask
 
+  // Final UE words of the case's users, every bit. Users of combs from `combs` on were never
+  // served and read zero, as does every user when `clear` is set.
+  task automatic check_ue_words(input int combs, input bit clear);
+    logic [127:0] expected;
+    logic [31:0] part;
+    logic [7:0] ue;
+    for (int i = 0; i < ue_expected_count; i++) begin
+      ue = ue_expected[i][135:128];
+      expected = ue_expected[i][127:0];
+      if (clear || int'(ue_expected[i][143:136]) >= combs)
+        expected = '0;
+      for (int j = 0; j < 4; j++) begin
+        ring_read(ADDRESS_UE + {6'd0, ue, 2'(j)}, part);
+        if (part !== expected[32*j +: 32])
+          mismatch($sformatf("UE %0d part %0d: expected %08h, got %08h", ue, j,
+                             expected[32*j +: 32], part));
+      end
+    end
+    $display("INFO %0d UE words checked", ue_expected_count);
+  endtask
+
+  // Every UE word reads zero after the clear; one part of each word is read
+  task automatic check_ue_clear();
+    logic [31:0] part;
+    for (int u = 0; u < 256; u++) begin
+      ring_read(ADDRESS_UE + 16'(4 * u + u % 4), part);
+      if (part !== 32'd0)
+        mismatch($sformatf("UE %0d part %0d reads %08h after the clear", u, u % 4, part));
+    end
+  endtask
+
+  // Loop state written to users of the comb in progress reads back exactly, because the access
+  // waits for any open read-modify-write and the window unit keeps the loop state
+  int loop_state_writes = 0;
+
+  task automatic write_loop_state_during_windows(input int first_ue, input int last_position);
+    logic [31:0] pattern;
+    logic [31:0] part;
+    logic [15:0] address;
+    int k;
+    k = 0;
+    while (driver_position < last_position) begin
+      address = ADDRESS_UE + 16'(4 * (first_ue + k % 3) + 3);
+      pattern = {16'h5A00 + 16'(k), 16'hA5FF - 16'(k)};
+      ring_write(address, pattern);
+      ring_read(address, part);
+      if (part !== pattern)
+        mismatch($sformatf("UE %0d loop state reads %08h right after the write of %08h",
+                           first_ue + k % 3, part, pattern));
+      k++;
+      wait_ring_cycles($urandom_range(7));
+    end
+    loop_state_writes = k;
+  endtask
+
+  // Ring reset while a RAM access waits in the core, for the UE RAM clear after a core reset
+  // (delay ring cycles after it) or for an ingest phase (delay < 0). The next request, a read
+  // of ID or a write of staging entry 47, must be answered and performed as itself, and nothing
+  // else may follow.
+  int ring_reset_trials = 0;
+
+  task automatic ring_reset_during_ram_wait(input int delay, input bit write_next);
+    bit got;
+    logic [127:0] bytes;
+    int length;
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [15:0] address;
+    logic [1:0] command;
+    logic [15:0] next_address;
+    logic [31:0] next_data;
+    ring_reset_trials++;
+    address = ADDRESS_SEQUENCE + 16'h0015;
+    command = write_next ? COMMAND_WRITE : COMMAND_READ;
+    next_address = write_next ? ADDRESS_STAGING + 16'd47 : ADDRESS_ID;
+    next_data = write_next ? 32'h0000_2F00 + 32'(ring_reset_trials) : 32'd0;
+    if (delay < 0)
+      wait_ingest();
+    ring_acquire();
+    @(posedge ring_clk);
+    #1.0;
+    if (delay >= 0) begin
+      core_reset_pulse(18.0);
+      wait_ring_cycles(delay);
+      #1.0;
+      address = ADDRESS_UE + 16'h0015;
+    end
+    ring_burst_now(packet_bytes(COMMAND_READ, 6'd0, address, '0), 3);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(2);
+    #1.0;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(3);
+    #1.0;
+    received_bytes.delete();
+    received_lengths.delete();
+    received_times.delete();
+    ring_burst_now(packet_bytes(command, 6'd0, next_address, next_data), write_next ? 7 : 3);
+    ring_wait_packet(RING_TIMEOUT, got, bytes, length);
+    if (!got)
+      fail($sformatf("no response to the %s that followed a ring reset during a waiting RAM access",
+                     access_name(command, next_address)));
+    check_response(command, next_address, next_data, bytes, length, response, data);
+    $display("INFO ring reset during a wait of the read of 0x%04h: %s answered %s %08h", address,
+             access_name(command, next_address), response_name(response), data);
+    if (!write_next && response == COMMAND_ACK && data !== ID_VALUE)
+      mismatch($sformatf("read of ID after a ring reset during a waiting read of 0x%04h gives %08h",
+                         address, data));
+    ring_expect_silence(QUIET_TIMEOUT, "after a ring reset during a waiting RAM access");
+    ring_release();
+    if (delay >= 0)
+      wait_core_ready();
+    if (write_next && response == COMMAND_ACK)
+      ring_check(next_address, next_data);
+  endtask
+
   // Reads that run beside other traffic; a NACK is taken only around a core reset
   bit background_enabled = 1'b0;
   bit background_running = 1'b0;
@@ -853,11 +991,18 @@ module kootenay_srs_tb;
 
   // Fills the report FIFO while the estimator of a comb runs and checks that it stops at eight
   int fifo_full_seen = 0;
+  bit slot_start_held = 1'b0;
+  bit slot_start_taken = 1'b0;
+
+  always @(posedge core_clk)
+    if (slot_start_held && s_axis_tvalid && s_axis_tready === 1'b1)
+      mismatch("next slot's first element accepted while the estimator served the previous slot");
 
   task automatic hold_reports_through_estimator(input int comb);
     logic [31:0] pushed;
     logic [31:0] status;
     logic [31:0] ue_part;
+    logic [31:0] old_entry;
     int taken;
     int last_pass_end;
     last_pass_end = (16 * comb + 16) * 2 * expected_sequence_length;
@@ -878,6 +1023,33 @@ module kootenay_srs_tb;
         mismatch("estimator not busy while the FIFO is full with users left");
     end
 
+    // A commit requested now, and a slot boundary reached through an order error, must wait
+    // for the estimator: the next slot's first element stays out and the held reports still
+    // come from the old table
+    old_entry = config_value(ADDRESS_STAGING);
+    ring_write(ADDRESS_STAGING, {old_entry[31:8], 8'hFA});
+    ring_write(ADDRESS_COMMIT, 32'd1);
+    while (!driver_done)
+      @(posedge core_clk);
+    element_gap_percent = 0;
+    align_core();
+    drive_element({1'b1, 7'h7F, 32'h0001_FFFF});
+    s_axis_tvalid = 1'b0;
+    ring_check(ADDRESS_ORDER_ERRORS, 32'd1, 32'h0000_FFFF);
+    slot_start_held = 1'b1;
+    fork
+      begin
+        align_core();
+        drive_element({1'b0, 7'h00, 32'h0002_0001});
+        s_axis_tvalid = 1'b0;
+        slot_start_taken = 1'b1;
+      end
+    join_none
+    wait_core_cycles(2000);
+    ring_check(ADDRESS_STATUS, 32'h0000_0011, 32'h0000_0011);
+    ring_check(ADDRESS_COMMITTED, old_entry);
+    slot_start_held = 1'b0;
+
     // A UE access while the estimator waits must complete once the reports flow again
     fork
       begin
@@ -895,17 +1067,26 @@ module kootenay_srs_tb;
   endtask
 
   task automatic test_backpressure();
+    logic [31:0] entry;
     load_case("workload");
     power_on();
     configure();
     start_stream(30, 2, 1);
+    for (int k = 0; k < 4; k++)
+      ring_reset_during_ram_wait(-1, k % 2 == 1);
     hold_reports_through_estimator(0);
     wait_stream_done(1_000_000);
     if (fifo_full_seen != 1)
       mismatch("report FIFO not seen full while the estimator of comb 0 was held");
     ready_mode = 0;
     wait_estimator_idle();
-    check_case_counters(0, 0, reports_expected);
+    while (!slot_start_taken)
+      @(posedge core_clk);
+    check_case_counters(1, 0, reports_expected);
+    entry = config_value(ADDRESS_STAGING);
+    ring_check(ADDRESS_COMMITTED, {entry[31:8], 8'hFA});
+    ring_check(ADDRESS_STATUS, 32'h0000_0008, 32'h0000_001F);
+    ue_check_combs = 1;
   endtask
 
   task automatic test_core_reset();
@@ -1108,6 +1289,11 @@ module kootenay_srs_tb;
     wait_core_cycles(2000);
     check_case_counters(1, 0, 0);
     ring_check(ADDRESS_STATUS, 32'h0000_0002, 32'h0000_001F);
+
+    for (int trial = 0; trial < 10; trial++)
+      ring_reset_during_ram_wait(2 * (trial / 2), trial % 2 == 1);
+    ring_check(ADDRESS_DROPS, 32'd0, 32'h0000_FFFF);
+    ue_check_clear = 1'b1;
   endtask
 
   task automatic test_ring_reset();
@@ -1204,7 +1390,12 @@ module kootenay_srs_tb;
     int ue_word;
     load_case("short");
     power_on();
-    configure();
+    configure(1'b0);
+    for (int u = 0; u < 3; u++)
+      ring_write(ADDRESS_STAGING + 16'(45 + u), 32'h87F0_00E6 + 32'(u) + 32'(300 * u) * 32'd1024);
+    ring_write(ADDRESS_COMMIT, 32'd1);
+    skip_ue_first = 230;
+    skip_ue_count = 3;
 
     // Length errors and forwarding
     ring_check(ADDRESS_DROPS, 32'd0, 32'h0000_FFFF);
@@ -1237,8 +1428,12 @@ module kootenay_srs_tb;
     ring_check(ADDRESS_CONTROL, config_value(ADDRESS_CONTROL));
     ring_check(ADDRESS_DROPS, 32'd5, 32'h0000_FFFF);
 
-    // Sequence RAM reads while the ingest uses the port
+    // Sequence RAM reads while the ingest uses the port, and loop state written to the added
+    // users through the window phases of the first fifteen passes
     start_stream(0, 0);
+    fork
+      write_loop_state_during_windows(230, 15 * 2 * expected_sequence_length);
+    join_none
     for (int k = 0; k < 3; k++) begin
       wait_ingest();
       for (int j = 0; j < 3; j++)
@@ -1302,6 +1497,11 @@ module kootenay_srs_tb;
     ring_write(ADDRESS_STAGING + 16'd41, 32'h8000_0141);
     ring_check(ADDRESS_STAGING + 16'd41, 32'h8000_0141);
 
+    // Reads of a staging entry after a write elsewhere leave the entry as it was
+    ring_write(ADDRESS_CONTROL, config_value(ADDRESS_CONTROL));
+    for (int k = 0; k < 2; k++)
+      ring_check(ADDRESS_STAGING + 16'd41, 32'h8000_0141);
+
     // Sequence RAM and SEQ_LEN writes at the boundary
     ring_write(ADDRESS_SEQUENCE + 16'd12, 32'h0011_1222);
     ring_write(ADDRESS_SEQUENCE + 16'd13, 32'h0033_3444);
@@ -1317,20 +1517,27 @@ module kootenay_srs_tb;
     ring_write_expect(ADDRESS_ID, 32'd0, COMMAND_NACK);
     ring_write_expect(ADDRESS_COMMITTED + 16'd1, 32'd0, COMMAND_NACK);
     ring_check(ADDRESS_SEQ_LEN, 32'd200, 32'h0000_07FF);
-    check_case_counters(1, 0, expected_reports);
+    check_case_counters(1, 0, expected_reports + 3);
+    if (reports_skipped != 3)
+      mismatch($sformatf("%0d reports of the added users, expected 3", reports_skipped));
+    if (loop_state_writes < 20)
+      mismatch($sformatf("only %0d loop state writes during the window phases", loop_state_writes));
+    $display("INFO %0d loop state writes during window phases", loop_state_writes);
   endtask
 
   task automatic test_case(input string name);
     logic [31:0] transform_cycles;
     load_case(name);
     power_on();
+    if (name == "exact")
+      check_ue_clear();
     configure();
-    start_stream(0, name == "order_errors" ? 1 : 0);
+    start_stream(0, name == "order_errors" || name == "exact" ? 1 : 0);
     wait_stream_done(2_000_000);
     wait_estimator_idle();
     check_case_counters(expected_order_errors, expected_slots, expected_reports);
     check_transform_cycles(transform_cycles);
-    if (expected_slots == 0)
+    if (expected_slots == 0 && expected_order_errors == 0)
       for (int r = 0; r < report_count; r++)
         check_ue_word_against_report(report_words[r]);
   endtask
@@ -1357,9 +1564,10 @@ module kootenay_srs_tb;
       "core_reset_short": test_core_reset_short();
       "ring_reset": test_ring_reset();
       "ring_meetings": test_ring_meetings();
-      "order_errors", "fullscale", "zeros", "r1_gain", "r2_leak": test_case(test_name);
+      "order_errors", "fullscale", "zeros", "r1_gain", "r2_leak", "exact": test_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_ue_words(ue_check_combs, ue_check_clear);
     if (error_count != 0)
       fail($sformatf("%0d mismatches", error_count));
     $display("INFO %0d cycles, %0d elements accepted, %0d reports", cycle, elements_accepted,
