@@ -367,7 +367,10 @@ pending. A pending write met by a core reset is answered with NACK whether or no
 and the reset clears what it wrote except in the sequence RAM.
 
 The ring reset reaches the core through its own synchronizer and clears the core's end of the
-handshake. A request is never lost to a ring reset in a way that the host could observe, because
+handshake. The node's own reset comes up to two ring cycles later than the core sees the pin, so
+the node's old request can still be high when the core end is released. The core end therefore
+takes no request after a reset until it has seen request low. Each reset pin must be held low for
+at least two cycles of its own clock. A request is never lost to a ring reset in a way that the host could observe, because
 the ring reset also discards the packet that carried it.
 
 Modes

@@ -82,6 +82,7 @@ module srs_regs (
   logic                request_sync;
   logic                echo_sync;
   logic                announce_done;
+  logic                request_seen_low;
   logic                handshake_clear;
   access_state_t       state;
   logic                capture;
@@ -166,7 +167,17 @@ module srs_regs (
 
   // access sequence
   assign handshake_clear = !rst_n || !ring_rst_n;
-  assign capture = state == IDLE && request_sync && announce_done && ring_rst_n;
+  assign capture = state == IDLE && request_sync && request_seen_low && announce_done && ring_rst_n;
+
+  // The node's own reset lags the core's view of the ring reset by up to two ring cycles, so
+  // its old request can still be high after the core end is released. We take no request
+  // until request has been seen low after a reset, to avoid serving that old access again.
+  always_ff @(posedge clk) begin
+    if (handshake_clear)
+      request_seen_low <= 1'b0;
+    else if (!request_sync)
+      request_seen_low <= 1'b1;
+  end
   assign decode = state == DECODE;
   assign seq_start = state == SEQ_WAIT && !seq_port_busy && !(write_q && slot_in_progress);
 
