@@ -39,7 +39,10 @@ Findings
      - A four-phase handshake in which a new request waits for acknowledge low; each reset is
        synchronized into the other domain; the core announces its reset until the ring echoes
        it, and the node answers NACK meanwhile.
-     - Bench runs ``core_reset``, ``core_reset_short`` and ``ring_reset``
+     - Bench runs ``core_reset``, ``core_reset_short`` and ``ring_reset``, and ring resets while
+       a RAM read waits in the core (``backpressure``, ``core_reset_short``). The last of these
+       found that the core could serve the node's old request again after a ring reset; the
+       core end now waits for request low first.
    * - R4
      - A commit waiting for the slot boundary can copy a torn user table when a write for the next
        slot lands in the copy cycle.
@@ -83,7 +86,7 @@ Findings
      - high
      - The commit and the next slot's first element wait until the estimator has finished the
        previous slot's users. Idle after reset is a slot boundary.
-     - Bench run ``ring_meetings`` (commit during a held report stream)
+     - Bench run ``backpressure`` (commit requested while the estimator waits on held reports)
    * - C2
      - A core reset shorter than two ring cycles is missed by the ring, and a held write is
        repeated when the core comes out of reset.
@@ -97,7 +100,8 @@ Findings
      - high
      - Ring accesses to the UE RAM wait while any datapath read-modify-write is open, even when
        the port is free.
-     - Bench run ``ring_meetings``
+     - Bench run ``ring_meetings`` (loop-state writes during window phases, read back after each
+       ACK)
    * - C4
      - A response and a forwarded packet meet on the ring output, which has no back-pressure.
      - medium

@@ -42,15 +42,21 @@ Closed:
   vectors (`model/`, `tests/cases/`).
 - The full RTL at 8 lanes (`rtl/`), with our own models of the SRAM, register file and clock gate
   cells (`models/`).
-- The self-checking testbench, eleven runs that pass under `signoff run ... --only
-  lock,design,bench`.
+- The self-checking testbench, twelve runs (about 28 s together) that pass under `signoff run ...
+  --only lock,design,bench,mutants`. Every run ends by comparing its users' UE words bit for bit
+  with the reference model. The mutant draw catches 26 of 30 over all modules and 18 of 20 in
+  control logic; line coverage is 98.3% and branch coverage 96.6% (not yet a gate, since the RTL
+  is not frozen).
 - Constraints by mode (`constraints/`) and the flow from synthesis through detailed placement,
   with the floorplan, power grid and scan chains scripted (`flow/`).
 
-Open (listed in `signoff/pending` where `signoff` judges them):
-- Mutants: the bench catches fewer than the bar in the draw over all modules.
-- Coverage, gate-level simulation, equivalence, crossings, the clock tree, routing, GDS, power,
-  IR drop, DRC and LVS have not been run; they need the routed design.
+Open:
+- Gate-level simulation, equivalence, crossings, the clock tree, hold, routing, GDS, power, IR
+  drop, DRC and LVS have not been run; they need the routed design. The scan-shift simulation and
+  the gate-level count of the 9-cycle read-to-write bound are not written yet.
+- RTL freeze has not been declared, so the outline is not frozen either.
+- Four mutant survivors remain that no test at the ports can see (reset values that are always
+  overwritten, extra reads whose data is unused); two are in the draw over all modules.
 - The block is 1.8 times its planned size (runs/size_and_lanes.rst).
 
 ## Building and testing
