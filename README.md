@@ -55,8 +55,10 @@ Open:
   drop, DRC and LVS have not been run; they need the routed design. The scan-shift simulation and
   the gate-level count of the 9-cycle read-to-write bound are not written yet.
 - RTL freeze has not been declared, so the outline is not frozen either.
-- Four mutant survivors remain that no test at the ports can see (reset values that are always
-  overwritten, extra reads whose data is unused); two are in the draw over all modules.
+- Six mutant survivors remain, four in the draw over all modules and two in control logic. Four
+  change nothing that the ports show (reset values that are always overwritten, a valid chain
+  that the estimator does not read while idle, extra reads whose data is unused); a staging-write
+  decode and the frequency-loop hold path were tried with extra tests that did not catch them.
 - The block is 1.8 times its planned size (runs/size_and_lanes.rst).
 
 ## Building and testing
