@@ -102,6 +102,22 @@ placement     12.5 min
 The clock tree, hold, routing and IR drop are not reached yet. Every figure
 that rests on the SRAMs' typical-only views is an estimate.
 
+Placement at 94e3ff0
+--------------------
+
+The last run of the trial netlist places the RTL of fceb55c, which differs from b66d8d4 in the
+ingest's port claim at the slot boundary and in the register block's handshake after a ring
+reset. It gives 93,306 cells at synthesis and 95,947 placed (65,022 logic, 10,698 flops, 9,439
+inverters, 5,758 buffers, 4,880 taps), 44.7% utilization and 0.2% SLVT. The worst paths are
+still the window's tap accumulators, each a few picoseconds short::
+
+    u_window/u_taps/gen_sum[4].high_term[0]  ->  gen_sum[4].high[23]   -3.56
+    u_window/u_taps/gen_sum[4].high_term[0]  ->  gen_sum[4].high[22]   -1.58
+    u_window/u_taps/shift_b[1]               ->  b_i[15]               -1.06
+    u_window/u_taps/gen_sum[2].high_first    ->  gen_sum[2].high[12]   -0.76
+
+WNS is -3.6 ps and TNS -8.1 ps. The pictures below are of this run.
+
 The layout picture shows the engine in green, the window in yellow, the
 register block in cyan, the ingest in magenta and the estimator in red.
 

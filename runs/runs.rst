@@ -75,3 +75,14 @@ macros.
      - 90,724 synthesized
      -
      - size_and_lanes.rst
+   * - register-block fix, final RTL of the trial netlist
+     - 94e3ff0 (RTL of fceb55c)
+     - placement
+     - -3.6
+     - -0.008
+     - not run
+     - not run
+     - not run
+     - 93,306 synthesized, 95,947 placed
+     - 12,696 placed
+     - README.md

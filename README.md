@@ -13,25 +13,25 @@ over a byte-wide register ring on its own 100 MHz clock.
 
 The block is **not signed off**. The design is placed with timing nearly met; the clock tree,
 routing, GDS and the whole sign-off run are the next work. The figures below come from commit
-b66d8d4 (placement) and from the testbench at the head of main, as the run column says.
+94e3ff0, whose RTL is that of fceb55c (`make place`, `make bench` and `make signoff-function`).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS -3.9 ps, TNS -8.3 ps after placement, ideal clocks | runs/first_placement.rst, b66d8d4 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS -3.6 ps, TNS -8.1 ps after placement, ideal clocks | runs/runs.rst, 94e3ff0 |
 | hold at FF, uncertainty 10 ps | no negative slack | not run (no clock tree yet) | |
 | ring clock | 100 MHz, uncertainty 300 ps | about +5 ns of setup slack after placement | runs/first_placement.rst |
 | clock insertion and skew | at most 350 ps and 80 ps | not run | |
 | port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; early sign-off sdc and constrained pass | `make early` |
-| outline | 1.5:1 at 46% | core 245.16 x 162.00 um, 45.0% at global placement | runs/first_placement.rst |
+| outline | 1.5:1 at 46% | core 245.16 x 162.00 um, die 249.48 x 166.32 um, 44.7% placed | runs/runs.rst, 94e3ff0 |
 | routing layers | signals M1 to M7, M8 and M9 power only | held by the flow and `check_floorplan` | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.2% | runs/first_placement.rst |
+| SLVT share | at most 28% of cells | 0.2% | runs/runs.rst, 94e3ff0 |
 | static IR drop | at most 3% per rail | not run | |
 | transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload` |
 | slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload` |
-| size | about 52,000 placed cells, ceiling 104,000 | 92,988 synthesized, 95,595 placed | runs/size_and_lanes.rst |
-| scan | 16 chains, clocks never mixed | 15 core chains of 700 to 706 flops, one ring chain of 113 | runs/first_placement.rst |
+| size | about 52,000 placed cells, ceiling 104,000 | 93,306 synthesized, 95,947 placed | runs/size_and_lanes.rst, 94e3ff0 |
+| scan | 16 chains, clocks never mixed | 16 chains over 10,698 flops, one of them the ring clock's | `make check-floorplan`, 94e3ff0 |
 
 ## What is closed and what is open
 
