@@ -1,0 +1,53 @@
+# Kootenay-SRS global route, and repair on its parasitics
+
+read_db build/flow/cts.odb
+source flow/setup.tcl
+source flow/corners.tcl
+read_corner_libraries
+timing_setup
+bar_cells_without_layout
+built_tree_timing
+
+# Global route
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file build/flow/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Slew and capacitance, then setup and hold at both corners
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100
+free_delay_cells
+repair_timing -hold -hold_margin 8 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/grt_congestion_timing.rpt
+
+# Antennas
+repair_antennas -iterations 3
+check_placement -verbose
+estimate_parasitics -global_routing
+global_connect
+
+write_db build/flow/grt.odb
+
+puts "global route, after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -format summary -group_path_count 5
+  report_checks -corner $corner -path_delay min -format summary -group_path_count 5
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/reports.tcl

@@ -1,0 +1,47 @@
+# Pictures of the routed design, for runs/
+
+read_db build/flow/final.odb
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# Routed layout with the main units in colour
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
+gui::set_display_controls "Layers/V7" visible false
+gui::set_display_controls "Layers/V8" visible false
+set colours {u_engine 0 u_window 1 u_regs 2 u_ingest 3 u_estimator 4 u_banks 5 u_ue_port 6 u_ring_node 7}
+foreach inst [$block getInsts] {
+  if {[regexp {^([^/]+)/} [$inst getName] -> unit] && [dict exists $colours $unit]} {
+    gui::highlight_inst [$inst getName] [dict get $colours $unit]
+  }
+}
+save_image -resolution 0.35 -area $area runs/final_layout.png
+gui::clear_highlights -1
+
+# Clock tree: buffers, gates and their nets
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Layers/M7" visible true
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 0
+  } elseif {[string match ICG* $master]} {
+    gui::highlight_inst [$inst getName] 1
+  }
+}
+save_image -resolution 0.35 -area $area runs/final_clock.png
+exit

@@ -1,0 +1,17 @@
+# Kootenay-SRS detailed route
+
+read_db build/flow/grt.odb
+
+# Detailed route on M2 to M7; M8 and M9 carry only power
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+  -output_drc build/flow/route_drc.rpt -output_maze build/flow/route_maze.log -verbose 1}
+detailed_route {*}$route_args
+
+# Antennas, each repair followed by another route
+for {set round 1} {$round <= 3} {incr round} {
+  if {![repair_antennas]} break
+  detailed_route {*}$route_args
+}
+check_antennas -report_file build/flow/route_antennas.rpt
+
+write_db build/flow/route.odb
