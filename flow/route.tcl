@@ -3,8 +3,8 @@
 read_db build/flow/grt.odb
 
 # Detailed route on M2 to M7; M8 and M9 carry only power
-set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
-  -output_drc build/flow/route_drc.rpt -output_maze build/flow/route_maze.log -verbose 1}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_args {-droute_end_iter 64 -output_drc build/flow/route_drc.rpt -output_maze build/flow/route_maze.log -verbose 1}
 detailed_route {*}$route_args
 
 # Antennas, each repair followed by another route
