@@ -120,3 +120,23 @@ early: $(STAGES)/place.odb
 
 ci:
 	checks/ci.sh
+
+# Gate-level checks on a netlist, the final one unless GATE_NETLIST names
+# another. They never start a flow stage, and fail if the netlist is missing.
+GATE_NETLIST ?= build/flow/final.v
+.PHONY: gatelevel gatelevel-scan gatelevel-fourstate gatelevel-latency gatelevel-bad
+
+gatelevel: gatelevel-scan gatelevel-fourstate gatelevel-latency
+
+gatelevel-scan:
+	checks/gatelevel/scan_shift.sh $(GATE_NETLIST)
+
+gatelevel-fourstate:
+	checks/gatelevel/fourstate_netlist.sh $(GATE_NETLIST)
+
+gatelevel-latency:
+	checks/gatelevel/bank_latency.sh $(GATE_NETLIST)
+
+# Each check on its bad input must fail
+gatelevel-bad:
+	checks/gatelevel/bad_inputs.sh $(GATE_NETLIST)
