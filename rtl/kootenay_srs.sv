@@ -121,14 +121,15 @@ module kootenay_srs #(
   logic [4:0]   window_exponent_a;
   logic [4:0]   window_exponent_b;
   logic         window_done;
-  logic         window_busy;
   logic [5:0]   window_user_index;
-  logic [31:0]  window_user_entry;
+  logic         window_user_enable;
+  logic [26:0]  window_user_entry;
   logic         estimator_start;
   logic [1:0]   estimator_comb;
   logic         estimator_busy;
   logic [5:0]   estimator_user_index;
-  logic [31:0]  estimator_user_entry;
+  logic         estimator_user_enable;
+  logic [9:0]   estimator_user_entry;
 
   // UE RAM port
   logic         window_ue_request;
@@ -235,8 +236,10 @@ module kootenay_srs #(
     .report_pushed           (report_pushed),
     .transform_cycles        (transform_cycles),
     .window_user_index       (window_user_index),
+    .window_user_enable      (window_user_enable),
     .window_user_entry       (window_user_entry),
     .estimator_user_index    (estimator_user_index),
+    .estimator_user_enable   (estimator_user_enable),
     .estimator_user_entry    (estimator_user_entry),
     .seq_port_busy           (seq_port_busy),
     .ingest_seq_read_enable  (ingest_seq_read_enable),
@@ -398,8 +401,8 @@ module kootenay_srs #(
     .window_exponent_a    (window_exponent_a),
     .window_exponent_b    (window_exponent_b),
     .window_done          (window_done),
-    .window_busy          (window_busy),
     .window_user_index    (window_user_index),
+    .window_user_enable   (window_user_enable),
     .window_user_entry    (window_user_entry),
     .window_read_valid    (window_read_valid),
     .window_read_index    (window_read_index),
@@ -421,6 +424,7 @@ module kootenay_srs #(
     .estimator_comb          (estimator_comb),
     .estimator_busy          (estimator_busy),
     .estimator_user_index    (estimator_user_index),
+    .estimator_user_enable   (estimator_user_enable),
     .estimator_user_entry    (estimator_user_entry),
     .timing_gain             (timing_gain),
     .frequency_gain          (frequency_gain),

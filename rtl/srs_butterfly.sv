@@ -50,23 +50,23 @@ module srs_butterfly (
   logic signed [14:0] twiddle_sum;
   logic signed [14:0] twiddle_difference;
 
-  logic [31:0]        common_sum;
-  logic [31:0]        common_carry;
-  logic [31:0]        real_sum;
-  logic [31:0]        real_carry;
-  logic [31:0]        imaginary_sum;
-  logic [31:0]        imaginary_carry;
-  logic [31:0]        partial_i_sum;
-  logic [31:0]        partial_i_carry;
-  logic [31:0]        partial_q_sum;
-  logic [31:0]        partial_q_carry;
+  logic [30:0]        common_sum;
+  logic [30:0]        common_carry;
+  logic [30:0]        real_sum;
+  logic [30:0]        real_carry;
+  logic [30:0]        imaginary_sum;
+  logic [30:0]        imaginary_carry;
+  logic [30:0]        partial_i_sum;
+  logic [30:0]        partial_i_carry;
+  logic [30:0]        partial_q_sum;
+  logic [30:0]        partial_q_carry;
 
   logic [18:0]        rounding_a_i;
   logic [18:0]        rounding_a_q;
-  logic [31:0]        rotated_i_sum;
-  logic [31:0]        rotated_i_carry;
-  logic [31:0]        rotated_q_sum;
-  logic [31:0]        rotated_q_carry;
+  logic [30:0]        rotated_i_sum;
+  logic [30:0]        rotated_i_carry;
+  logic [30:0]        rotated_q_sum;
+  logic [30:0]        rotated_q_carry;
 
   logic [30:0]        rotated_i;
   logic [30:0]        rotated_q;
@@ -177,9 +177,9 @@ module srs_butterfly (
   end
 
   // Cycle 5: carry-propagate addition, with the rounding position and round-up bit of b'
-  // chosen behind it. The products fit in 31 bits, so the sums modulo 2^32 are exact.
-  assign rotated_i = 31'(rotated_i_sum + rotated_i_carry);
-  assign rotated_q = 31'(rotated_q_sum + rotated_q_carry);
+  // chosen behind it. The rotated values fit in 31 bits, so every row is kept modulo 2^31.
+  assign rotated_i = rotated_i_sum + rotated_i_carry;
+  assign rotated_q = rotated_q_sum + rotated_q_carry;
 
   always_ff @(posedge gated_clk) begin
     rounded_a <= {finish(rounding_a_q), finish(rounding_a_i)};
@@ -201,10 +201,10 @@ module srs_butterfly (
     return !(&top) && |top;
   endfunction
 
-  function automatic logic [30:0] majority(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
-    logic [31:0] vote;
+  function automatic logic [29:0] majority(input logic [30:0] x, input logic [30:0] y, input logic [30:0] z);
+    logic [30:0] vote;
     vote = (x & y) | (x & z) | (y & z);
-    return vote[30:0];
+    return vote[29:0];
   endfunction
 
   // Quotient of rhe(value, shift) in [18:1] and its round-up bit in [0]

@@ -36,6 +36,7 @@ module srs_engine #(
   localparam int READ_CYCLES = 1024 / LANES;
   localparam int CYCLE_BITS = $clog2(READ_CYCLES);
   localparam int BUTTERFLIES = LANES / 2;
+  localparam int LANE_BITS = $clog2(BUTTERFLIES);
 
   logic                          accepted;
   logic                          running;
@@ -59,21 +60,17 @@ module srs_engine #(
   logic [8:7]                    stage_pass_end;
   logic [8:7]                    stage_last_pass;
 
-  logic [BUTTERFLIES-1:0][8:0]   read_twiddle_angle;
   logic [7:0][LANES-1:0]         read_bank_hit;
+  logic [LANES-1:0]              read_point_zero;
 
+  logic [9:0]                    select_low_mask;
+  logic [9:0]                    select_span;
   logic [BUTTERFLIES-1:0][8:0]   select_twiddle_angle;
-  logic [7:0][LANES-1:0]         select_bank_hit;
-  logic [7:0]                    select_bank_enable;
-  logic [7:0]                    select_bank_zero;
-  logic [7:0][6:0]               select_bank_address;
   logic [LANES-1:0][7:0]         select_point_hit;
   logic [LANES-1:0][7:0]         read_select;
 
-  logic [BUTTERFLIES-1:0][8:0]   write_twiddle_angle;
   logic [7:0][LANES-1:0]         write_bank_hit;
   logic [7:0]                    write_bank_enable;
-  logic [7:0]                    write_bank_zero;
   logic [7:0][6:0]               write_bank_address;
   logic [7:0][LANES-1:0]         write_select;
 
@@ -203,35 +200,51 @@ module srs_engine #(
   srs_engine_address #(
     .LANES (LANES)
   ) u_read_address (
-    .pass_index    (pass_index),
-    .read_cycle    (pass_cycle[CYCLE_BITS-1:0]),
-    .read_valid    (read_valid),
-    .seq_length    (length),
-    .twiddle_angle (read_twiddle_angle),
-    .bank_hit      (read_bank_hit),
-    .bank_enable   (bank_read_enable),
-    .bank_zero     (bank_read_zero),
-    .bank_address  (bank_read_address)
+    .pass_index   (pass_index),
+    .read_cycle   (pass_cycle[CYCLE_BITS-1:0]),
+    .read_valid   (read_valid),
+    .bank_hit     (read_bank_hit),
+    .bank_enable  (bank_read_enable),
+    .bank_address (bank_read_address)
   );
 
-  // Cycle 1: read crossbar selects and twiddle angles, which the butterflies register
-  srs_engine_address #(
-    .LANES (LANES)
-  ) u_select_address (
-    .pass_index    (stage_pass[1]),
-    .read_cycle    (stage_cycle[1]),
-    .read_valid    (stage_valid[1]),
-    .seq_length    (length),
-    .twiddle_angle (select_twiddle_angle),
-    .bank_hit      (select_bank_hit),
-    .bank_enable   (select_bank_enable),
-    .bank_zero     (select_bank_zero),
-    .bank_address  (select_bank_address)
-  );
+  // Zero fill of the bins at or above L, in pass 0 only. Pass 0 pairs bins q and q + 512, so
+  // we compare those instead of the placed indices.
+  for (genvar l = 0; l < BUTTERFLIES; l++) begin : gen_zero
+    logic [8:0] butterfly;
 
-  for (genvar k = 0; k < LANES; k++) begin : gen_select
-    for (genvar b = 0; b < 8; b++) begin : gen_bank
-      assign select_point_hit[k][b] = select_bank_hit[b][k];
+    assign butterfly = {pass_cycle[CYCLE_BITS-1:0], LANE_BITS'(l)};
+    assign read_point_zero[2*l] = pass_index == 4'd0 && {2'b00, butterfly} >= length;
+    assign read_point_zero[2*l+1] = pass_index == 4'd0 && {2'b01, butterfly} >= length;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : gen_zero_bank
+    assign bank_read_zero[b] = |(read_bank_hit[b] & read_point_zero);
+  end
+
+  // Cycle 1: read crossbar selects and twiddle angles, which the butterflies register. The
+  // crossbar needs only the bank of each point, so we place the points here instead of in a
+  // third srs_engine_address, whose per-bank addresses would go unused.
+  assign select_low_mask = 10'h1ff >> stage_pass[1];
+  assign select_span = 10'h200 >> stage_pass[1];
+
+  for (genvar l = 0; l < BUTTERFLIES; l++) begin : gen_select
+    logic [8:0]      butterfly;
+    logic [1:0][9:0] index;
+
+    assign butterfly = {stage_cycle[1], LANE_BITS'(l)};
+    assign index[0] = ({butterfly, 1'b0} & ~(select_low_mask | select_span)) | ({1'b0, butterfly} & select_low_mask);
+    assign index[1] = index[0] | select_span;
+    assign select_twiddle_angle[l] = butterfly << stage_pass[1];
+
+    for (genvar p = 0; p < 2; p++) begin : gen_point
+      logic [2:0] bank;
+
+      assign bank = {^index[p][9:2], index[p][1:0]};
+
+      for (genvar b = 0; b < 8; b++) begin : gen_bank
+        assign select_point_hit[2*l+p][b] = stage_valid[1] && bank == 3'(b);
+      end
     end
   end
 
@@ -267,15 +280,12 @@ module srs_engine #(
   srs_engine_address #(
     .LANES (LANES)
   ) u_write_address (
-    .pass_index    (stage_pass[6]),
-    .read_cycle    (stage_cycle[6]),
-    .read_valid    (stage_valid[6]),
-    .seq_length    (length),
-    .twiddle_angle (write_twiddle_angle),
-    .bank_hit      (write_bank_hit),
-    .bank_enable   (write_bank_enable),
-    .bank_zero     (write_bank_zero),
-    .bank_address  (write_bank_address)
+    .pass_index   (stage_pass[6]),
+    .read_cycle   (stage_cycle[6]),
+    .read_valid   (stage_valid[6]),
+    .bank_hit     (write_bank_hit),
+    .bank_enable  (write_bank_enable),
+    .bank_address (write_bank_address)
   );
 
   always_ff @(posedge datapath_clk)

@@ -13,7 +13,8 @@ module srs_estimator (
   output logic         estimator_busy,
 
   output logic [5:0]   estimator_user_index,
-  input  logic [31:0]  estimator_user_entry,
+  input  logic         estimator_user_enable,
+  input  logic [9:0]   estimator_user_entry,
 
   input  logic [1:0]   timing_gain,
   input  logic [1:0]   frequency_gain,
@@ -52,7 +53,8 @@ module srs_estimator (
   state_t       state;
   logic [1:0]   comb;
   logic [5:0]   scan_index;
-  logic [31:0]  entry;
+  logic         entry_enable;
+  logic [9:0]   entry;
   logic [5:0]   entry_index;
   logic         entry_live;
   logic         entry_match;
@@ -93,7 +95,7 @@ module srs_estimator (
 
   // table walk, one entry a cycle, each entry registered before it is checked
   assign estimator_user_index = scan_index;
-  assign entry_match = entry_live && entry[31] && entry[9:8] == comb;
+  assign entry_match = entry_live && entry_enable && entry[9:8] == comb;
 
   // control
   always_ff @(posedge clk) begin
@@ -103,6 +105,7 @@ module srs_estimator (
       scan_index <= '0;
       entry_live <= 1'b0;
       entry_index <= '0;
+      entry_enable <= 1'b0;
       entry <= '0;
       user <= '0;
       read_delay <= '0;
@@ -123,6 +126,7 @@ module srs_estimator (
           end
         end
         SCAN: begin
+          entry_enable <= estimator_user_enable;
           entry <= estimator_user_entry;
           entry_index <= scan_index;
           entry_live <= scan_index <= LAST_USER;

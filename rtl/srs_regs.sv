@@ -39,9 +39,11 @@ module srs_regs (
 
   // committed table read ports
   input  logic [5:0]   window_user_index,
-  output logic [31:0]  window_user_entry,
+  output logic         window_user_enable,
+  output logic [26:0]  window_user_entry,
   input  logic [5:0]   estimator_user_index,
-  output logic [31:0]  estimator_user_entry,
+  output logic         estimator_user_enable,
+  output logic [9:0]   estimator_user_entry,
 
   // sequence RAM
   input  logic         seq_port_busy,
@@ -389,16 +391,23 @@ module srs_regs (
     return {entry[27], 4'd0, entry[26:0]};
   endfunction
 
+  // Each datapath port carries only the fields that its reader uses.
   always_comb begin
+    window_user_enable = 1'b0;
     window_user_entry = '0;
+    estimator_user_enable = 1'b0;
     estimator_user_entry = '0;
     staging_value = '0;
     committed_value = '0;
     for (int u = 0; u < USERS; u++) begin
-      if (window_user_index == 6'(u))
-        window_user_entry |= entry_word(committed[u]);
-      if (estimator_user_index == 6'(u))
-        estimator_user_entry |= entry_word(committed[u]);
+      if (window_user_index == 6'(u)) begin
+        window_user_enable |= committed[u][27];
+        window_user_entry |= committed[u][26:0];
+      end
+      if (estimator_user_index == 6'(u)) begin
+        estimator_user_enable |= committed[u][27];
+        estimator_user_entry |= committed[u][9:0];
+      end
       if (user_index == 6'(u)) begin
         staging_value |= entry_word(staging[u]);
         committed_value |= entry_word(committed[u]);

@@ -13,10 +13,10 @@ module srs_window (
   input  logic [4:0]   window_exponent_a,
   input  logic [4:0]   window_exponent_b,
   output logic         window_done,
-  output logic         window_busy,
 
   output logic [5:0]   window_user_index,
-  input  logic [31:0]  window_user_entry,
+  input  logic         window_user_enable,
+  input  logic [26:0]  window_user_entry,
 
   output logic         window_read_valid,
   output logic [9:0]   window_read_index,
@@ -50,7 +50,8 @@ module srs_window (
   logic        first_pass;
   logic [4:0]  exponent;
   logic [5:0]  scan_index;
-  logic [31:0] entry;
+  logic        entry_enable;
+  logic [26:0] entry;
   logic [5:0]  entry_index;
   logic        entry_live;
   logic        entry_match;
@@ -90,7 +91,7 @@ module srs_window (
 
   // table walk, one entry a cycle, each entry registered before it is checked
   assign window_user_index = scan_index;
-  assign entry_match = entry_live && entry[31] && entry[9:8] == comb;
+  assign entry_match = entry_live && entry_enable && entry[9:8] == comb;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,6 +100,7 @@ module srs_window (
       first_pass <= 1'b0;
       exponent <= '0;
       scan_index <= '0;
+      entry_enable <= 1'b0;
       entry <= '0;
       entry_index <= '0;
       entry_live <= 1'b0;
@@ -114,7 +116,6 @@ module srs_window (
       word_ready <= 1'b0;
       finish_count <= '0;
       write_landing <= 1'b0;
-      window_busy <= 1'b0;
       window_done <= 1'b0;
     end else begin
       window_done <= 1'b0;
@@ -130,11 +131,11 @@ module srs_window (
             exponent <= window_exponent_a > window_exponent_b ? window_exponent_a : window_exponent_b;
             scan_index <= '0;
             entry_live <= 1'b0;
-            window_busy <= 1'b1;
             state <= SCAN;
           end
         end
         SCAN: begin
+          entry_enable <= window_user_enable;
           entry <= window_user_entry;
           entry_index <= scan_index;
           entry_live <= scan_index <= LAST_USER;
@@ -187,7 +188,6 @@ module srs_window (
         end
         FINISH: begin
           if (!write_landing) begin
-            window_busy <= 1'b0;
             window_done <= 1'b1;
             state <= IDLE;
           end
