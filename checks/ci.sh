@@ -24,7 +24,7 @@ step lock signoff lock
 step schedule python3 model/check_schedule.py
 step vectors python3 model/gen_cases.py --check
 step fourstate checks/fourstate.sh
-step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_function
+step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_function
 step flow_to_placement make ci-flow
 step signoff_early signoff run signoff/kootenay_srs.toml --early build/flow/place.odb -j 8 --out build/ci/signoff_early
 

@@ -392,7 +392,7 @@ columns 3 and 4 facing channel B (banks 4 to 7). The crossbars, butterflies and 
 in bands north and south of the cluster. Signals route on M1 to M7, and M8 and M9 carry power
 only.
 
-The outline was derived from the first synthesis of the full RTL:
+The trial outline was derived from the first synthesis of the full RTL:
 
 ==========================================  ===============
 item                                        area, um2
@@ -410,8 +410,42 @@ the core edges and their pins fall on M4 tracks. That gives a core of 245.16 x 1
 2.16 um margin on every side gives a die of 249.48 x 166.32 um. Every macro has a 2.16 um halo, and
 each pin channel of the bank cluster is 20 um wide. The plan's estimate was 190 x 127 um for
 52,000 cells; the synthesized design has 1.8 times as many cells, for the reasons given in the
-run record on size and lane count. The outline is fixed at RTL freeze, which has not been
-declared yet.
+run record on size and lane count. The first full pass to GDS was laid out on this outline.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit named in the README. Any later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the commit that makes it cites that reason.
+
+The frozen outline is derived from the frozen netlist after scan insertion, in the same way. The
+frozen RTL synthesizes to 91,695 cells and 11,746 um2 of standard cells, and scan adds 0.0729 um2
+to each of its 10,687 flops:
+
+==========================================  ===============
+item                                        area, um2
+==========================================  ===============
+standard cells after scan (91,695 cells)    12,525
+taps (4,880 on the trial outline)           142
+macros                                      5,056
+total                                       17,723
+core at 46%                                 38,529
+==========================================  ===============
+
+The die is 1.5 times as wide as it is tall, and the core is the die less the 2.16 um margin on each
+side, so a die height of H gives a core of (1.5 H - 4.32) x (H - 4.32). Setting that to the core
+area gives H = 163.87 um. The core height must be a whole number of 2.16 um steps, and the
+nearest is 74 steps, 159.84 um. The frozen outline is then:
+
+==========================================  ===================
+item                                        size
+==========================================  ===================
+die                                         246.24 x 164.16 um
+core                                        241.92 x 159.84 um
+utilization at global placement             45.8%
+==========================================  ===================
+
+The next pass to GDS is laid out on this outline.
 
 Throughput
 ----------
