@@ -84,6 +84,16 @@ images: $(STAGES)/place.odb
 check-floorplan: $(STAGES)/place.odb
 	$(OPENROAD) -no_init -exit -log $(STAGES)/check_floorplan.log flow/check_floorplan.tcl
 
+# The layout check takes whatever database CHECK_DB names (the final one by
+# default) and never starts a stage itself.
+.PHONY: check-layout check-layout-cases
+check-layout:
+	@mkdir -p $(STAGES)
+	OPENROAD=$(OPENROAD) $(OPENROAD) -threads 3 -no_init -exit -log $(STAGES)/check_layout.log flow/check_layout.tcl
+
+check-layout-cases:
+	OPENROAD=$(OPENROAD) checks/layout_cases.sh
+
 # CI: synthesis through placement, then its gates
 ci-flow:
 	$(MAKE) PLACE_TIMING_DRIVEN=0 ci-checks

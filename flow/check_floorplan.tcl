@@ -200,54 +200,10 @@ if {$intruders == 0} {
 }
 
 # Pin sides
-proc side {bterm} {
-  set box [$bterm getBBox]
-  set die [$::block getDieArea]
-  if {[$box xMin] == [$die xMin]} { return west }
-  if {[$box xMax] == [$die xMax]} { return east }
-  if {[$box yMax] == [$die yMax]} { return north }
-  if {[$box yMin] == [$die yMin]} { return south }
-  return inside
-}
-set misplaced 0
-set signal_pins 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  incr signal_pins
-  set name [$bterm getName]
-  switch -glob -- $name {
-    s_axis_* { set expected west }
-    rpt_* { set expected east }
-    ring_* { set expected north }
-    default { set expected south }
-  }
-  if {[$bterm getBBox] eq "NULL" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    fail "$name is not placed"
-    incr misplaced
-    continue
-  }
-  set found [side $bterm]
-  if {$found ne $expected} {
-    fail "$name on the $found edge, expected $expected"
-    incr misplaced
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {![regexp {^M([1-7])$} $layer]} {
-        fail "$name has a pin on $layer"
-        incr misplaced
-      }
-    }
-  }
-}
-set clock [[$block findBTerm core_clk] getBBox]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
-if {abs(([$clock xMin] + [$clock xMax]) / 2.0 - $middle) > 2 * $dbu} {
-  fail "core_clk is [expr {(([$clock xMin] + [$clock xMax]) / 2.0 - $middle) / $dbu}] um from the middle of the south edge"
-  incr misplaced
-}
-if {$misplaced == 0} {
+source flow/pin_sides.tcl
+lassign [pin_side_faults $block] signal_pins pin_faults
+foreach fault $pin_faults { fail $fault }
+if {![llength $pin_faults]} {
   pass "$signal_pins pins on their sides, core_clk at the middle of the south edge"
 }
 
