@@ -31,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place images check-floorplan ci-flow ci-checks clean-flow
+.PHONY: FORCE synth floorplan pdn scan place cts grt route final gds images images-final check-floorplan ci-flow ci-checks clean-flow
 
 # Synthesis
 $(STAGES)/synth.stamp: FORCE
@@ -76,9 +76,53 @@ pdn: $(STAGES)/pdn.odb
 scan: $(STAGES)/scan.odb
 place: $(STAGES)/place.odb
 
+# Clock tree and repair at both corners, global route, detailed route, fill
+# and GDS
+$(STAGES)/cts.stamp: $(STAGES)/place.odb FORCE
+	$(call content_stamp,$< flow/cts.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc)
+
+$(STAGES)/cts.odb: $(STAGES)/cts.stamp
+	$(call openroad_stage,cts)
+
+$(STAGES)/grt.stamp: $(STAGES)/cts.odb FORCE
+	$(call content_stamp,$< flow/grt.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc)
+
+$(STAGES)/grt.odb: $(STAGES)/grt.stamp
+	$(call openroad_stage,grt)
+
+$(STAGES)/route.stamp: $(STAGES)/grt.odb FORCE
+	$(call content_stamp,$< flow/route.tcl flow/corners.tcl flow/setup.tcl)
+
+$(STAGES)/route.odb: $(STAGES)/route.stamp
+	$(call openroad_stage,route)
+
+$(STAGES)/final.stamp: $(STAGES)/route.odb FORCE
+	$(call content_stamp,$< flow/final.tcl)
+
+$(STAGES)/final.odb: $(STAGES)/final.stamp
+	$(call openroad_stage,final)
+
+# The GDS is streamed by the flow's own KLayout merge from the final DEF,
+# with every threshold voltage's cell library.
+$(STAGES)/final.gds: $(STAGES)/final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(STAGES)/final.def $(ORFS_RESULTS)/6_final.def
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	  'ASAP7_USE_VT=LVT RVT SLVT' do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+cts: $(STAGES)/cts.odb
+grt: $(STAGES)/grt.odb
+route: $(STAGES)/route.odb
+final: $(STAGES)/final.odb
+gds: $(STAGES)/final.gds
+
 # Pictures of the placed design, drawn offscreen
 images: $(STAGES)/place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(NUM_CORES) -gui -no_init -log $(STAGES)/images.log flow/images.tcl
+
+images-final: $(STAGES)/final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(NUM_CORES) -gui -no_init -log $(STAGES)/images_final.log flow/images_final.tcl
 
 # Checks
 check-floorplan: $(STAGES)/place.odb
@@ -107,7 +151,7 @@ clean-flow:
 	rm -rf $(STAGES) $(ORFS_WORK)
 
 # Verification and sign-off
-.PHONY: model-check vectors fourstate bench early signoff-function ci
+.PHONY: model-check vectors fourstate bench early signoff-function ci signoff
 
 model-check:
 	python3 model/check_schedule.py
@@ -123,13 +167,17 @@ bench:
 	signoff run signoff/kootenay_srs.toml --only lock,design,bench --out build/signoff/bench
 
 signoff-function:
-	signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: $(STAGES)/place.odb
 	signoff run signoff/kootenay_srs.toml --early $(STAGES)/place.odb --out build/signoff/early
 
 ci:
 	checks/ci.sh
+
+# The whole sign-off of the routed design, from a clean checkout through GDS
+signoff: $(STAGES)/final.gds
+	checks/signoff.sh
 
 # Gate-level checks on a netlist, the final one unless GATE_NETLIST names
 # another. They never start a flow stage, and fail if the netlist is missing.
