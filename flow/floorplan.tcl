@@ -15,15 +15,15 @@ read_verilog build/flow/1_synth.v
 link_design kootenay_srs
 
 # Outline
-# From the first synthesis: 12,360 um2 of standard cells, 781 um2 more for
-# 10,714 scan flops (0.0729 um2 each), about 100 um2 of taps and 5,056 um2 of
-# macros make 18,300 um2, which fills 46% of 39,780 um2. A die of 1.5:1 with a
-# 2.16 um margin then has a core of 245.2 x 162.0 um. The core height is a
-# whole number of 2.16 um steps (eight rows, 45 M4 tracks), so that a RAM
-# flush with the north edge has its pins on track.
+# From the frozen netlist: 12,525 um2 of standard cells after scan, about
+# 142 um2 of taps and 5,056 um2 of macros make 17,723 um2, which fills 46% of
+# 38,529 um2. A die of 1.5:1 with a 2.16 um margin then has a core 159.5 um
+# high. The core height is a whole number of 2.16 um steps (eight rows, 45 M4
+# tracks), so that a RAM flush with the north edge has its pins on track, and
+# 74 steps give a core of 241.92 x 159.84 um in a die of 246.24 x 164.16 um.
 set margin 2.16
-set core_height [expr {75 * 2.16}]
-set core_width [expr {4540 * 0.054}]
+set core_height [expr {74 * 2.16}]
+set core_width [expr {4480 * 0.054}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
