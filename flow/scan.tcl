@@ -82,16 +82,19 @@ global_placement -density 0.6 -skip_io
 
 # Chains by domain
 # Chains go up one half of a vertical strip and back down the other, so that
-# both ends are near the scan ports on the south edge. The ring domain gets
-# its share of the 16 chains, at least one.
+# both ends are near the scan ports on the south edge. The ring node's flops
+# form one chain of their own at index 15, which the SDCs time on ring_clk.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set total [llength $flops]
-set ring_chains [expr {max(1, round(16.0 * [llength [dict get $domains ring_clk]] / $total))}]
-set chain_counts [dict create core_clk [expr {16 - $ring_chains}] ring_clk $ring_chains]
+set ring_chain 15
+set chain_counts [dict create core_clk 15 ring_clk 1]
+set core_length [expr {int(ceil([llength [dict get $domains core_clk]] / 15.0))}]
+if {[llength [dict get $domains ring_clk]] > $core_length} {
+  utl::warn FLW 15 "ring chain of [llength [dict get $domains ring_clk]] flops is longer than the core chains ($core_length)"
+}
 set chains {}
 dict for {domain members} $domains {
   set placed {}
@@ -110,23 +113,138 @@ dict for {domain members} $domains {
   }
 }
 
-# A chain never ends on a synchronizer's first stage, whose output would then
-# reach a port.
+# Chain ends
+# A chain ends on a flop that the reset sets, so that its scan output is known
+# in mission mode, and never on a synchronizer's first stage, whose output
+# would then reach a port. A reset flop is one that synthesis names for an
+# active-low synchronous reset and whose data input is at most three gates
+# from a synchronized reset.
 proc first_stage {flop} {
   return [regexp {(^|/)stage1[^/]*$} [$flop getName]]
 }
 
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# The synchronized resets leave the test-mode bypass, the one gate with a
+# reset pin at its input, and may be buffered or inverted on their way.
+set reset_nets {}
+foreach port {core_rst_n ring_rst_n} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend reset_nets [$out getNet] }
+    }
+  }
+}
+set reset_names {}
+while {[llength $reset_nets]} {
+  set net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  if {[dict exists $reset_names [$net getName]]} continue
+  dict set reset_names [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend reset_nets [$out getNet] }
+    }
+  }
+}
+if {![dict size $reset_names]} {
+  utl::error FLW 16 "no synchronized reset found"
+}
+
+proc near_reset {net depth} {
+  if {[dict exists $::reset_names [$net getName]]} { return 1 }
+  if {$depth == 0} { return 0 }
+  set gate [driver $net]
+  if {$gate eq "" || [[$gate getMaster] isSequential]} { return 0 }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [near_reset [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reset_flop {flop} {
+  if {![regexp {\$_SDFF(C?E)?_PN[01]\w*_$} [$flop getName]]} { return 0 }
+  return [near_reset [[$flop findITerm D] getNet] 3]
+}
+
+# Stitching order
+# The reset flop nearest the end of a chain is moved to its end. A chain
+# without one borrows the nearest from another chain of its clock.
+set core_chains {}
+set ring_chains {}
+foreach chain [lsort -integer -index 0 $chains] {
+  if {[lindex $chain 1] eq "ring_clk"} { lappend ring_chains $chain } else { lappend core_chains $chain }
+}
+set chains [concat $core_chains $ring_chains]
+for {set index 0} {$index < 16} {incr index} {
+  if {($index == $ring_chain) != ([lindex $chains $index 1] eq "ring_clk")} {
+    utl::error FLW 18 "chain $index is on [lindex $chains $index 1], and only chain $ring_chain may be on ring_clk"
+  }
+}
+
+proc ends_well {flop} {
+  return [expr {[reset_flop $flop] && ![first_stage $flop]}]
+}
+
+set orders {}
+set open {}
+for {set index 0} {$index < 16} {incr index} {
+  set order [lindex $chains $index 2]
+  set end ""
+  for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
+    if {[ends_well [lindex $order $k]]} {
+      set end $k
+      break
+    }
+  }
+  if {$end eq ""} {
+    lappend open $index
+  } else {
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+  }
+  lappend orders $order
+}
+
+foreach index $open {
+  lassign [centre [lindex $orders $index end]] x y
+  set best ""
+  for {set other 0} {$other < 16} {incr other} {
+    if {$other == $index || [lindex $chains $other 1] ne [lindex $chains $index 1]} continue
+    set candidates [lindex $orders $other]
+    for {set k 0} {$k < [llength $candidates] - 1} {incr k} {
+      set flop [lindex $candidates $k]
+      if {![ends_well $flop]} continue
+      lassign [centre $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $k $flop] }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 17 "no flop that the reset sets can end chain $index ([lindex $chains $index 1])"
+  }
+  lassign $best distance other k flop
+  lset orders $other [lreplace [lindex $orders $other] $k $k]
+  lset orders $index [concat [lindex $orders $index] [list $flop]]
+  utl::info FLW 19 "chain $index borrows [$flop getName] from chain $other as its end"
+}
+
 # Stitching
 # SDFH has only QN, so the data inverts at every link.
-set chains [lsort -integer -index 0 $chains]
 set released {}
-set index 0
-foreach chain $chains {
-  set order [lindex $chain 2]
-  if {[first_stage [lindex $order end]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-  }
-
+for {set index 0} {$index < 16} {incr index} {
+  set order [lindex $orders $index]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   [[lindex $order 0] findITerm SI] connect [$scan_in getNet]
   for {set k 1} {$k < [llength $order]} {incr k} {
@@ -144,8 +262,7 @@ foreach chain $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   lappend released [[$scan_out getNet] getName]
   $scan_out connect [$last getNet]
-  utl::info FLW 13 "chain $index: [lindex $chain 1], [llength $order] flops"
-  incr index
+  utl::info FLW 13 "chain $index: [lindex $chains $index 1], [llength $order] flops, ending on [[lindex $order end] getName]"
 }
 
 # Tie-offs
