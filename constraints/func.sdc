@@ -60,10 +60,22 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 # Scan enable and test mode are held in both sign-off modes. Only the layout
 # flow times them, from the clock edge, so that their trees get the period.
 set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Chain 15 holds the ring node's flops, so its ports are timed on ring_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set k 0} {$k < 15} {incr k} {
+  lappend core_scan_in "scan_in\[$k\]"
+  lappend core_scan_out "scan_out\[$k\]"
+}
+set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 400 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 400 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # The reset pins get an input delay only to be timed from a clocked start;

@@ -56,11 +56,22 @@ set_output_delay {*}$ring_outside -max 4500 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # Test ports, south
-set test_in [get_ports {scan_en test_mode scan_in[*]}]
+# Chain 15 holds the ring node's flops, so its ports are timed on ring_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set k 0} {$k < 15} {incr k} {
+  lappend core_scan_in "scan_in\[$k\]"
+  lappend core_scan_out "scan_out\[$k\]"
+}
+set test_in [get_ports [concat {scan_en test_mode} $core_scan_in]]
 set_input_delay {*}$core_outside -max 4000 $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
-set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # The reset pins get an input delay only to be timed from a clocked start;
