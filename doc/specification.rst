@@ -445,7 +445,7 @@ core                                        241.92 x 159.84 um
 utilization at global placement             45.8%
 ==========================================  ===================
 
-The next pass to GDS is laid out on this outline.
+The layout flow uses this outline from the second pass to GDS on.
 
 Throughput
 ----------
