@@ -419,22 +419,22 @@ The RTL is frozen at the commit named in the README. Any later change to ``rtl/`
 from a report, a review or a failing test, and the commit that makes it cites that reason.
 
 The frozen outline is derived from the frozen netlist after scan insertion, in the same way. The
-frozen RTL synthesizes to 91,695 cells and 11,746 um2 of standard cells, and scan adds 0.0729 um2
+frozen RTL synthesizes to 91,867 cells and 11,672 um2 of standard cells, and scan adds 0.0729 um2
 to each of its 10,687 flops:
 
 ==========================================  ===============
 item                                        area, um2
 ==========================================  ===============
-standard cells after scan (91,695 cells)    12,525
+standard cells after scan (91,867 cells)    12,451
 taps (4,880 on the trial outline)           142
 macros                                      5,056
-total                                       17,723
-core at 46%                                 38,529
+total                                       17,650
+core at 46%                                 38,369
 ==========================================  ===============
 
 The die is 1.5 times as wide as it is tall, and the core is the die less the 2.16 um margin on each
 side, so a die height of H gives a core of (1.5 H - 4.32) x (H - 4.32). Setting that to the core
-area gives H = 163.87 um. The core height must be a whole number of 2.16 um steps, and the
+area gives H = 163.54 um. The core height must be a whole number of 2.16 um steps, and the
 nearest is 74 steps, 159.84 um. The frozen outline is then:
 
 ==========================================  ===================
@@ -442,7 +442,7 @@ item                                        size
 ==========================================  ===================
 die                                         246.24 x 164.16 um
 core                                        241.92 x 159.84 um
-utilization at global placement             45.8%
+utilization at global placement             45.6%
 ==========================================  ===================
 
 The layout flow uses this outline from the second pass to GDS on.

@@ -51,7 +51,9 @@ module srs_window_taps (
   logic signed [16:0] difference_q;
   logic signed [16:0] turned_i;
   logic signed [16:0] turned_q;
-  logic [67:0]        square [6];
+  // Packed, so that synthesis infers no memory: as a memory it dropped the carry row's constant
+  // bit 34 and named the flops above it one bit low, which the netlist-to-RTL proof rejects.
+  logic [5:0][67:0]   square;
   logic [7:0]         phasor_index;
   logic signed [13:0] phasor_i;
   logic signed [13:0] phasor_q;
