@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is at the slow corner (SS, 0.63 V,
-100 C) with OCV and uncertainty, before the clock tree (ideal clocks). Hold, overflow and DRC
-are given once the run reaches them. Area is standard-cell area after placement, without the
-macros.
+100 C) with OCV and uncertainty, on ideal clocks before the clock tree and on the built tree after
+it. Hold is at the fast corner (FF, 0.77 V, 25 C). Hold, overflow and DRC are given once the run
+reaches them. Area is standard-cell area after the stage, without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,36 @@ macros.
      - 93,306 synthesized, 95,947 placed
      - 12,696 placed
      - README.md
+   * - first full pass, clock tree
+     - 94b9a47 (RTL of fceb55c)
+     - clock tree, repair at both corners
+     - -48.5
+     - -0.109
+     - +2.1
+     - not run
+     - not run
+     - 101,402 placed
+     -
+     - first_full_pass.rst
+   * - first full pass, global route
+     - 94b9a47 (RTL of fceb55c)
+     - global route, repair at both corners
+     - -0.0
+     - -0.0
+     - +8.0
+     - 0
+     - not run
+     - 101,630 placed
+     - 13,460 placed
+     - first_full_pass.rst
+   * - first full pass, detailed route
+     - 94b9a47 (RTL of fceb55c)
+     - detailed route, not converged
+     -
+     -
+     -
+     -
+     - 4,216 after iteration 2
+     -
+     -
+     - first_full_pass.rst

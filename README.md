@@ -11,27 +11,31 @@ over a byte-wide register ring on its own 100 MHz clock.
 
 ![placed design](runs/place_layout.png)
 
-The block is **not signed off**. The design is placed with timing nearly met; the clock tree,
-routing, GDS and the whole sign-off run are the next work. The figures below come from commit
-94e3ff0, whose RTL is that of fceb55c (`make place`, `make bench` and `make signoff-function`).
+The block is **not signed off**. The first full pass has been through the clock tree and global
+route, and its detailed route had not converged when this was written, so there is no GDS and no
+whole sign-off run yet. Layout figures below come from that pass, made with the flow of commit
+94b9a47 on the RTL of fceb55c and the trial outline; function figures come from commit 0fb48f3,
+at which the RTL is frozen. The record is runs/first_full_pass.rst.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS -3.6 ps, TNS -8.1 ps after placement, ideal clocks | runs/runs.rst, 94e3ff0 |
-| hold at FF, uncertainty 10 ps | no negative slack | not run (no clock tree yet) | |
-| ring clock | 100 MHz, uncertainty 300 ps | about +5 ns of setup slack after placement | runs/first_placement.rst |
-| clock insertion and skew | at most 350 ps and 80 ps | not run | |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS -0.0 ps, TNS -0.0 ps after global route, on estimated parasitics | runs/first_full_pass.rst, 94b9a47 |
+| hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps after global route, on estimated parasitics | runs/first_full_pass.rst, 94b9a47 |
+| ring clock | 100 MHz, uncertainty 300 ps | about +4 ns of setup slack after global route | runs/first_full_pass.rst, 94b9a47 |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | **387.5 ps and 96.0 ps at SS (missed)**, 249.8 ps and 65.9 ps at FF, on placement estimates | `make check-layout` on the clock-tree database, 94b9a47 |
 | port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; early sign-off sdc and constrained pass | `make early` |
-| outline | 1.5:1 at 46% | core 245.16 x 162.00 um, die 249.48 x 166.32 um, 44.7% placed | runs/runs.rst, 94e3ff0 |
-| routing layers | signals M1 to M7, M8 and M9 power only | held by the flow and `check_floorplan` | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 0.2% | runs/runs.rst, 94e3ff0 |
-| static IR drop | at most 3% per rail | not run | |
-| transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload` |
-| slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload` |
-| size | about 52,000 placed cells, ceiling 104,000 | 93,306 synthesized, 95,947 placed | runs/size_and_lanes.rst, 94e3ff0 |
-| scan | 16 chains, clocks never mixed | 16 chains over 10,698 flops, one of them the ring clock's | `make check-floorplan`, 94e3ff0 |
+| outline | 1.5:1 at 46% | trial: die 249.48 x 166.32 um, 46.6% after global route; frozen: die 246.24 x 164.16 um, 45.6% | doc/specification.rst (RTL freeze) |
+| routing layers | signals M1 to M7, M8 and M9 power only | held by the flow and checked at placement; not yet on routed wires | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 2.2% after global route | runs/first_full_pass.rst, 94b9a47 |
+| static IR drop | at most 3% per rail | not run (needs the routed design) | |
+| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the placed and clock-tree netlists | `make gatelevel-latency`, 94b9a47 |
+| transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
+| slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
+| size | about 52,000 placed cells, ceiling 104,000 | 91,867 synthesized at the frozen RTL; 96,750 placed (101,630 with taps) on the trial netlist after global route | doc/specification.rst, runs/first_full_pass.rst |
+| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation | `make check-floorplan`, `make gatelevel-scan` |
+| coverage | 90% of lines and branches | 98.3% of lines, 96.6% of branches, nothing excluded | `signoff run ... --only coverage`, 0fb48f3 |
 
 ## What is closed and what is open
 
@@ -40,25 +44,37 @@ Closed:
   the design review table (`doc/`).
 - The bit-accurate reference model, the proof of the bank schedule, and the generated test
   vectors (`model/`, `tests/cases/`).
-- The full RTL at 8 lanes (`rtl/`), with our own models of the SRAM, register file and clock gate
-  cells (`models/`).
-- The self-checking testbench, twelve runs (about 28 s together) that pass under `signoff run ...
-  --only lock,design,bench,mutants`. Every run ends by comparing its users' UE words bit for bit
-  with the reference model. The mutant draw catches 26 of 30 over all modules and 18 of 20 in
-  control logic; line coverage is 98.3% and branch coverage 96.6% (not yet a gate, since the RTL
-  is not frozen).
-- Constraints by mode (`constraints/`) and the flow from synthesis through detailed placement,
-  with the floorplan, power grid and scan chains scripted (`flow/`).
+- The full RTL at 8 lanes (`rtl/`), frozen at 0fb48f3, with our own models of the SRAM, register
+  file and clock gate cells (`models/`). Later RTL changes need a reason from a report, a review
+  or a failing test.
+- The self-checking testbench, twelve runs that pass under `signoff run ... --only
+  lock,design,bench,mutants,coverage`. The mutant draw catches 28 of 30 over all modules and 18 of
+  20 in control logic.
+- Constraints by mode (`constraints/`) and the flow from synthesis to GDS (`flow/`, `make cts grt
+  route final gds`), with the floorplan on the frozen outline, the power grid, the scan chains, a
+  clock tree in SLVT with the RAMs' clock pins on the register tree, and repair at SS and FF.
+- Our own checks, each seen to fail on a bad input in `tests/cases/`: the layout check
+  (`make check-layout`: utilization, placed cells, SLVT share, insertion and skew at SS and FF,
+  aspect ratio, pin sides, routing layers), the scan-shift simulation, the four-state run on RTL
+  and netlist, and the gate-level bank read-to-write count (`make gatelevel`).
+- Sign-off on the global-route database of the first pass, in every check that needs no routing:
+  design, size, equiv, structure, crossings, placement, macros, grid and gatesim pass. The rtl
+  check failed on a register-naming fault of synthesis, which the RTL now avoids (0fb48f3), and it
+  passes on the new synthesis.
 
 Open:
-- Gate-level simulation, equivalence, crossings, the clock tree, hold, routing, GDS, power, IR
-  drop, DRC and LVS have not been run; they need the routed design. The scan-shift simulation and
-  the gate-level count of the 9-cycle read-to-write bound are not written yet.
-- RTL freeze has not been declared, so the outline is not frozen either.
-- Six mutant survivors remain, four in the draw over all modules and two in control logic. Four
-  change nothing that the ports show (reset values that are always overwritten, a valid chain
-  that the estimator does not read while idle, extra reads whose data is unused); a staging-write
-  decode and the frequency-loop hold path were tried with extra tests that did not catch them.
+- Detailed routing of the first pass has not converged (4,216 violations after its third
+  iteration, an hour each), so fill, GDS, antennas, routing, power, IR drop, DRC, LVS and timing
+  on extracted parasitics have not been run. The cause of the slow route is not known yet.
+- `core_clk` insertion delay and skew miss their limits at SS (387.5 ps and 96.0 ps against 350
+  and 80 ps, on placement estimates); these stand in `signoff/pending`.
+- The frozen outline, the chains that end on reset flops and the ring chain's ports on `ring_clk`
+  are in the flow, and have been run only through placement.
+- Two mutant survivors remain in each draw (run on 0fb48f3). Over all modules: the estimator's
+  comb register reset to a different constant, and the CORDIC's valid chain with its reset
+  inverted. In control logic: bank 7's read enable held at 1, and the staging-write decode
+  inverted. The last was tried with extra tests in an earlier draw that did not catch it; the
+  others have no better test yet.
 - The block is 1.8 times its planned size (runs/size_and_lanes.rst).
 
 ## Building and testing
@@ -71,14 +87,20 @@ for them and runs the test command:
     make ci
 
 `make ci` runs the lock comparison, the schedule proof, the vector check, the four-state
-simulation, `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants`, the flow
+simulation, `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage`, the flow
 through placement with its checks (`make ci-flow`) and `signoff run --early` on the placed
 database. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `place` | one flow stage each, saved as a database under `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `final` | one flow stage each, saved as a database under `build/flow/` |
+| `make gds` | streams `build/flow/final.gds` from the final database |
+| `make signoff` | builds through GDS, then runs the whole `signoff run` and our own layout and gate-level checks (hours) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
+| `make gatelevel` | scan shift, four-state run and bank read-to-write count on a netlist (`GATE_NETLIST`, default the final one) |
+| `make check-layout-cases`, `make gatelevel-bad` | the same checks on their bad inputs, which must fail |
+| `make images`, `make images-final` | pictures of the placed and of the routed design for `runs/` |
 | `make bench` | the testbench under `signoff` |
 | `make early` | the early sign-off run on the placed database |
 | `make fourstate` | Icarus four-state run of the RTL after reset |
