@@ -1,6 +1,9 @@
-# Pictures of the routed design, for runs/
+# Pictures of the routed design, or of an earlier stage, for runs/
 
-read_db build/flow/final.odb
+# The final database unless IMAGE_STAGE names another stage's
+set stage final
+if {[info exists ::env(IMAGE_STAGE)]} { set stage $::env(IMAGE_STAGE) }
+read_db build/flow/$stage.odb
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -24,7 +27,7 @@ foreach inst [$block getInsts] {
     gui::highlight_inst [$inst getName] [dict get $colours $unit]
   }
 }
-save_image -resolution 0.35 -area $area runs/final_layout.png
+save_image -resolution 0.35 -area $area runs/${stage}_layout.png
 gui::clear_highlights -1
 
 # Clock tree: buffers, gates and their nets
@@ -43,5 +46,5 @@ foreach inst [$block getInsts] {
     gui::highlight_inst [$inst getName] 1
   }
 }
-save_image -resolution 0.35 -area $area runs/final_clock.png
+save_image -resolution 0.35 -area $area runs/${stage}_clock.png
 exit

@@ -69,6 +69,13 @@ worst setup paths were the ring node's held write data into the register block, 
 crossing's 904 ps bound times from its launch flop without clock latency; global route's
 repair closed them.
 
+.. image:: grt_layout.png
+
+The picture shows the cells after global route by unit: engine green, window cyan, registers red,
+estimator yellow, ingest magenta, UE port blue, with the corner RAMs and the bank cluster outlined.
+``grt_clock.png`` marks the tree's buffers (green) and the clock gates (yellow); the window's tap
+gates crowd together north-west of the cluster.
+
 Global route used 19% of the routing resource, with no overflow on any layer (M2 40%, M3 29%,
 M4 18%, M5 5%, M6 11%, M7 0.4%).
 

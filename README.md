@@ -9,7 +9,7 @@ them into 6-bit timing-advance commands and 16-bit frequency-offset reports. The
 1,105.92 MHz on ASAP7 with two 256x128 SRAMs and eight 128x64 register files, and is configured
 over a byte-wide register ring on its own 100 MHz clock.
 
-![placed design](runs/place_layout.png)
+![first full pass after global route: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/grt_layout.png)
 
 The block is **not signed off**. The first full pass has been through the clock tree and global
 route, and its detailed route had not converged when this was written, so there is no GDS and no
