@@ -410,7 +410,7 @@ the core edges and their pins fall on M4 tracks. That gives a core of 245.16 x 1
 2.16 um margin on every side gives a die of 249.48 x 166.32 um. Every macro has a 2.16 um halo, and
 each pin channel of the bank cluster is 20 um wide. The plan's estimate was 190 x 127 um for
 52,000 cells; the synthesized design has 1.8 times as many cells, for the reasons given in the
-run record on size and lane count. The first full pass to GDS was laid out on this outline.
+run record on size and lane count. The first full pass was laid out on this outline.
 
 RTL freeze
 ----------
