@@ -56,7 +56,9 @@ Closed:
 - Our own checks, each seen to fail on a bad input in `tests/cases/`: the layout check
   (`make check-layout`: utilization, placed cells, SLVT share, insertion and skew at SS and FF,
   aspect ratio, pin sides, routing layers), the scan-shift simulation, the four-state run on RTL
-  and netlist, and the gate-level bank read-to-write count (`make gatelevel`).
+  and netlist, and the gate-level bank read-to-write count (`make gatelevel`). The layout check's
+  clock cases have been seen to fail only on placement estimates, since no routed database
+  exists yet to extract.
 - Sign-off on the global-route database of the first pass, in every check that needs no routing:
   design, size, equiv, structure, crossings, placement, macros, grid and gatesim pass. The rtl
   check failed on a register-naming fault of synthesis, which the RTL now avoids (0fb48f3), and it
