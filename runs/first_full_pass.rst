@@ -91,7 +91,8 @@ iteration  violations   time, min
 0          35,939       64
 1          5,927        76
 2          4,216        57
-3          running
+3          390          45
+4          running
 =========  ===========  ============
 
 Global route left 81% of the resource free, so the violations do not come from congestion. The

@@ -115,7 +115,7 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      -
      -
      -
-     - 4,216 after iteration 2
+     - 390 after iteration 3
      -
      -
      - first_full_pass.rst

@@ -65,9 +65,10 @@ Closed:
   passes on the new synthesis.
 
 Open:
-- Detailed routing of the first pass has not converged (4,216 violations after its third
-  iteration, an hour each), so fill, GDS, antennas, routing, power, IR drop, DRC, LVS and timing
-  on extracted parasitics have not been run. The cause of the slow route is not known yet.
+- Detailed routing of the first pass has not converged (390 violations after its fourth
+  iteration, about five hours in all), so fill, GDS, antennas, routing, power, IR drop, DRC, LVS
+  and timing on extracted parasitics have not been run. The cause of the slow route is not known
+  yet.
 - `core_clk` insertion delay and skew miss their limits at SS (387.5 ps and 96.0 ps against 350
   and 80 ps, on placement estimates); these stand in `signoff/pending`.
 - The frozen outline, the chains that end on reset flops and the ring chain's ports on `ring_clk`
