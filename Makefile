@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+# Detailed route runs alone (about 37 GB), on all but one core
+ROUTE_CORES := 14
 OPENROAD ?= openroad
 export PLACE_TIMING_DRIVEN ?= 1
 
@@ -94,7 +96,7 @@ $(STAGES)/route.stamp: $(STAGES)/grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/corners.tcl flow/setup.tcl)
 
 $(STAGES)/route.odb: $(STAGES)/route.stamp
-	$(call openroad_stage,route)
+	$(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit -log $(STAGES)/route.log flow/route.tcl
 
 $(STAGES)/final.stamp: $(STAGES)/route.odb FORCE
 	$(call content_stamp,$< flow/final.tcl)

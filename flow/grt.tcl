@@ -9,7 +9,13 @@ bar_cells_without_layout
 built_tree_timing
 
 # Global route
-set_global_routing_layer_adjustment M2-M7 0.25
+# Lower layers derated most: M2 carries the rails and most pin access, and a
+# crowded M2 and M3 is where detailed routing spends its iterations. Set only
+# here, so that the placer's own routability estimate does not inflate cells.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_report_file build/flow/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route, before repair"

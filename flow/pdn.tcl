@@ -14,7 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps at the M7 to M9 pitch. Each M5 strap takes a V2-V3-V4 stack at
+# every row rail it crosses, and those stacks fence the M3 and M4 tracks; at
+# a 5.4 um pitch the first pass's detailed route ran over five hours. A rail
+# segment fed from both ends drops I*R*L^2/8, a few tens of microvolts for
+# 10.8 um of rail at the cluster's 3.3 W/mm2, so the straps' pitch is not what
+# holds the IR-drop limit.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
@@ -30,11 +36,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grids
-# The macros' supply pins are M4 rails across their whole width, reached by
-# the core grid's M5 straps, which pass over the macros.
+# The macros' supply pins are M4 rails across their whole width. A bank is
+# 8.36 um wide, narrower than the core's M5 pitch, so each macro has M5
+# straps of its own, joined to the core grid's M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeregfile_128x64} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
