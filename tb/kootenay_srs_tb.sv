@@ -642,6 +642,25 @@ module kootenay_srs_tb;
     end
   endtask
 
+  // Both user tables, every entry. A read packet carries no data, so the node still holds the
+  // previous response's value when the read arrives. A read that also wrote would leave that
+  // value behind, and the second pass of reads and the committed copy would show it.
+  function automatic logic [31:0] table_pattern(input int u);
+    return {1'b1, 4'd0, 7'(127 - 2 * u), 10'(21 * u + 5), 2'(u), 8'(5 * u + 3)};
+  endfunction
+
+  task automatic check_user_tables();
+    for (int u = 0; u < USERS; u++)
+      ring_write(ADDRESS_STAGING + 16'(u), table_pattern(u));
+    for (int pass = 0; pass < 2; pass++)
+      for (int u = 0; u < USERS; u++)
+        ring_check(ADDRESS_STAGING + 16'(u), table_pattern(u));
+    ring_write(ADDRESS_COMMIT, 32'd1);
+    ring_check(ADDRESS_STATUS, 32'd0, 32'd1);
+    for (int u = 0; u < USERS; u++)
+      ring_check(ADDRESS_COMMITTED + 16'(u), table_pattern(u));
+  endtask
+
   // The stream may stop after the passes of the first combs, with the reports of those combs
   task automatic start_stream(input int gap_percent, input int mode, input int combs = 4);
     int element_limit;
@@ -1164,6 +1183,7 @@ module kootenay_srs_tb;
     power_on();
 
     // State that the reset must clear, and some that it must keep
+    check_user_tables();
     ring_write(ADDRESS_CONTROL, 32'h0000_003D);
     ring_write(ADDRESS_SEQ_LEN, 32'd200);
     for (int u = 0; u < 6; u++)
@@ -1200,9 +1220,10 @@ module kootenay_srs_tb;
     wait_core_ready();
     ring_check(ADDRESS_STAGING + 16'd9, response == COMMAND_ACK ? 32'h8000_0999 : 32'd0);
     ring_check(ADDRESS_STAGING + 16'd7, 32'd0);
-    for (int u = 0; u < 6; u++)
-      ring_check(ADDRESS_STAGING + 16'(u), 32'd0);
-    for (int u = 0; u < 6; u++)
+    for (int u = 0; u < USERS; u++)
+      if (u != 9)
+        ring_check(ADDRESS_STAGING + 16'(u), 32'd0);
+    for (int u = 0; u < USERS; u++)
       ring_check(ADDRESS_COMMITTED + 16'(u), 32'd0);
     check_reset_registers();
     for (int j = 0; j < 4; j++)
