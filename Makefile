@@ -107,7 +107,7 @@ $(STAGES)/final.odb: $(STAGES)/final.stamp
 # The GDS is streamed by the flow's own KLayout merge from the final DEF,
 # with every threshold voltage's cell library.
 $(STAGES)/final.gds: $(STAGES)/final.odb
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(subst /results/,/logs/,$(ORFS_RESULTS)) $(subst /results/,/reports/,$(ORFS_RESULTS))
 	cp $(STAGES)/final.def $(ORFS_RESULTS)/6_final.def
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	  'ASAP7_USE_VT=LVT RVT SLVT' do-gds

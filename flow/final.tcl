@@ -3,8 +3,17 @@
 read_db build/flow/route.odb
 
 # Filler and decap cells
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The filler placer fills each threshold voltage's gaps from its own flavor
+# (DPL-0050 with only LVT fillers), so every flavor's fillers are listed.
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLERxp5|FILLER|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$} [$master getName]]} {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+filler_placement [lsort $fill_masters]
 check_placement -verbose
 global_connect
 
