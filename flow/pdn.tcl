@@ -15,11 +15,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 straps at the M7 to M9 pitch. Each M5 strap takes a V2-V3-V4 stack at
-# every row rail it crosses, and those stacks fence the M3 and M4 tracks; at
-# a 5.4 um pitch the first pass's detailed route ran over five hours. A rail
-# segment fed from both ends drops I*R*L^2/8, a few tens of microvolts for
-# 10.8 um of rail at the cluster's 3.3 W/mm2, so the straps' pitch is not what
-# holds the IR-drop limit.
+# every row rail it crosses, and those stacks fence the M3 and M4 tracks.
+# The rails between two stacks drop about 0.5 mV at the cluster's 3.3 W/mm2
+# (I*R*L^2/8 over 10.8 um of M1 and M2), and each stack about 0.6 mV, so the
+# straps' pitch is not what holds the IR-drop limit.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
