@@ -119,3 +119,36 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      -
      -
      - first_full_pass.rst
+   * - frozen RTL, placement
+     - a5e489a (RTL of 0fb48f3)
+     - placement
+     - +4.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 93,583 placed with taps
+     -
+     - full_pass_frozen.rst
+   * - frozen RTL, clock tree
+     - a5e489a (RTL of 0fb48f3)
+     - clock tree, repair at both corners
+     - -32.3
+     - -0.224
+     - -148.4
+     - not run
+     - not run
+     - 99,077 placed with taps
+     -
+     - full_pass_frozen.rst
+   * - frozen RTL, global route
+     - a5e489a (RTL of 0fb48f3)
+     - global route, repair at both corners
+     - 0.0
+     - 0.0
+     - +6.0
+     - 0
+     - not run
+     - 99,425 placed with taps
+     - 13,252 placed
+     - full_pass_frozen.rst
