@@ -96,18 +96,114 @@ iteration  violations   time, min     first pass (8 threads)
 =========  ===========  ============  ===========================
 0          26,214       37            35,939 in 64 min
 1          3,587        48            5,927 in 76 min
+2          2,219        28            4,216 in 57 min
+3          86           16            390 in 45 min
+4          14           9             not reached
+5, 6       9            2 each
+7          0            8
 =========  ===========  ============  ===========================
 
-Most of what is left after the first iteration is still on M2 (1,497 end-of-line keep-out, 378
-recheck and 286 end-of-line violations of 3,587). The route was running its later iterations when
-this record was written.
+The route ended clean after eight iterations, in 2 h 30 min on 14 threads with a peak of 39.5 GB:
+607,781 um of wire and 1,002,232 vias. After the first iteration most of what was left was still on
+M2 (1,497 end-of-line keep-out, 378 recheck and 286 end-of-line violations of 3,587), so M2 and
+the pin access on it are still the layer to watch. The stage saves the database after its first
+twelve iterations (``route_first.odb``) and then runs the antenna loop. We stopped the stage once
+that database was written and made the fill and GDS from it, so the antenna loop and
+``check_antennas`` did not run in this pass. The kit has no antenna rules, and the sign-off's
+antenna check has nothing to judge.
 
-Own checks on the netlist after global route
---------------------------------------------
+Fill placed 150,211 filler and decap cells of all three flavors, and the GDS was streamed by the
+flow's own merge from the final DEF.
 
-The final netlist does not exist yet, so the gate-level checks ran on the netlist that the fill
-stage wrote from the global-route database (the same cells, apart from any antenna diodes that
-the route adds):
+.. image:: final_layout.png
+
+The picture shows the final placement by unit: engine green, window cyan, registers red,
+estimator yellow, ingest magenta, UE port blue, with the corner RAMs and the bank cluster outlined.
+
+Clock tree on extracted wires
+-----------------------------
+
+Our layout check extracts the routed design (OpenRCX with the platform's rules) and times each
+corner in a session of its own:
+
+======  ==============  ==========  ==========================================
+corner  insertion, ps   skew, ps    latest sink
+======  ==============  ==========  ==========================================
+SS      357.5           88.1        ``u_regs/gen_entry[8].entry[1]``
+FF      235.1           63.9        ``u_regs/gen_entry[8].entry[1]``
+======  ==============  ==========  ==========================================
+
+Routed M4 to M7 wires took 26 ps off the placement estimate's insertion at SS, and the SS figures
+still miss their limits (350 and 80 ps). Every other item of the check passes: 47.3%
+utilization, 94,599 placed cells, SLVT 1.7%, aspect 1.500:1, all 164 pins on their sides, signal
+routing on M2 to M7 only and supply up to M9.
+
+Sign-off
+--------
+
+The whole run, ``signoff run signoff/kootenay_srs.toml -j 12 --record``, read the final database
+and GDS of this pass and both modes at SS, TT and FF. It took 30 minutes and ended in SIGNOFF
+FAIL, with 24 checks passed and four failed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 72 s
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  structure    6 of 6 items passed, 99 s
+    PASS  grid         7 of 7 items passed, 110 s
+    PASS  design       14 of 14 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  bench        16 of 16 items passed, 251 s
+    PASS  crossings    10 of 10 items passed, 278 s
+    PASS  coverage     3 of 3 items passed, 300 s
+    PASS  lvs          7 of 7 items passed, 438 s
+    PASS  macros       11 of 11 items passed, 455 s
+    PASS  parasitics   3 of 3 items passed, 466 s
+    FAIL  electrical   7 of 13 items passed, 466 s
+    FAIL  slack        33 of 36 items passed, 470 s
+    PASS  corners      11 of 11 items passed, 470 s
+    PASS  exceptions   3 of 3 items passed, 851 s
+    PASS  constrained  19 of 19 items passed, 852 s
+    FAIL  clocks       14 of 16 items passed, 852 s
+    PASS  sdc          21 of 21 items passed, 852 s
+    PASS  gatesim      24 of 24 items passed, 1276 s
+    PASS  routing      6 of 6 items passed, 1405 s
+    PASS  rtl          6 of 6 items passed, 1411 s
+    PASS  drc          3 of 3 items passed, 1507 s
+    PASS  power        4 of 4 items passed, 1560 s
+    PASS  mutants      2 of 2 items passed, 1659 s
+    FAIL  ir           0 of 2 items passed, 1768 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+The failures by class:
+
+=============  ===============================================================================
+check          what failed
+=============  ===============================================================================
+ir             static drop 3.57% on VDD (25 mV at a bank macro's clock buffer near 135, 80 um)
+               and 3.49% on VSS (at bank 5), against 3%
+slack          setup -5.2 ps at SS on one endpoint (``u_regs/address_q[5]`` to
+               ``u_regs/response_data[4]``); hold -14.9 ps at FF in both modes on two endpoints,
+               from ``scan_in[15]`` into the ring node's chain
+clocks         ``core_clk`` slew at TT 82.9 ps against 60 ps on 37 of 10,687 clock pins, a leaf
+               of the user table (``u_regs/gen_entry[31]``)
+electrical     388 pins over the 320 ps slew limit at SS; 314 of them hang on one constant net,
+               a TIELO that drives 351 pins across the die with 1.3 ns of slew, and the rest on
+               long nets of the engine's crossbar and write selects and of the register block
+=============  ===============================================================================
+
+The tie cell was never split: our placement script runs no ``repair_tie_fanout``, and
+``repair_design`` leaves constant nets alone. The flow now gives every constant load a tie cell
+of its own ahead of placement. The DRC check ran the deck on 85 of the die's 425 windows, drawn
+by the tool, and found nothing in them; 44,073 markers in 17 rules that stock blocks also break
+are not judged. LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS
+deck. The power check's figure is 95.9 mW, with the macros' power only as Liberty states it.
+The run's main figures are in ``runs/signoff.csv``.
+
+Own checks on the final netlist
+-------------------------------
+
+The gate-level checks ran on ``final.v``, which the fill stage writes without taps, fillers and
+decaps:
 
 ===============================================  =============================================
 check                                            result
@@ -117,9 +213,11 @@ four-state run of the netlist after reset        passes; control outputs known w
 bank read to bank write at the bank pins         8 cycles (limit 9) on RTL and netlist
 ===============================================  =============================================
 
+The same three passed earlier on the netlist written from the global-route database, where they
+also served as a dry run of the last stages.
+
 Not run
 -------
 
-Antennas on routed wires, the routing, power, IR-drop, DRC and LVS checks and timing with
-extracted parasitics in both modes have no figure yet. The sign-off run on the global-route
-database stopped at extraction for every timing, power and IR check, as it must without routing.
+The antenna loop and ``check_antennas`` of the route stage (stopped, see above). The DRC deck on
+the 340 windows that the tool did not draw.

@@ -152,3 +152,14 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,425 placed with taps
      - 13,252 placed
      - full_pass_frozen.rst
+   * - frozen RTL, detailed route and sign-off
+     - a5e489a (RTL of 0fb48f3)
+     - GDS, whole sign-off run (extracted, SS and FF)
+     - -5.2
+     - -0.005
+     - -14.9
+     - 0
+     - 0 after iteration 7; none in 85 of 425 windows
+     - 99,425 placed with taps
+     - 13,111 placed
+     - full_pass_frozen.rst

@@ -9,33 +9,36 @@ them into 6-bit timing-advance commands and 16-bit frequency-offset reports. The
 1,105.92 MHz on ASAP7 with two 256x128 SRAMs and eight 128x64 register files, and is configured
 over a byte-wide register ring on its own 100 MHz clock.
 
-![first full pass after global route: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/grt_layout.png)
+![second full pass, final placement by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/final_layout.png)
 
-The block is **not signed off**. The second full pass, from the frozen RTL on the frozen outline
-with the flow of commit a5e489a, has been through the clock tree and global route, and its
-detailed route was still running when this was written, so there is no GDS and no whole
-sign-off run yet. Layout figures below come from that pass; function figures come from commit
-0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d. The records are
-runs/full_pass_frozen.rst and, for the first pass on the trial netlist, runs/first_full_pass.rst.
+The block is **not signed off**. The second full pass took the frozen RTL on the frozen outline
+to GDS with the flow of commit a5e489a, and the whole `signoff run` on its final database and GDS
+ended in SIGNOFF FAIL: 24 checks pass, and ir, slack, clocks and electrical fail, each with a row
+in `signoff/pending`. Layout and sign-off figures below come from that pass; function figures
+come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d. The
+records are runs/full_pass_frozen.rst and, for the first pass on the trial netlist,
+runs/first_full_pass.rst.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS 0.0 ps, TNS 0.0 ps after global route, on estimated parasitics | runs/full_pass_frozen.rst, a5e489a |
-| hold at FF, uncertainty 10 ps | no negative slack | +6.0 ps after global route, on estimated parasitics | runs/full_pass_frozen.rst, a5e489a |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | **WNS -5.2 ps (one endpoint, missed)** in func at SS on extracted parasitics | whole `signoff run`, a5e489a |
+| hold at FF, uncertainty 10 ps | no negative slack | **-14.9 ps (two endpoints from `scan_in[15]`, missed)** at FF in both modes | whole `signoff run`, a5e489a |
 | ring clock | 100 MHz, uncertainty 300 ps | about +4 ns of setup slack after global route | runs/full_pass_frozen.rst, a5e489a |
-| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | **383.7 ps and 89.3 ps at SS (missed)**, 242.0 ps and 57.2 ps at FF, on placement estimates | `make check-layout` on the global-route database, a5e489a |
+| signal slew | at most 320 ps | **388 pins over at SS (missed)**, 314 of them on one constant net with 1.3 ns | whole `signoff run`, a5e489a |
+| layout rules | no DRC or LVS error | none in the 85 of 425 windows that the DRC check drew; LVS by tracing metal to the cells' pins (the kit has no LVS deck) | whole `signoff run`, a5e489a |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | **357.5 ps and 88.1 ps at SS (missed)**, 235.1 ps and 63.9 ps at FF, on extracted wires; clock slew **82.9 ps at TT against 60 ps** on 37 pins | `make check-layout` and `signoff run` on the final database, a5e489a |
 | port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; early sign-off sdc and constrained pass | `make early` |
 | outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 45.3% after placement and 47.3% after global route | doc/specification.rst (RTL freeze), runs/full_pass_frozen.rst |
-| routing layers | signals M1 to M7, M8 and M9 power only | held by the flow and checked at placement; not yet on routed wires | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 1.7% after global route | runs/full_pass_frozen.rst, a5e489a |
-| static IR drop | at most 3% per rail | not run (needs the routed design) | |
-| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the netlist after global route | `make gatelevel-latency`, a5e489a |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after eight iterations | `make check-layout`, a5e489a |
+| SLVT share | at most 28% of cells | 1.7% in the final database | `make check-layout`, a5e489a |
+| static IR drop | at most 3% per rail | **3.57% on VDD and 3.49% on VSS (missed)**, at the bank cluster | whole `signoff run`, a5e489a |
+| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist | `make gatelevel-latency`, a5e489a |
 | transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
 | slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
-| size | about 52,000 placed cells, ceiling 104,000 | 91,867 synthesized at the frozen RTL; 94,599 placed (99,425 with taps) after global route | doc/specification.rst, runs/full_pass_frozen.rst |
-| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the netlist after global route | `make check-floorplan`, `make gatelevel-scan`, a5e489a |
+| size | about 52,000 placed cells, ceiling 104,000 | 91,867 synthesized at the frozen RTL; 94,599 placed (99,425 with taps) in the final database, 47.3% utilization | doc/specification.rst, `make check-layout`, a5e489a |
+| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan`, `make gatelevel-scan`, a5e489a |
 | coverage | 90% of lines and branches | 98.3% of lines, 96.6% of branches, nothing excluded | `signoff run ... --only coverage`, 0fb48f3 |
 
 ## What is closed and what is open
@@ -58,25 +61,31 @@ Closed:
   (`make check-layout`: utilization, placed cells, SLVT share, insertion and skew at SS and FF,
   aspect ratio, pin sides, routing layers), the scan-shift simulation, the four-state run on RTL
   and netlist, and the gate-level bank read-to-write count (`make gatelevel`). All three
-  gate-level checks pass on the netlist of the second pass after global route. The layout check's
-  clock cases have been seen to fail only on placement estimates, since no routed database
-  exists yet to extract.
-- Sign-off on the global-route database of the first pass, in every check that needs no routing:
-  design, size, equiv, structure, crossings, placement, macros, grid and gatesim pass. The rtl
-  check failed on a register-naming fault of synthesis, which the RTL now avoids (0fb48f3), and it
-  passes on the new synthesis.
+  gate-level checks pass on the final netlist of the second pass, and the layout check has
+  extracted its routed database (its SS clock items fail there).
+- The second full pass to GDS (a5e489a): detailed route clean after eight iterations in 2 h 30
+  min, fill, GDS, and the whole `signoff run` with `--record` (`runs/signoff.csv`). Lock,
+  placement, size, structure, grid, design, equiv, bench, crossings, coverage, lvs, macros,
+  parasitics, corners, exceptions, constrained, sdc, gatesim, routing, rtl, drc, power, mutants
+  and goals pass. Our layout check on the extracted final database and the three gate-level
+  checks on the final netlist ran too.
 
 Open:
-- The second pass's detailed route had not ended when this was written (3,587 violations after
-  its second iteration, against 5,927 in the first pass), so fill, GDS, antennas, routing,
-  power, IR drop, DRC, LVS and timing on extracted parasitics have not been run on a routed
-  database. Fill, GDS streaming and the sign-off plumbing were run on the global-route database,
-  where they showed two flow faults that are now fixed (runs/full_pass_frozen.rst).
-- `core_clk` insertion delay and skew miss their limits at SS (383.7 ps and 89.3 ps against 350
-  and 80 ps, on placement estimates); these stand in `signoff/pending`. The builder's balancing
+- Four sign-off checks fail on the second pass, each in `signoff/pending` with its figure: IR
+  drop (3.57% and 3.49% against 3%, at the bank cluster), slack (setup -5.2 ps on one endpoint,
+  hold -14.9 ps on two endpoints from `scan_in[15]`), clock slew at TT (82.9 ps against 60 ps on
+  37 pins), and signal slew (388 pins, 314 of them on one constant net). The tie cell behind the
+  last was never split; the flow now splits every tie from placement on, which has not yet been
+  through a whole pass. The other misses need an ECO stage on the routed database and a mesh
+  sized for the cluster.
+- `core_clk` insertion delay and skew miss their limits at SS on extracted wires (357.5 ps and
+  88.1 ps against 350 and 80 ps); these stand in `signoff/pending`. The builder's balancing
   buffers set the depth. With them taken out of a copy of the tree, the clock gates' inputs
   spread over 69 ps instead of 121 ps, and the latest branch is the committed user table's
-  single gate with its 1,536 flops, at 360 ps.
+  single gate with its 1,536 flops, at 360 ps (placement estimates).
+- The DRC check drew 85 of the die's 425 windows; the other 340 have not been checked.
+- The route stage was stopped after it saved its database, so its antenna loop and
+  `check_antennas` did not run in this pass (the kit has no antenna rules).
 - Three mutant survivors remain (run on 0fb48f3 with the testbench of 93f800d). Over all
   modules: the estimator's comb register reset to a different constant, and the CORDIC's valid
   chain with its reset inverted. In control logic: bank 7's read enable held at 1. We found no
