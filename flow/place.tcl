@@ -8,6 +8,16 @@ timing_setup
 # Pins, ordered against the chains' trial placement
 source flow/pins.tcl
 
+# Tie cells
+# Each constant load gets a tie cell of its own beside it, ahead of the
+# buffer removal. repair_design leaves constant nets alone, and in the second
+# full pass one synthesized tie drove 351 pins across the die with 1.3 ns of
+# slew.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # Port buffers
 # Synthesis buffers are taken out first, so that timing-driven placement
 # sizes and buffers from the start.
