@@ -11,7 +11,7 @@ Changes from the first pass
 ---------------------------
 
 The first pass's detailed route left 35,939 violations after its first iteration. We ran that
-iteration again on the first pass's global-route database, this time with the report by type::
+iteration again on the first pass's global-route database, this time with the report by type (metal layers only)::
 
     Viol/Layer      M1     M2     M3     V3     M4     V4     M5
     Metal Spacing  224    870   1803      0    451      0     72
@@ -20,15 +20,16 @@ iteration again on the first pass's global-route database, this time with the re
     eolKeepOut       0  13344   1146      0    619      0     36
     EOL              0   2541    316      0    136      0     10
 
-Three quarters of them are on M2 and M3, where the pins are reached and where the rails' via
+Nine in ten of them are on M2 and M3, where the pins are reached and where the rails' via
 stacks land. Global route had derated every layer by 0.25 only, so it had filled M2 to 40% of a
 generous capacity, and the M5 straps stood every 5.4 um, each with a V2-V3-V4 stack on every row
 rail it crosses. The second pass changes three things:
 
 - The M5 straps stand every 10.8 um, at the M7 to M9 pitch, which halves the stacks. With the
   layers' own resistance, the M1 and M2 rails between two stacks drop about 0.5 mV at the bank
-  cluster's 3.3 W/mm2, and a stack about 0.6 mV, so the IR-drop limit (3%, 19 mV at SS) does not
-  rest on that pitch. A bank is narrower than the new pitch, so each macro now has M5 straps of
+  cluster's 3.3 W/mm2, and a stack about 0.6 mV, against the IR-drop limit of 3% (21 mV at
+  0.7 V). The sign-off's drop of this pass (3.57%) has not been split by layer yet, so this
+  estimate is still unchecked. A bank is narrower than the new pitch, so each macro now has M5 straps of
   its own over its M4 supply pins.
 - Global route derates M2 by 0.55, M3 by 0.40, M4 by 0.25 and M5 to M7 by 0.15.
 - Detailed route runs on 14 threads, alone on the machine, and writes a database and a violation
@@ -80,8 +81,8 @@ FF      242.0           57.2        ``u_ue_port/ram_write_data[90]``
 Both SS figures still miss their limits (350 and 80 ps). Of the 10,584 flops, 9,624 sit behind
 the 127 clock gates. At SS the gates' clock inputs arrive between 180.6 and 301.1 ps, and the 960
 ungated flops between 339.5 and 383.7 ps. The builder balances by delay buffers: four BUFx12 in a
-row ahead of the ungated tree, and one or two ahead of some gates. With those 34 buffers taken out
-of a copy of the tree database, the gates' inputs spread over 69 ps only (205.9 to 274.5 ps), the
+row ahead of the ungated tree, and one or two ahead of some gates. With 34 of its 38 delay buffers
+taken out of a copy of the tree database (``remove_buffers``), the gates' inputs spread over 69 ps only (205.9 to 274.5 ps), the
 ungated flops arrive between 257.5 and 301.6 ps, and the latest sinks are the committed user
 table's, whose single gate drives 1,536 flops through four levels of buffers (359.9 ps). The
 clock port itself takes 50 ps with its driving cell and the wire to the first buffer. The next
@@ -98,7 +99,7 @@ iteration  violations   time, min     first pass (8 threads)
 1          3,587        48            5,927 in 76 min
 2          2,219        28            4,216 in 57 min
 3          86           16            390 in 45 min
-4          14           9             not reached
+4          14           9             not finished
 5, 6       9            2 each
 7          0            8
 =========  ===========  ============  ===========================
