@@ -5,8 +5,9 @@ This pass takes the trial netlist (the RTL of fceb55c, 93,306 synthesized cells)
 outline (die 249.48 x 166.32 um) from placement through the clock tree, repair at both corners,
 global and detailed routing, fill and GDS. The flow scripts and the sign-off configuration are
 those of commit 94b9a47, and the stages are ``make cts grt route``. The clock tree and global
-route are done. Detailed routing had not converged when this record was written, so fill, GDS
-and the whole sign-off run on the routed database have not been run. The checks that need no
+route are done. Detailed routing was stopped during its fifth iteration, so fill, GDS and the
+whole sign-off run were never run on this pass. The second pass (``full_pass_frozen.rst``) took
+the frozen RTL to GDS. The checks that need no
 routing were run on the global-route database instead.
 
 Clock tree
@@ -92,7 +93,7 @@ iteration  violations   time, min
 1          5,927        76
 2          4,216        57
 3          390          45
-4          running
+4          not finished
 =========  ===========  ============
 
 Global route left 81% of the resource free, so the violations do not come from congestion. The
