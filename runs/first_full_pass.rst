@@ -1,14 +1,14 @@
 First full pass to GDS
 ======================
 
-This pass takes the trial netlist (the RTL of fceb55c, 93,306 synthesized cells) on the trial
-outline (die 249.48 x 166.32 um) from placement through the clock tree, repair at both corners,
-global and detailed routing, fill and GDS. The flow scripts and the sign-off configuration are
-those of commit 94b9a47, and the stages are ``make cts grt route``. The clock tree and global
-route are done. Detailed routing was stopped during its fifth iteration, so fill, GDS and the
-whole sign-off run were never run on this pass. The second pass (``full_pass_frozen.rst``) took
-the frozen RTL to GDS. The checks that need no
-routing were run on the global-route database instead.
+This pass was to take the trial netlist (the RTL of fceb55c, 93,306 synthesized cells) on the
+trial outline (die 249.48 x 166.32 um) from placement through the clock tree, repair at both
+corners, global and detailed routing, fill and GDS. The flow scripts and the sign-off
+configuration are those of commit 94b9a47, and the stages are ``make cts grt route``. The clock
+tree and global route are done. Detailed routing was stopped during its fifth iteration, so fill,
+GDS and the whole sign-off run were never run on this pass, and the checks that need no routing
+were run on the global-route database instead. The second pass (``full_pass_frozen.rst``) took
+the frozen RTL to GDS.
 
 Clock tree
 ----------
