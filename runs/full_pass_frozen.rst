@@ -28,8 +28,8 @@ rail it crosses. The second pass changes three things:
 - The M5 straps stand every 10.8 um, at the M7 to M9 pitch, which halves the stacks. With the
   layers' own resistance, the M1 and M2 rails between two stacks drop about 0.5 mV at the bank
   cluster's 3.3 W/mm2, and a stack about 0.6 mV, against the IR-drop limit of 3% (21 mV at
-  0.7 V). The sign-off's drop of this pass (3.57%) has not been split by layer yet, so this
-  estimate is still unchecked. A bank is narrower than the new pitch, so each macro now has M5 straps of
+  0.7 V). That estimate holds for load spread along the rails, and not
+  for the two clock buffers of the macros at a row's end (see Sign-off). A bank is narrower than the new pitch, so each macro now has M5 straps of
   its own over its M4 supply pins.
 - Global route derates M2 by 0.55, M3 by 0.40, M4 by 0.25 and M5 to M7 by 0.15.
 - Detailed route runs on 14 threads, alone on the machine, and writes a database and a violation
@@ -191,6 +191,15 @@ electrical     388 pins over the 320 ps slew limit at SS; 314 of them hang on on
                a TIELO that drives 351 pins across the die with 1.3 ns of slew, and the rest on
                long nets of the engine's crossbar and write selects and of the register block
 =============  ===============================================================================
+
+The drop is local. Over the 249,646 nodes of each rail the median is 1.4 mV (VDD) and 1.7 mV
+(VSS), the 99th percentile 9.8 and 11.6 mV, and only 17 VDD nodes and 2 VSS nodes exceed 21 mV.
+The worst VDD node is the left end of a short row segment just east of bank column 3 (133.7 um,
+80.19 um), where two BUFx12 that drive the macros' clock pins sit at 1.1 GHz; the drop falls to
+22 mV within 2.6 um along the row. With the M5 straps at 10.8 um, the nearest stack on that rail
+is twice as far as before. The inner banks (2 to 5) themselves read 18 to 24 mV at their pins.
+The next grid needs straps in the cluster's channels at the old pitch, and the macros' clock
+buffers under a strap.
 
 The tie cell was never split: our placement script runs no ``repair_tie_fanout``, and
 ``repair_design`` leaves constant nets alone. The flow now gives every constant load a tie cell
