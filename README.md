@@ -29,7 +29,7 @@ runs/first_full_pass.rst.
 | signal slew | at most 320 ps | **388 pins over at SS (missed)**, 314 of them on one constant net with 1.3 ns | whole `signoff run`, a5e489a |
 | layout rules | no DRC or LVS error | none in the 85 of 425 windows that the DRC check drew; LVS by tracing metal to the cells' pins (the kit has no LVS deck) | whole `signoff run`, a5e489a |
 | clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | **357.5 ps and 88.1 ps at SS (missed)**, 235.1 ps and 63.9 ps at FF, on extracted wires; clock slew **82.9 ps at TT against 60 ps** on 37 pins | `make check-layout` and `signoff run` on the final database, a5e489a |
-| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; early sign-off sdc and constrained pass | `make early` |
+| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run`, a5e489a |
 | outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 45.3% after placement and 47.3% after global route | doc/specification.rst (RTL freeze), runs/full_pass_frozen.rst |
 | routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after eight iterations | `make check-layout`, a5e489a |
 | SLVT share | at most 28% of cells | 1.7% in the final database | `make check-layout`, a5e489a |
