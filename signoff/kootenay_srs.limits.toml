@@ -73,3 +73,11 @@ max = 553000
 [[goal]]
 figure = "bench_transform_cycles"
 max = 1370
+
+# Outline, fixed at RTL freeze: die 246.24 x 164.16 um (1.5:1), from the frozen
+# netlist at 46% utilization (Kootenay-SRS specification, Floorplan)
+
+[[goal]]
+figure = "die_area_um2"
+min = 40400
+max = 40430
