@@ -24,15 +24,26 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Slew and capacitance, then setup and hold at both corners
-repair_design
+# Routed wires came out longer than the global route's estimate: the second
+# pass left 74 long engine and register-block nets over the 320 ps slew
+# limit and lost 5.2 ps of setup against extraction. Repair here keeps
+# margins of that size.
+repair_design -slew_margin 20 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 free_delay_cells
+
+# The ring clock's 300 ps of hold uncertainty makes its scan input's path a
+# long chain of delay cells, whose routed wires took 21 ps more than
+# estimated. That clock alone is repaired with 25 ps more, and its
+# uncertainty is then restored.
+set_clock_uncertainty -hold 325 [get_clocks ring_clk]
 repair_timing -hold -hold_margin 8 -repair_tns 100
+set_clock_uncertainty -hold 300 [get_clocks ring_clk]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/grt_congestion_timing.rpt

@@ -20,6 +20,28 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # (I*R*L^2/8 over 10.8 um of M1 and M2), and each stack about 0.6 mV, so the
 # straps' pitch is not what holds the IR-drop limit.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+
+# Bank cluster band
+# The cluster's channels carry the macros' clock buffers and the crossbars,
+# the densest load of the die, and their rows end at the banks' halos, up to
+# 9 um from the nearest stack at the 10.8 um pitch. A second set of M5 straps
+# half a pitch over, across the cluster and its channels only, halves that.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cluster_left 1e9
+set cluster_right -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set cluster_left [expr {min($cluster_left, [$box xMin] / double($dbu))}]
+  set cluster_right [expr {max($cluster_right, [$box xMax] / double($dbu))}]
+}
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set band_first [expr {0.3 + 5.4 + 10.8 * floor(($cluster_left - $core_left - 5.7) / 10.8)}]
+set band_straps [expr {int(ceil(($cluster_right - $core_left - $band_first) / 10.8)) + 1}]
+puts [format "cluster band: %d M5 straps from %.2f um" $band_straps [expr {$core_left + $band_first}]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $band_first \
+  -number_of_straps $band_straps
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
