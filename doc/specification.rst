@@ -380,6 +380,75 @@ Modes
 ``test_mode`` high. There are 16 scan chains. A chain never mixes the two clocks and never ends on
 a synchronizer's first stage.
 
+Size
+----
+
+The block is planned at about 92,000 cells after synthesis and about 95,000 placed cells without
+taps, with ``LANES`` at 8. The statement of work estimated about 52,000 placed cells, with 8 lanes
+planned and 4 to 8 accepted (statement of work, Function). We keep 8 lanes, since they set the
+transform length. At 4 lanes a transform takes 2,641 cycles (see Address schedule) against the
+bound of 1,370, although the slot would still fit (see Throughput). An earlier synthesis put the engine at
+18,657 cells with 4 lanes, which would have brought the block to about 75,500 cells, still far
+above the estimate (run record Size and lane count).
+
+The breakdown below is the synthesis of the frozen RTL (0fb48f3) in the second full pass, with
+the flow's settings of commit a5e489a (the slow corner, LVT and RVT cells, ``-noabc`` and every
+module boundary kept). Yosys's statistics by module are added up by unit. Clock
+gates are counted in the unit that they gate, and the ten macros are left out.
+
+=======================================  ========  ========  ==========  ==========  ======
+unit                                     first     cells     flip-flops  area, um2   share
+                                         estimate
+=======================================  ========  ========  ==========  ==========  ======
+engine (8 lanes)                         27,000    35,025    2,441       4,317       38.1%
+window                                   7,000     24,362    2,082       3,007       26.5%
+estimator                                6,000     10,555    1,552       1,410       11.5%
+registers and ring node                  5,000     10,552    3,062       1,634       11.5%
+ingest                                   3,000     6,164     578         779         6.7%
+bank registers                                     4,008     760         481         4.4%
+UE RAM port                                        854       150         106         0.9%
+sequencer, reset synchronizers, top      1,000     337       62          41          0.4%
+hold and clock buffers                   4,000
+total                                    53,000    91,857    10,687      11,775      100%
+=======================================  ========  ========  ==========  ==========  ======
+
+The first estimate is the plan's split by unit. Each unit's share comes from the following:
+
+* Engine. Each of the four butterflies forms its rotation from three real products (18 x 14 and
+  twice 17 x 15 bits), kept as Booth partial products reduced to two carry-save rows so that the
+  multiply fits two cycles (see Pipeline). The twelve multipliers take 15,716 cells. The
+  butterflies' adders, rounding, saturation and peak flags, with 2,108 pipeline flops, take
+  12,202, and each butterfly has a twiddle table of its own (2,357 in all). The two crossbars
+  move eight 32-bit points each way (1,472 cells each), and the two address generators and the
+  engine's control, which carries a copy of the pass and cycle counters along with every point,
+  take 1,801.
+* Window. The tap pipeline takes one tap a cycle and forms six 17-bit squares for power and
+  offset, two 48-bit products of power and phasor for the slope, and five 48-bit sums, pipelined
+  so that every stage fits 904 ps, with 1,515 flops (17,468 cells, and 653 in its phasor table).
+  The window's own 6,221 cells walk the user table and, at the end of each user, normalize the five sums and add them to
+  the stored ones with a shift on each side (see Sums in the UE RAM).
+* Estimator. The CORDIC has 15 stages on 21-bit values, one iteration a stage, because two
+  dependent 21-bit additions do not fit one cycle (7,214 cells, 751 flops). The report FIFO keeps
+  eight 64-bit reports in flops (1,715 cells, 520 flops), and the loops and the held UE word take
+  1,602.
+* Registers and ring node. The staging and committed user tables keep 48 entries of 28 bits each
+  in flops on ``core_clk``, 2,688 of the 3,062 flops. The committed table is read by the window
+  unit and the estimator, and the ring reads both tables, so four 48-way read multiplexers follow
+  them. The ring node takes 747 cells.
+* Ingest. The conjugate multiply takes four 16 x 12 products with round-half-even and
+  saturation, beside the order check of every element and the held sequence word.
+* Bank registers. Every bank pin is driven from a register beside the bank, engine reads are
+  captured there with the half-word selected and zero fill applied, and the multiplexers for the
+  engine, the ingest and the window unit sit in front of the registers.
+* UE RAM port. Every RAM pin is driven from a register, with the lock arbiter and the clear after
+  reset.
+
+Placement removes the 7,670 buffers of synthesis, and repair and the clock tree add their own.
+In the final database of the second pass the units hold 84,186 cells, the same as synthesis
+without its buffers and one tie cell. Setup, slew and capacitance repair added 4,583 buffers,
+hold repair 4,457 cells and the clock tree 1,373 buffers, 94,599 placed cells in all, and 99,425
+with the 4,826 taps. That is within the sign-off's ceiling of 104,000 placed cells.
+
 Floorplan
 ---------
 
@@ -408,9 +477,9 @@ core at 46%                                 39,780
 The core height is a whole number of 2.16 um steps (75), so that the corner RAMs stand flush with
 the core edges and their pins fall on M4 tracks. That gives a core of 245.16 x 162.00 um, and a
 2.16 um margin on every side gives a die of 249.48 x 166.32 um. Every macro has a 2.16 um halo, and
-each pin channel of the bank cluster is 20 um wide. The plan's estimate was 190 x 127 um for
-52,000 cells; the synthesized design has 1.8 times as many cells, for the reasons given in the
-run record on size and lane count. The first full pass was laid out on this outline.
+each pin channel of the bank cluster is 20 um wide. The first estimate of 52,000 cells would
+have given a core of about 190 x 127 um, and Size gives the reasons for the larger design. The
+first full pass was laid out on this outline.
 
 RTL freeze
 ----------
@@ -419,22 +488,22 @@ The RTL is frozen at the commit named in the README. Any later change to ``rtl/`
 from a report, a review or a failing test, and the commit that makes it cites that reason.
 
 The frozen outline is derived from the frozen netlist after scan insertion, in the same way. The
-frozen RTL synthesizes to 91,867 cells and 11,672 um2 of standard cells, and scan adds 0.0729 um2
-to each of its 10,687 flops:
+frozen RTL synthesizes to 91,857 standard cells of 11,775 um2 beside the ten macros, and scan adds
+0.0729 um2 to each of its 10,687 flops:
 
 ==========================================  ===============
 item                                        area, um2
 ==========================================  ===============
-standard cells after scan (91,867 cells)    12,451
+standard cells after scan (91,857 cells)    12,554
 taps (4,880 on the trial outline)           142
 macros                                      5,056
-total                                       17,650
-core at 46%                                 38,369
+total                                       17,752
+core at 46%                                 38,591
 ==========================================  ===============
 
 The die is 1.5 times as wide as it is tall, and the core is the die less the 2.16 um margin on each
 side, so a die height of H gives a core of (1.5 H - 4.32) x (H - 4.32). Setting that to the core
-area gives H = 163.54 um. The core height must be a whole number of 2.16 um steps, and the
+area gives H = 164.00 um. The core height must be a whole number of 2.16 um steps, and the
 nearest is 74 steps, 159.84 um. The frozen outline is then:
 
 ==========================================  ===================
@@ -442,7 +511,7 @@ item                                        size
 ==========================================  ===================
 die                                         246.24 x 164.16 um
 core                                        241.92 x 159.84 um
-utilization at global placement             45.6%
+utilization at global placement             45.9%
 ==========================================  ===================
 
 The layout flow uses this outline from the second pass to GDS on.

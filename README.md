@@ -37,15 +37,15 @@ runs/first_full_pass.rst.
 | bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist | `make gatelevel-latency`, a5e489a |
 | transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
 | slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
-| size | about 52,000 placed cells, ceiling 104,000 | 91,867 synthesized at the frozen RTL; 94,599 placed (99,425 with taps) in the final database, 47.3% utilization | doc/specification.rst, `make check-layout`, a5e489a |
+| size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,599 placed (99,425 with taps) in the final database, 47.3% utilization | synthesis of the second pass and `make check-layout`, a5e489a |
 | scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan`, `make gatelevel-scan`, a5e489a |
 | coverage | 90% of lines and branches | 98.3% of lines, 96.6% of branches, nothing excluded | `signoff run ... --only coverage`, 0fb48f3 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification with the arithmetic to the bit, the interface with every meeting of requests, and
-  the design review table (`doc/`).
+- Specification with the arithmetic to the bit and the planned size by unit, the interface with
+  every meeting of requests, the integration notes, and the design review table (`doc/`).
 - The bit-accurate reference model, the proof of the bank schedule, and the generated test
   vectors (`model/`, `tests/cases/`).
 - The full RTL at 8 lanes (`rtl/`), frozen at 0fb48f3, with our own models of the SRAM, register
@@ -93,7 +93,6 @@ Open:
   the spurious valid pulse after reset meets an idle estimator, and the extra bank reads are
   never captured. The tool's equivalence proof gave up on all three within its time limit, so
   they stay listed.
-- The block is 1.8 times its planned size (runs/size_and_lanes.rst).
 
 ## Building and testing
 
