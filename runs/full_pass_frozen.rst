@@ -183,8 +183,9 @@ check          what failed
 ir             static drop 3.57% on VDD (25 mV at a bank macro's clock buffer near 135, 80 um)
                and 3.49% on VSS (at bank 5), against 3%
 slack          setup -5.2 ps at SS on one endpoint (``u_regs/address_q[5]`` to
-               ``u_regs/response_data[4]``); hold -14.9 ps at FF in both modes on two endpoints,
-               from ``scan_in[15]`` into the ring node's chain
+               ``u_regs/response_data[4]``); hold at FF in both modes on two inputs of the ring
+               node, -14.9 ps from ``scan_in[15]`` into its chain and -8.6 ps from
+               ``ring_in_data[0]``
 clocks         ``core_clk`` slew at TT 82.9 ps against 60 ps on 37 of 10,687 clock pins, a leaf
                of the user table (``u_regs/gen_entry[31]``)
 electrical     388 pins over the 320 ps slew limit at SS; 314 of them hang on one constant net,

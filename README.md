@@ -24,7 +24,7 @@ runs/first_full_pass.rst.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | **WNS -5.2 ps (one endpoint, missed)** in func at SS on extracted parasitics | whole `signoff run`, a5e489a |
-| hold at FF, uncertainty 10 ps | no negative slack | **-14.9 ps (two endpoints from `scan_in[15]`, missed)** at FF in both modes | whole `signoff run`, a5e489a |
+| hold at FF, uncertainty 10 ps | no negative slack | **-14.9 ps from `scan_in[15]` and -8.6 ps from `ring_in_data[0]` (missed)**, both into the ring node, at FF in both modes | whole `signoff run`, a5e489a |
 | ring clock | 100 MHz, uncertainty 300 ps | about +4 ns of setup slack after global route | runs/full_pass_frozen.rst, a5e489a |
 | signal slew | at most 320 ps | **388 pins over at SS (missed)**, 314 of them on one constant net with 1.3 ns | whole `signoff run`, a5e489a |
 | layout rules | no DRC or LVS error | none in the 85 of 425 windows that the DRC check drew; LVS by tracing metal to the cells' pins (the kit has no LVS deck) | whole `signoff run`, a5e489a |
@@ -73,7 +73,7 @@ Closed:
 Open:
 - Four sign-off checks fail on the second pass, each in `signoff/pending` with its figure: IR
   drop (3.57% and 3.49% against 3%, at the bank cluster), slack (setup -5.2 ps on one endpoint,
-  hold -14.9 ps on two endpoints from `scan_in[15]`), clock slew at TT (82.9 ps against 60 ps on
+  hold -14.9 ps from `scan_in[15]` and -8.6 ps from `ring_in_data[0]`), clock slew at TT (82.9 ps against 60 ps on
   37 pins), and signal slew (388 pins, 314 of them on one constant net). The tie cell behind the
   last was never split; the flow now splits every tie from placement on, which has not yet been
   through a whole pass. The other misses need an ECO stage on the routed database and a mesh
