@@ -116,26 +116,26 @@ Register map
 Addresses are 16 bits and data 32 bits. An access to an address not in the table, a write to a
 read-only register or a write out of range is answered with NACK and changes nothing.
 
-=================  ====  ===========  =============================================================
-address            kind  reset        contents
-=================  ====  ===========  =============================================================
-0x0000 ``ID``      RO    0x4B535253   block identifier
-0x0001 ``CONTROL`` RW    0x00000028   [0] enable, [3:2] timing gain shift g_t, [5:4] frequency
-                                      gain shift g_f
-0x0002 ``SEQ_LEN`` RW    816          [10:0] sequence length L, 1 to 1,024
-0x0003 ``COMMIT``  WO                 any write requests a commit of the staging table
-0x0004 ``STATUS``  RO                 [0] commit pending, [1] sequence writes allowed, [2] UE RAM
-                                      clear running, [3] slot in progress, [4] estimator busy
-0x0005             RO    0            ``ORDER_ERRORS``, [15:0], saturating
-0x0006             RO    0            ``SLOTS``, [15:0], completed slots, wrapping
-0x0007             RO    0            ``REPORTS``, [15:0], reports pushed, wrapping
-0x0008             RO    0            ``TRANSFORM_CYCLES``, [15:0], length of the last transform
-0x0100 + u         RW    0            staging user entry u, u = 0 to 47
-0x0200 + u         RO    0            committed user entry u
-0x4000 + 4w + j    RW                 sequence RAM word w = 0 to 255, part j = 0 to 2
-0x8000 + 4u + j    RW    0            UE RAM word u = 0 to 255, part j = 0 to 3
-0xFFFF             RO    0            node drop counter, [15:0], saturating, answered by the node
-=================  ====  ===========  =============================================================
+===================  ====  ===========  =============================================================
+address              kind  reset        contents
+===================  ====  ===========  =============================================================
+0x0000 ``ID``        RO    0x4B535253   block identifier
+0x0001 ``CONTROL``   RW    0x00000028   [0] enable, [3:2] timing gain shift g_t, [5:4] frequency
+                                        gain shift g_f
+0x0002 ``SEQ_LEN``   RW    816          [10:0] sequence length L, 1 to 1,024
+0x0003 ``COMMIT``    WO                 any write requests a commit of the staging table
+0x0004 ``STATUS``    RO                 [0] commit pending, [1] sequence writes allowed, [2] UE RAM
+                                        clear running, [3] slot in progress, [4] estimator busy
+0x0005               RO    0            ``ORDER_ERRORS``, [15:0], saturating
+0x0006               RO    0            ``SLOTS``, [15:0], completed slots, wrapping
+0x0007               RO    0            ``REPORTS``, [15:0], reports pushed, wrapping
+0x0008               RO    0            ``TRANSFORM_CYCLES``, [15:0], length of the last transform
+0x0100 + u           RW    0            staging user entry u, u = 0 to 47
+0x0200 + u           RO    0            committed user entry u
+0x4000 + 4w + j      RW                 sequence RAM word w = 0 to 255, part j = 0 to 2
+0x8000 + 4u + j      RW    0            UE RAM word u = 0 to 255, part j = 0 to 3
+0xFFFF               RO    0            node drop counter, [15:0], saturating, answered by the node
+===================  ====  ===========  =============================================================
 
 ``TRANSFORM_CYCLES`` counts the clock edges of a transform, from the edge that loads its first
 read address into the address register to the edge that writes its last point into a bank, both

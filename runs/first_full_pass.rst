@@ -86,15 +86,15 @@ Detailed route
 Detailed routing runs with 8 threads on M2 to M7. Each of its first iterations sweeps the whole
 die and takes about an hour, and it peaks at 37 GB:
 
-=========  ===========  ============
-iteration  violations   time, min
-=========  ===========  ============
-0          35,939       64
-1          5,927        76
-2          4,216        57
-3          390          45
-4          not finished
-=========  ===========  ============
+============  ===========  ============
+iteration     violations   time, min
+============  ===========  ============
+0             35,939       64
+1             5,927        76
+2             4,216        57
+3             390          45
+4             unfinished
+============  ===========  ============
 
 Global route left 81% of the resource free, so the violations do not come from congestion. The
 router's report by type is written only at the end, so their cause is not known yet. The flat
