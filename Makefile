@@ -200,3 +200,49 @@ gatelevel-latency:
 # Each check on its bad input must fail
 gatelevel-bad:
 	checks/gatelevel/bad_inputs.sh $(GATE_NETLIST)
+
+# Hand-off views for chip integration, from the final database, its GDS and
+# the sign-off run's extraction. They never start a flow stage, and fail if
+# an input is missing or differs from what sign-off judged. Each openroad
+# session takes one thread, so make -j4 runs four at once.
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kootenay_srs,.gds .lef .v _physical.v \
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_SESSION = HANDOFF=$(HANDOFF) $(OPENROAD) -threads 1 -no_init -exit
+.PHONY: handoff handoff-inputs handoff-check
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+handoff-inputs:
+	python3 flow/handoff_inputs.py
+	@mkdir -p $(HANDOFF)/logs
+
+# The flow's KLayout merge already streams the final DEF with the platform's
+# layer map, fillers and decaps included and every cell kept as an instance.
+$(HANDOFF)/kootenay_srs.gds: handoff-inputs
+	cp $(STAGES)/final.gds $@
+
+$(HANDOFF)/kootenay_srs.v: handoff-inputs
+	cp $(STAGES)/final.v $@
+
+$(HANDOFF)/kootenay_srs_%.spef: handoff-inputs
+	cp build/signoff/kootenay_srs/parasitics/$*.spef $@
+
+$(HANDOFF)/kootenay_srs.lef $(HANDOFF)/kootenay_srs_physical.v &: handoff-inputs
+	$(HANDOFF_SESSION) -log $(HANDOFF)/logs/abstract.log flow/handoff_abstract.tcl
+
+$(HANDOFF)/kootenay_srs_%.lib: handoff-inputs
+	HANDOFF_CORNER=$* $(HANDOFF_SESSION) -log $(HANDOFF)/logs/model_$*.log flow/handoff_model.tcl
+
+$(HANDOFF)/kootenay_srs_%.sdc: handoff-inputs
+	HANDOFF_MODE=$* $(HANDOFF_SESSION) -log $(HANDOFF)/logs/sdc_$*.log flow/handoff_sdc.tcl
+
+# Every view read back against the netlist's ports, and the Liberty arcs
+# compared with the block's own timing. HANDOFF_CHECK names another folder
+# of views.
+HANDOFF_CHECK ?= $(HANDOFF)
+handoff-check:
+	checks/handoff/readback.sh $(HANDOFF_CHECK)

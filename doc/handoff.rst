@@ -1,0 +1,195 @@
+Hand-off views
+==============
+
+``kootenay_srs`` goes to chip integration as a hard block of 246.24 x 164.16 um with 164 signal
+pins on M4 and M5 and its supplies on M9. ``make -j4 handoff`` writes every view that
+integration receives into ``build/handoff/``, from the final database, its GDS and the sign-off
+run's extraction. It starts no flow stage. It stops when one of those inputs is missing, or when
+the final database, the GDS or either mode's SDC differs from the file that the sign-off run
+recorded in its report. ``make handoff-check`` reads every view back.
+
+The views below come from the final database of the second full pass, made with the flow of
+commit a5e489a and described in the run record "Full pass of the frozen RTL". That database is
+not signed off, and its open items stand in ``signoff/pending``.
+
+Views
+-----
+
+===========================  ================================================  ==========
+file                         contents                                          size
+===========================  ================================================  ==========
+kootenay_srs.gds             layout with fillers and decaps, cells as           150.5 MB
+                             instances
+kootenay_srs.lef             abstract: outline, pins, obstructions              28.4 kB
+kootenay_srs.v               netlist as signed off (94,609 cells)               24.1 MB
+kootenay_srs_physical.v      netlist with taps, fillers, decaps and supplies    37.1 MB
+                             (249,646 cells)
+kootenay_srs_SS.lib          timing view, functional mode, SS 0.63 V 100 C      143.6 kB
+kootenay_srs_TT.lib          timing view, functional mode, TT 0.70 V 25 C       143.4 kB
+kootenay_srs_FF.lib          timing view, functional mode, FF 0.77 V 0 C        143.2 kB
+kootenay_srs_SS.spef         parasitics at SS                                   156.7 MB
+kootenay_srs_TT.spef         parasitics at TT                                   156.7 MB
+kootenay_srs_FF.spef         parasitics at FF                                   156.7 MB
+kootenay_srs_func.sdc        functional mode after the clock tree               70.5 kB
+kootenay_srs_shift.sdc       scan shift after the clock tree                    74.6 kB
+===========================  ================================================  ==========
+
+The whole set takes six to eight minutes with ``make -j4``, one thread per OpenROAD session.
+
+GDS
+   The flow's KLayout merge already streams the final DEF with the platform's layer map
+   (``KLayout/asap7.lyt``), every cell kept as an instance under the top cell, so the hand-off
+   copies ``build/flow/final.gds``. It holds 61,111 fillers, 89,100 decaps and 4,826 taps beside
+   the logic. The ASAP7 flow has no metal density fill. The SRAM macros are empty cells, because
+   the kit's fakeram and fakeregfile macros have no layout.
+
+LEF
+   ``write_abstract_lef -bloat_occupied_layers`` obstructs the whole outline on every layer that
+   the block draws on: M1 to M9 and the threshold-voltage layers. M8 and M9 are included because
+   their straps carry the block's supplies. The west (stream) and east (report) pins are on M4,
+   the north (ring) and south (clock, reset and test) pins on M5, exactly where the final
+   database places them. VDD and VSS are the 22 and 23 M9 straps, which the chip's bumps reach
+   from above. The abstract carries no antenna data.
+
+Netlists
+   ``build/flow/final.v`` is already the netlist without taps, fillers and decaps, as
+   ``flow/final.tcl`` writes it, and it is the netlist that sign-off's gate-level runs used. The
+   physical netlist is written from the final database with every cell and the supply pins
+   (``write_verilog -include_pwr_gnd``).
+
+SPEF
+   These are the sign-off run's own extraction (``build/signoff/kootenay_srs/parasitics/``). The
+   kit has one rule set, so the three files are identical. Their divider is ``|``, since the
+   flattened names hold slashes. OpenSTA reads them onto the Verilog netlist with its default
+   divider and annotates every driver.
+
+Liberty
+   ``write_timing_model`` runs once per corner, each in its own session, on the final database
+   with that corner's extraction and ``constraints/func.sdc`` read with ``clock_tree_built`` set
+   and propagated clocks. The SDC's ``set_driving_cell`` and ``set_load`` lines are left out. A
+   driver on the clock port adds its delay to every arc (31 ps for the BUFx4 at SS), and the
+   output tables add the load at the top to an arrival that would already hold the SDC's 10 fF.
+   The views are nominal (see below). The supplies appear as plain input pins without arcs. The
+   test controls ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds
+   them at 0, and no shift-mode view is written. Each output has one table per edge, so its
+   early and late arrivals at the top are the same.
+
+SDC
+   Each mode is read in one OpenROAD session with SS, TT and FF loaded on their extraction,
+   ``clock_tree_built`` set and clocks propagated, and written with ``write_sdc``. The port
+   budgets then count from the register whose arrival is nearest the mean at all three corners
+   (within 0.4 ps at each). The written file names that register's clock pin, so it applies to
+   the netlist and SPEF, not to the Liberty view. The reasons for the exceptions stay in
+   ``constraints/``.
+
+=====  ========  ==================================================  ======  ======  ======
+mode   clock     reference register                                  SS, ps  TT, ps  FF, ps
+=====  ========  ==================================================  ======  ======  ======
+func   core_clk  ``u_regs/committed[1090]$_DFF_P_``                  292.5   223.8   187.5
+shift  core_clk  ``u_banks/gen_bank[7].write_enable$_SDFF_PN0_``     314.9   239.4   199.6
+both   ring_clk  ``u_ring_node/drop_count[8]$_SDFFE_PN0P_``          74.3    55.1    45.2
+=====  ========  ==================================================  ======  ======  ======
+
+In shift the clock gates' test enable is held at 1, and the platform's ICG view then passes no
+clock edge in OpenSTA. The registers behind a gate drop out of the mean, which is therefore 22 ps
+later at SS than in func. Sign-off times those registers in shift and takes its reference from
+the whole tree, and it picks one register for each corner in a session of its own. Its shift
+budgets therefore start up to 22 ps earlier at SS than the hand-off SDC's, against 4 ns budgets in
+a 10 ns period.
+
+Read-back check
+---------------
+
+``make handoff-check`` (``checks/handoff/readback.sh``) reads each view once, in OpenSTA, OpenROAD
+or KLayout, and holds it to the ports and directions of ``kootenay_srs.v``. A reader that ends
+without its verdict counts as failed. ``HANDOFF_CHECK`` points the check at another folder of
+views.
+
+=====================  =======================================================================
+view                   check
+=====================  =======================================================================
+netlist                reads and links, 164 ports
+physical netlist       every cell of the netlist on the same master, only taps, fillers and
+                       decaps besides, the same ports plus VDD and VSS
+Liberty (3)            pins and directions, an arc on every port but the test controls
+SPEF (3)               the ``*PORTS`` list, and every driver annotated on the netlist
+SDC (2)                read without a warning, ``check_setup`` clean (in shift, apart from the
+                       registers behind clock gates)
+LEF                    pins, directions and sides, the same shapes as in the final database,
+                       VDD and VSS on M9 alone, the outline obstructed on M1 to M7
+GDS                    top cell, a label for every port and supply (VDD and VSS on M9), and
+                       per master as many instances as in the physical netlist
+=====================  =======================================================================
+
+All 12 readers pass on the views above. On a copy with the pin ``rpt_data[5]`` removed from the
+LEF and ``rpt_ready`` misspelt once in the func SDC, the check failed as it should::
+
+    SDC_func FAIL: sdc func: Warning 366: kootenay_srs_func.sdc line 35, port 'rpt_readi' not found.
+    LEF FAIL: port rpt_data[5] has no pin
+    HANDOFF CHECK FAIL: 2 of 12 readers failed (/tmp/kh/broken)
+
+The check takes three to four minutes, readers and the comparison below together.
+
+Liberty view against the block's own timing
+-------------------------------------------
+
+The same check times the netlist on the SS extraction with ``kootenay_srs_func.sdc`` in
+OpenSTA, without the port drivers, once with every derate set to 1 (nominal) and once with the
+SDC's 5% (OCV, as in sign-off). An input's setup is the path from the pin to its register plus
+the register's setup less the capture clock's latency, and its hold is the latency less the
+shortest path plus the hold time. An output's arc is its arrival from the clock pin, read from
+the Liberty table at the SDC's 10 fF plus the pin capacitance that the view gives, which is the
+wire inside the block. Figures are in ps, at SS, from the second full pass (commit a5e489a).
+
+===============  =============  ========  =======  =======  ======  =============
+port             arc            clock     Liberty  nominal  OCV 5%  OCV - Liberty
+===============  =============  ========  =======  =======  ======  =============
+s_axis_tdata[0]  setup rise     core_clk  -21.1    -21.2    6.0     27.1
+s_axis_tdata[0]  setup fall     core_clk  18.3     18.2     47.7    29.4
+s_axis_tdata[0]  hold rise      core_clk  49.6     49.6     76.6    27.0
+s_axis_tdata[0]  hold fall      core_clk  17.2     17.3     46.6    29.4
+rpt_ready        setup rise     core_clk  37.8     37.8     65.2    27.4
+rpt_ready        setup fall     core_clk  33.9     34.0     61.4    27.5
+rpt_ready        hold rise      core_clk  200.0    200.1    219.3   19.3
+rpt_ready        hold fall      core_clk  183.0    183.0    202.4   19.4
+ring_in_valid    setup rise     ring_clk  663.2    663.2    700.0   36.8
+ring_in_valid    setup fall     ring_clk  808.9    808.9    853.5   44.6
+ring_in_valid    hold rise      ring_clk  -605.1   -605.1   -569.9  35.2
+ring_in_valid    hold fall      ring_clk  -750.4   -750.4   -707.1  43.3
+rpt_data[0]      clock to rise  core_clk  481.9    484.5    508.7   26.8
+rpt_data[0]      clock to fall  core_clk  475.0    477.3    501.1   26.1
+s_axis_tready    clock to rise  core_clk  555.7    556.4    584.2   28.5
+s_axis_tready    clock to fall  core_clk  553.7    554.3    582.0   28.3
+ring_out_valid   clock to rise  ring_clk  1094.7   1096.4   1151.2  56.5
+ring_out_valid   clock to fall  ring_clk  904.0    905.4    950.7   46.7
+===============  =============  ========  =======  =======  ======  =============
+
+The views equal the block's nominal timing: the input checks to 0.1 ps, and the clock-to-output
+arcs to within 2.6 ps below it. The table holds the output buffer's delay against capacitance
+alone, and we take the rest to be the delay along the wire from that buffer to the pin (6 to 7 ps
+in the block's timing), which we have not traced further.
+
+``write_timing_model`` ignores the SDC's derates. With every derate set to 1 it writes a
+byte-identical SS view. The block's own timing, as sign-off runs it, applies 5% late and early
+on cells and wires, so at SS the views' input checks are 19 to 29 ps short on ``core_clk`` and 35
+to 45 ps on ``ring_clk``, where the paths run through hold buffers, and the clock-to-output arcs
+are 26 to 57 ps short. A 5% cell derate on the block's instance at the top would scale the
+clock-to-output arcs about as the block's own timing does (1.05 x 481.9 = 506.0 ps against
+508.7 ps on ``rpt_data[0]``), but setup and hold values are checks, which a delay derate does not
+reach. Integration should therefore time the block flat from the netlist, the SPEF and the SDC,
+or add these margins to the views' checks. We compared at SS alone. The FF view comes from the
+same writer, so we expect its hold checks to lack the derate as well.
+
+The SDC's BUFx4 on ``core_clk`` delays the clock inside the block by 31 ps at SS (279.4 ps to the
+register behind ``s_axis_tdata[0]``, 310.6 ps with it). That is the delay which the views would
+otherwise carry in every arc.
+
+Not covered
+-----------
+
+- The SRAM macros have no layout in the kit, so the GDS holds empty cells for them.
+- There is no shift-mode timing view.
+- The abstract has no antenna values, so the top's antenna check does not see the gates behind
+  the block's pins.
+- The physical netlist is not compared with the GDS by LVS here. The kit has no LVS deck, and
+  sign-off's lvs check traces the final database.

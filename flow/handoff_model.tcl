@@ -1,0 +1,30 @@
+# Liberty view of the block at one corner, from the final database on the
+# sign-off extraction, in functional mode
+
+source flow/handoff_design.tcl
+set tag $::env(HANDOFF_CORNER)
+
+read_corner $tag
+read_final_database
+read_extraction $tag
+
+# Port drivers and loads are left out of the constraints. write_timing_model
+# counts the clock port's driver into every arc, and its output tables add
+# the load at the top to an arrival that already holds the SDC's 10 fF.
+set source [open constraints/func.sdc]
+set constraints [read $source]
+close $source
+set dropped [regsub -all -line {^(set_driving_cell|set_load) .*$} $constraints {} constraints]
+if {[regexp {set_driving_cell|set_load} $constraints]} { error "a port driver or load is left in the constraints" }
+puts "set_driving_cell and set_load lines left out: $dropped"
+set unloaded $handoff/logs/func_unloaded_$tag.sdc
+set target [open $unloaded w]
+puts -nonewline $target $constraints
+close $target
+
+# Clock tree built
+set clock_tree_built 1
+read_sdc $unloaded
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name kootenay_srs_$tag -cell_name kootenay_srs $handoff/kootenay_srs_$tag.lib
