@@ -33,7 +33,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place cts grt route final gds images images-final check-floorplan ci-flow ci-checks clean-flow
+.PHONY: FORCE synth floorplan pdn scan place cts grt route eco final gds images images-final check-floorplan ci-flow ci-checks clean-flow
 
 # Synthesis
 $(STAGES)/synth.stamp: FORCE
@@ -78,8 +78,8 @@ pdn: $(STAGES)/pdn.odb
 scan: $(STAGES)/scan.odb
 place: $(STAGES)/place.odb
 
-# Clock tree and repair at both corners, global route, detailed route, fill
-# and GDS
+# Clock tree and repair at both corners, global route, detailed route, timing
+# ECO, fill and GDS
 $(STAGES)/cts.stamp: $(STAGES)/place.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc)
 
@@ -98,7 +98,14 @@ $(STAGES)/route.stamp: $(STAGES)/grt.odb FORCE
 $(STAGES)/route.odb: $(STAGES)/route.stamp
 	$(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit -log $(STAGES)/route.log flow/route.tcl
 
-$(STAGES)/final.stamp: $(STAGES)/route.odb FORCE
+# Timing ECO on the extracted routing, whose detailed route runs alone too
+$(STAGES)/eco.stamp: $(STAGES)/route.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(STAGES)/eco.odb: $(STAGES)/eco.stamp
+	OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
+
+$(STAGES)/final.stamp: $(STAGES)/eco.odb FORCE
 	$(call content_stamp,$< flow/final.tcl)
 
 $(STAGES)/final.odb: $(STAGES)/final.stamp
@@ -116,6 +123,7 @@ $(STAGES)/final.gds: $(STAGES)/final.odb
 cts: $(STAGES)/cts.odb
 grt: $(STAGES)/grt.odb
 route: $(STAGES)/route.odb
+eco: $(STAGES)/eco.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds
 

@@ -1,6 +1,6 @@
 # Kootenay-SRS fill, final database, DEF and netlist
 
-read_db build/flow/route.odb
+read_db build/flow/eco.odb
 
 # Filler and decap cells
 # The filler placer fills each threshold voltage's gaps from its own flavor

@@ -55,7 +55,7 @@ Closed:
   lock,design,bench,mutants,coverage`. The mutant draw catches 28 of 30 over all modules and 19 of
   20 in control logic (93f800d).
 - Constraints by mode (`constraints/`) and the flow from synthesis to GDS (`flow/`, `make cts grt
-  route final gds`), with the floorplan on the frozen outline, the power grid, the scan chains, a
+  route eco final gds`), with the floorplan on the frozen outline, the power grid, the scan chains, a
   clock tree in SLVT with the RAMs' clock pins on the register tree, and repair at SS and FF.
 - Our own checks, each seen to fail on a bad input in `tests/cases/`: the layout check
   (`make check-layout`: utilization, placed cells, SLVT share, insertion and skew at SS and FF,
@@ -76,8 +76,12 @@ Open:
   hold -14.9 ps on two endpoints from `scan_in[15]`), clock slew at TT (82.9 ps against 60 ps on
   37 pins), and signal slew (388 pins, 314 of them on one constant net). The tie cell behind the
   last was never split; the flow now splits every tie from placement on, which has not yet been
-  through a whole pass. The other misses need an ECO stage on the routed database and a mesh
-  sized for the cluster.
+  through a whole pass. The drop needs a mesh sized for the cluster. The other misses are for
+  the ECO stage (`make eco`), which repairs on the extracted routing. On the second pass's route
+  database, its first round's changes, placed but not yet routed, clear the setup, slew and
+  clock slew misses and the hold misses from `scan_in[15]` in our own timing, and leave hold
+  misses on scan paths out of the split clock leaves for its second round. Its detailed route
+  has not yet run to the end (run record "Timing ECO on the routed design").
 - `core_clk` insertion delay and skew miss their limits at SS on extracted wires (357.5 ps and
   88.1 ps against 350 and 80 ps); these stand in `signoff/pending`. The builder's balancing
   buffers set the depth. With them taken out of a copy of the tree, the clock gates' inputs
@@ -111,7 +115,7 @@ database. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `final` | one flow stage each, saved as a database under `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, saved as a database under `build/flow/` |
 | `make gds` | streams `build/flow/final.gds` from the final database |
 | `make signoff` | builds through GDS, then runs the whole `signoff run` and our own layout and gate-level checks (hours) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
