@@ -1,0 +1,131 @@
+Timing ECO on the routed design
+===============================
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) runs between detailed route and fill. It extracts
+the routed database with OpenRCX and the platform's rules, times it at SS and FF in one session
+(each corner reads the same SPEF, since the kit has one set of rules), and repairs on those
+parasitics. Only new and resized cells move: every unchanged cell is locked around the detailed
+placement. Every net whose pins changed or moved loses its wires, and global and detailed route
+then run incrementally. The figures before and after go to ``build/flow/eco.log``, and fill and
+GDS start from ``eco.odb``. The stamp of the stage covers the route database, the two ECO scripts,
+the corner and setup scripts and both SDC files, so a change to the ECO restarts at the route
+database.
+
+Cause
+-----
+
+The flow's last timing repair runs at global route, on estimated wires. The second pass's sign-off
+(a5e489a) then found on the extracted final database a setup miss of -5.2 ps at SS
+(``u_regs/address_q[5]`` to ``u_regs/response_data[4]``), a hold miss of -14.9 ps at FF in both
+modes from ``scan_in[15]`` into the ring node's chain, 388 pins over the 320 ps slew limit at SS,
+and 82.9 ps of clock slew at TT on a leaf of the user table. Our own extraction of the same route
+database, with the functional SDC and the test controls released as in the flow, reads the same::
+
+    before the ECO, on extracted parasitics
+      slow setup WNS    -5.2 ps TNS     -5.2 ps, hold WNS    14.9 ps TNS      0.0 ps
+      fast setup WNS   145.5 ps TNS      0.0 ps, hold WNS   -14.9 ps TNS    -23.5 ps
+      slew violations 389, capacitance 0
+      register clock pins over 60 ps of slew: 58
+
+Sign-off put 314 of its 388 slew violations on the 351-pin tie net ``transform_cycles[13]``. Most
+of the rest are on crossbar and write-select nets whose drivers are too weak, and 15 are on one
+net of the register block, which its wire limits: ``u_regs/net9853`` is driven by a BUFx10 at
+23 ps, and its loads up to 45 um away see 387 ps through 31 fF of wire. ``repair_design`` judges a
+net by its driver and its own wire estimate, so it leaves such a net alone. The 58 clock pins sit
+on nine leaves of the user table's gated clocks, each a BUFx12 driving 13 to 16 flops.
+
+Fix
+---
+
+The first round makes these changes, in this order:
+
+=====================================  ======================================================
+step                                   result on the second pass's route database
+=====================================  ======================================================
+``repair_tie_fanout``, as placement    560 TIELO cells in place of 17
+now does
+``repair_design``, 10% margins         17 slew violations, 20 buffers on 15 nets, 6 cells
+                                       resized
+buffer at the far loads of a           one net (``u_regs/net9853``, 18 loads)
+wire-limited net
+``repair_timing -setup``, 10 ps        2 cells resized (one larger, one to a faster flavor)
+margin
+``repair_timing -hold``, 8 ps margin,  149 endpoints, 134 hold buffers
+HB delay cells free
+clock leaves over 60 ps at SS split    9 leaves, each with a second buffer of its own cell on
+                                       the same parent net for the farther half of its sinks
+=====================================  ======================================================
+
+The leaves are split after timing repair, so that repair sees the tree as routed. A split leaf
+keeps its sinks' depth, and the rest of the tree is untouched. In all, 724 cells were added, 18
+removed and 8 resized, no existing cell moved, and 184 routed nets lost their wires besides the
+new nets. The stage then routes the changes, extracts again, and runs a second round of repair
+and routing if any setup or hold slack, or any slew, still fails. Scan shift mode is timed in a
+session of its own before and after (``flow/eco_shift.tcl``), since the flow's repair works on
+the functional constraints.
+
+Figures
+-------
+
+The stage of d785fcb ran on the second pass's route database (the one its final database was
+made from), by hand and cut after the first round's placement, since its detailed route could
+not finish (see below). The figures after are from that round's database with its changes placed
+but the changed and new nets still without wires, so the changed clock leaves carry no wire at
+all there::
+
+    round 1: cells added 724, removed 18, resized 8, moved 0
+    round 1: routed nets that lose their wires: 184
+    after the first round, on extracted parasitics
+      slow setup WNS    19.9 ps TNS      0.0 ps, hold WNS    -4.1 ps TNS    -10.0 ps
+      fast setup WNS   145.7 ps TNS      0.0 ps, hold WNS   -12.7 ps TNS   -272.2 ps
+      slew violations 0, capacitance 0
+      register clock pins over 60 ps of slew: 0
+
+==========================  ======================  ==========================  ====================
+figure                      before, extracted       after the first round,      sign-off of a5e489a
+                                                    changed nets unrouted
+==========================  ======================  ==========================  ====================
+setup WNS / TNS, SS         -5.2 / -5.2 ps          +19.9 / 0 ps                -5.2 ps
+setup WNS, FF               +145.5 ps               +145.7 ps
+hold WNS / TNS, SS          +14.9 / 0 ps            -4.1 / -10.0 ps
+hold WNS / TNS, FF          -14.9 / -23.5 ps        -12.7 / -272.2 ps           -14.9 ps
+hold WNS / TNS, FF, shift   -14.9 / -23.5 ps        not run
+hold WNS, SS, shift         +28.6 ps                not run
+slew violations, SS         389                     0                           388
+clock pins over 60 ps, SS   58                      0                           37 at TT
+==========================  ======================  ==========================  ====================
+
+The chain from ``scan_in[15]`` and the ring node's inputs now hold by 7.9 ps and more at FF. The
+hold misses left after the first round are all scan paths out of flops on the nine split leaves
+(worst ``u_regs/gen_entry[20].entry[17]`` to ``u_regs/committed[1109]``, -12.7 ps). With no wire
+on those leaves their clock arrives early, so these figures overstate the misses. Routed leaves
+will arrive later, though still earlier than before the split, and the stage's second round
+repairs what is left on the new extraction.
+
+The first round took 11 minutes on 6 threads up to the extraction after it, with a peak of 4.8 GB.
+Reading the database and libraries takes about a minute, and each extraction with its SPEF
+written and read at both corners about two and a half. Fill on that database (``final.tcl``)
+placed 150,333 filler and decap cells in 14 seconds.
+
+Detailed route
+--------------
+
+An earlier run of the same round (with the leaves split before timing repair, 769 cells added)
+reached detailed route. The router read the existing wires and routed only what was missing, but
+it still works through the whole block: reading the design and pin access took about 10 minutes,
+and 10.5 minutes into its first iteration it reported 10% done with 0 violations, at 19.5 GB on 6
+threads. We stopped it there, because the full route of another database had started beside it
+and the two would not fit in memory together. At that pace a round's detailed route takes well
+over an hour and a half on 6 threads of a loaded machine, and a second round doubles that. The
+stage runs alone on ``ROUTE_CORES`` threads in the make flow.
+
+Not run
+-------
+
+- Detailed route of either round to the end, and so the check for DRT-1231 and its retry, the
+  second round, the extraction after routing and the scan shift figures after the ECO.
+- ``make eco`` itself (the recipe was only read back with ``make -n``), and the GDS of an ECO
+  database.
+- ``signoff run --only slack,electrical,clocks`` on a final database made from the ECO.
+- The TT clock slew. The stage holds the slow corner to the 60 ps limit, which is stricter, but
+  no TT figure has been taken after the split.
