@@ -100,7 +100,10 @@ hold misses left after the first round are all scan paths out of flops on the ni
 (worst ``u_regs/gen_entry[20].entry[17]`` to ``u_regs/committed[1109]``, -12.7 ps). With no wire
 on those leaves their clock arrives early, so these figures overstate the misses. Routed leaves
 will arrive later, though still earlier than before the split, and the stage's second round
-repairs what is left on the new extraction.
+repairs what is left on the new extraction. On placement estimates of both databases (clock
+wires on M5), the split brings those sinks' clock 0.8 to 1.0 ps earlier and their slew from 16
+to 14 ps. The extracted slews of the same leaves are five times the estimate, so the routed shift
+will be larger than that, but it should stay within a few picoseconds.
 
 The first round took 11 minutes on 6 threads up to the extraction after it, with a peak of 4.8 GB.
 Reading the database and libraries takes about a minute, and each extraction with its SPEF
