@@ -33,7 +33,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place cts grt route final gds images images-final check-floorplan ci-flow ci-checks clean-flow
+.PHONY: FORCE synth floorplan pdn scan place cts grt route final gds images images-final check-floorplan ci-flow ci-place ci-checks ci-gate-func ci-gate-shift ci-gate-floorplan clean-flow
 
 # Synthesis
 $(STAGES)/synth.stamp: FORCE
@@ -140,13 +140,24 @@ check-layout:
 check-layout-cases:
 	OPENROAD=$(OPENROAD) checks/layout_cases.sh
 
-# CI: synthesis through placement, then its gates
+# CI: synthesis through placement by wirelength alone, then its gates
+# ci-place and ci-checks are the two halves, which checks/ci.sh runs apart so
+# that the early sign-off can start beside the gates. The three gates run side
+# by side, one core each, with their output kept together by gate.
 ci-flow:
-	$(MAKE) PLACE_TIMING_DRIVEN=0 ci-checks
+	$(MAKE) ci-place
+	$(MAKE) ci-checks
 
-ci-checks: $(STAGES)/place.odb
-	SDC_MODE=func $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_func.log flow/ci_checks.tcl
-	SDC_MODE=shift $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_shift.log flow/ci_checks.tcl
+ci-place:
+	$(MAKE) PLACE_TIMING_DRIVEN=0 place
+
+ci-checks:
+	$(MAKE) -j 3 --output-sync=target PLACE_TIMING_DRIVEN=0 ci-gate-func ci-gate-shift ci-gate-floorplan
+
+ci-gate-func ci-gate-shift: ci-gate-%: $(STAGES)/place.odb
+	SDC_MODE=$* $(OPENROAD) -no_init -exit -log $(STAGES)/ci_checks_$*.log flow/ci_checks.tcl
+
+ci-gate-floorplan: $(STAGES)/place.odb
 	$(OPENROAD) -no_init -exit -log $(STAGES)/check_floorplan.log flow/check_floorplan.tcl
 
 clean-flow:

@@ -1,32 +1,81 @@
 #!/usr/bin/env bash
-# Continuous-integration steps; prints one line per step and a closing count
+# Continuous-integration steps; prints one line per step as it ends, then the
+# last lines of each failed step's log and a closing count
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result build/ci/*.log
+
+# Cores
+# Three groups run side by side on the machine's 15 cores. The function
+# sign-off keeps 8 from start to end and the flow gets 7. The short checks
+# share the flow's cores while synthesis runs on one. After placement the
+# three gates take one core each and the early sign-off the other 4.
+function_cores=8
+flow_cores=7
+early_cores=4
+
+steps=(lock schedule vectors fourstate signoff_function flow_to_placement placement_gates signoff_early)
 
 step() {
   local name="$1"
   shift
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 25 "build/ci/$name.log"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
+    return 1
   fi
 }
 
-step lock signoff lock
-step schedule python3 model/check_schedule.py
-step vectors python3 model/gen_cases.py --check
-step fourstate checks/fourstate.sh
-step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_function
-step flow_to_placement make ci-flow
-step signoff_early signoff run signoff/kootenay_srs.toml --early build/flow/place.odb -j 8 --out build/ci/signoff_early
+# Short checks
+(
+  step lock signoff lock
+  step schedule python3 model/check_schedule.py
+  step vectors python3 model/gen_cases.py --check
+  step fourstate checks/fourstate.sh
+) &
+
+# Function sign-off
+step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage \
+  -j "$function_cores" --out build/ci/signoff_function &
+
+# Flow to placement, then its gates beside the early sign-off
+(
+  if step flow_to_placement make NUM_CORES="$flow_cores" ci-place; then
+    step placement_gates make NUM_CORES="$flow_cores" ci-checks &
+    step signoff_early signoff run signoff/kootenay_srs.toml --early build/flow/place.odb \
+      -j "$early_cores" --out build/ci/signoff_early &
+    wait
+  else
+    for name in placement_gates signoff_early; do
+      echo "FAIL $name (not run, flow_to_placement failed)" | tee "build/ci/$name.result"
+    done
+  fi
+) &
+
+wait
+
+# Count
+# A step without a result line counts as failed, so a group that dies
+# unreported still fails CI.
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+  if grep -q '^PASS' "build/ci/$name.result" 2>/dev/null; then
+    passed=$((passed + 1))
+    continue
+  fi
+  failed=$((failed + 1))
+  if [ ! -f "build/ci/$name.result" ]; then
+    echo "FAIL $name (no result)"
+  fi
+  if [ -s "build/ci/$name.log" ]; then
+    echo "last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
