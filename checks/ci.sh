@@ -71,8 +71,11 @@ for name in "${steps[@]}"; do
   if [ ! -f "build/ci/$name.result" ]; then
     echo "FAIL $name (no result)"
   fi
+  # The gates' output comes in the order in which they end, so a failed
+  # gate's FAIL lines can lie above the last lines and are printed first.
   if [ -s "build/ci/$name.log" ]; then
-    echo "last lines of build/ci/$name.log:"
+    echo "FAIL lines and last lines of build/ci/$name.log:"
+    head -n -25 "build/ci/$name.log" | grep -m 20 '^FAIL'
     tail -n 25 "build/ci/$name.log"
   fi
 done
