@@ -1,0 +1,184 @@
+CI time
+=======
+
+CI runs ``.ci/run`` on an empty build folder, and ``make ci`` then runs the
+short checks, the function sign-off, the flow through placement with its
+gates and the early sign-off. Until cca8fef these ran one after another, and
+our run there took 45 minutes. The flow and the function sign-off share no
+file, and the early sign-off needs only the placed database, so from 8078c34
+they run side by side in three groups on fixed core counts.
+
+What takes the time
+-------------------
+
+We timed every step in one run at cca8fef and then timed the placement stage
+and the gates alone, with the CPU time of each part read from ``/proc``.
+
+- Synthesis is serial. Yosys hands the 183 kept modules to ABC one at a time
+  (263 of its 381 s). ``YOSYS_MAX_THREADS`` did not change that in a test on
+  a small hierarchical design.
+- In placement, ``repair_design`` runs on one thread for about 470 s whatever
+  the thread count (467 s on 8 threads, 459 s on 12). Global placement is the
+  only long part that uses the threads, and on the loaded machine it took
+  longer on 12 threads (305 s) than on 8 (193 s).
+- The func gate spends about 120 of its 165 s of CPU in ``check_power_grid``,
+  which uses one thread. The shift and floorplan gates take about 10 and 16 s.
+- The function sign-off spends most of its 17 minutes on mutant runs, which
+  its ``-j`` spreads over the cores.
+
+So the flow sets the length of CI, and most of it runs on one core. A higher
+``-j`` for the function sign-off would take cores from the flow and gain
+nothing, since the function sign-off already ends about 15 minutes before the
+flow.
+
+What changed
+------------
+
+``checks/ci.sh`` starts three groups and waits for all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - steps
+     - cores
+   * - short checks
+     - lock, schedule, vectors, fourstate, one after another
+     - 1, taken from the flow's share while synthesis runs
+   * - function
+     - ``signoff run ... --only lock,design,bench,mutants,coverage -j 8``
+     - 8
+   * - flow
+     - ``make ci-place`` on 7 threads, then ``make ci-checks`` (three gates
+       at once, one core each) beside ``signoff run --early ... -j 4``
+     - 7
+
+The gates were part of the flow step and are now a step of their own, so CI
+counts eight steps instead of seven. Every step still writes its log to
+``build/ci/`` and prints its PASS or FAIL line as it ends. After all groups
+have ended, CI prints each failed log's FAIL lines and last 25 lines, then the
+count. A step that leaves no result line, because its group died, counts as
+failed. If the flow fails, its gates and the early sign-off are reported as
+failed without being run.
+
+The synthesis settings are untouched. The netlist of each run below equals the
+one in the full flow's build at the same inputs, once the source paths in its
+``src`` attributes are taken out.
+
+Before and after
+----------------
+
+All three runs used ``nice -n 5`` beside other jobs on the machine. The run at
+cca8fef was in the working tree, and the two later ones in a clean clone with
+``env -i``, as CI runs it. The commit after 8078c34 changes only what CI
+prints for a failed step. The load is the one-minute average, read every 30 s
+during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cca8fef, s
+     - 8078c34, s
+     - 90cf2dc, s
+   * - lock
+     - 1
+     - 2
+     - 1
+   * - schedule
+     - 1
+     - 0
+     - 1
+   * - vectors
+     - 19
+     - 22
+     - 22
+   * - fourstate
+     - 9
+     - 15
+     - 11
+   * - signoff_function
+     - 1,038
+     - 1,023
+     - 906
+   * - flow_to_placement
+     - 1,491, with the gates
+     - 1,704
+     - 1,599
+   * - synthesis
+     - 417
+     - 785
+     - 665
+   * - floorplan, power grid and scan
+     - 93
+     - 177
+     - 205
+   * - placement
+     - 616
+     - 742
+     - 728
+   * - gates (placement_gates from 8078c34)
+     - 366, one after another
+     - 211
+     - 199
+   * - signoff_early
+     - 158
+     - 230
+     - 208
+   * - whole CI
+     - 2,717 (45 min 17 s)
+     - 1,934 (32 min 14 s)
+     - 1,808 (30 min 8 s)
+   * - load, median and highest
+     - 13.8 and 29.0
+     - 23.9 and 31.0
+     - 20.6 and 27.9
+
+In the run at cca8fef the gates include a stall of about three minutes. Our
+load log has no entry for those three minutes, and the floorplan gate took
+16 s when we ran it alone. In both later runs CI ended 210 to 230 s after
+placement, with the function sign-off long finished, so the whole run is the
+flow's group. The runs used 5,900 to 6,300 s of user CPU each.
+
+The load stretched the serial steps. Synthesis took 385 s of CPU in the first
+run and 527 s in the last. On a quiet machine the flow's group should take
+about 22 minutes. That figure is an estimate from the CPU times of its serial
+parts in the first run (synthesis 385 s, floorplan to scan about 90 s,
+placement about 680 s, gates about 165 s) and was not measured.
+
+Failure check
+-------------
+
+In a scratch copy of the clean clone at 8078c34, with its build kept, we
+added a false path from a port that the design lacks to
+``constraints/shift.sdc`` and ran ``checks/ci.sh``. The shift gate failed, make
+let the other two gates finish, and the early sign-off failed its sdc and
+exceptions checks. CI printed FAIL for placement_gates and signoff_early and
+ended with 6 passed, 2 failed and exit status 1. The scratch folder had no
+lock to compare, so its lock step compared nothing.
+
+::
+
+    FAIL placement_gates (255 s)
+    FAIL signoff_early (269 s)
+    PASS signoff_function (884 s)
+    ...
+    6 passed, 2 failed
+
+The shift gate's own lines lay above the last 25 lines of the step's log,
+which held the func gate's output, so CI did not print them::
+
+    FAIL constraints/shift.sdc: [WARNING STA-0366] port 'no_such_port' not found.
+    ci_checks shift: 2 failures
+
+This is why 90cf2dc prints a failed log's FAIL lines as well. We checked that
+printing on the same logs, not in a second failing run.
+
+Open
+----
+
+- The flow is still the longest group, at an estimated 22 minutes. Synthesis
+  and ``repair_design`` are serial, and we did not change either.
+- The early sign-off on 4 cores ends about as late as the func gate. With the
+  function sign-off's cores, which are idle by then, it could run its six
+  timing sessions at once.

@@ -104,10 +104,21 @@ for them and runs the test command:
 
     make ci
 
-`make ci` runs the lock comparison, the schedule proof, the vector check, the four-state
-simulation, `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage`, the flow
-through placement with its checks (`make ci-flow`) and `signoff run --early` on the placed
-database. Other targets:
+`make ci` runs eight steps in three groups side by side, on fixed core counts that add up to the
+machine's 15 cores:
+
+- the lock comparison, the schedule proof, the vector check and the four-state simulation, one
+  after another on one core,
+- `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8`,
+- the flow through placement on 7 threads (`make ci-place`), after which its three gates (`make
+  ci-checks`, one core each) and `signoff run --early` on the placed database (`-j 4`) run
+  together.
+
+Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci/`, and CI fails
+if any step fails or leaves no result. The flow is the longest group, as synthesis and placement
+repair run on one thread. A clean run at commit 90cf2dc took 30 minutes at a median load of 21 on
+the 15 cores, against 45 minutes at a load of 14 when every step ran one after another
+(cca8fef), and on a quiet machine we estimate 22 minutes (runs/ci_time.rst). Other targets:
 
 | target | what it does |
 |---|---|
@@ -121,6 +132,7 @@ database. Other targets:
 | `make images`, `make images-final` | pictures of the placed and of the routed design for `runs/` |
 | `make bench` | the testbench under `signoff` |
 | `make early` | the early sign-off run on the placed database |
+| `make ci-flow` | CI's flow alone, placement by wirelength (`make ci-place`) and then its three gates (`make ci-checks`) |
 | `make fourstate` | Icarus four-state run of the RTL after reset |
 | `make model-check` | the schedule proof and the vector check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
