@@ -25,8 +25,9 @@ remove_buffers
 buffer_ports
 
 # Global placement
-# CI places by wirelength alone and skips setup repair to stay near its time
-# budget; none of its checks depends on timing.
+# CI places by wirelength alone and skips all repair to stay near its time
+# budget. None of its checks depends on timing or on the repair buffers, and
+# repair_design alone runs single-threaded for about eight minutes.
 set timing_driven $::env(PLACE_TIMING_DRIVEN)
 if {$timing_driven} {
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
@@ -35,11 +36,9 @@ if {$timing_driven} {
 }
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout
-repair_design
-
-# Setup repair before the clock tree
+# Slew, capacitance and fanout, then setup before the clock tree
 if {$timing_driven} {
+  repair_design
   repair_timing -setup -repair_tns 100
 }
 
