@@ -335,6 +335,33 @@ module kootenay_srs_tb;
     report_waiting_data <= rpt_data;
   end
 
+  // Report word while no report is offered
+  // The interface leaves rpt_data open while rpt_valid is low, so these checks pin the FIFO's
+  // behaviour. Entry 0 loads only on a push or a shift, and a core reset loads the estimator's
+  // reset UE and comb into it.
+  bit idle_report_sampled = 1'b0;
+  bit report_since_reset = 1'b0;
+  logic [63:0] idle_report;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || core_release_edges < RESET_GRACE_EDGES) begin
+      idle_report_sampled <= 1'b0;
+      report_since_reset <= 1'b0;
+    end else if (rpt_valid === 1'b1) begin
+      idle_report_sampled <= 1'b0;
+      report_since_reset <= 1'b1;
+    end else begin
+      if (!report_since_reset && rpt_data[9:0] !== 10'd0)
+        fail($sformatf("rpt_data %016h after core reset, before any report, has UE or comb set",
+                       rpt_data));
+      if (idle_report_sampled && rpt_data !== idle_report)
+        fail($sformatf("rpt_data changed from %016h to %016h with rpt_valid low", idle_report,
+                       rpt_data));
+      idle_report_sampled <= 1'b1;
+      idle_report <= rpt_data;
+    end
+  end
+
   // Report back-pressure: 0 ready, 1 random cycles low, 2 long random stalls
   int ready_mode = 0;
   bit ready_hold = 1'b0;
