@@ -15,9 +15,9 @@ The block is **not signed off**. The second full pass took the frozen RTL on the
 to GDS with the flow of commit a5e489a, and the whole `signoff run` on its final database and GDS
 ended in SIGNOFF FAIL: 24 checks pass, and ir, slack, clocks and electrical fail, each with a row
 in `signoff/pending`. Layout and sign-off figures below come from that pass; function figures
-come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d. The
-records are runs/full_pass_frozen.rst and, for the first pass on the trial netlist,
-runs/first_full_pass.rst.
+come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d (that of
+5003d2e for the mutants). The records are runs/full_pass_frozen.rst and, for the first pass on
+the trial netlist, runs/first_full_pass.rst.
 
 ## Targets and results
 
@@ -44,16 +44,17 @@ runs/first_full_pass.rst.
 ## What is closed and what is open
 
 Closed:
-- Specification with the arithmetic to the bit, the interface with every meeting of requests, and
-  the design review table (`doc/`).
+- Specification with the arithmetic to the bit, the interface with every meeting of requests, the
+  design review table and the testbench description (`doc/`).
 - The bit-accurate reference model, the proof of the bank schedule, and the generated test
   vectors (`model/`, `tests/cases/`).
 - The full RTL at 8 lanes (`rtl/`), frozen at 0fb48f3, with our own models of the SRAM, register
   file and clock gate cells (`models/`). Later RTL changes need a reason from a report, a review
   or a failing test.
 - The self-checking testbench, twelve runs that pass under `signoff run ... --only
-  lock,design,bench,mutants,coverage`. The mutant draw catches 28 of 30 over all modules and 19 of
-  20 in control logic (93f800d).
+  lock,design,bench,mutants,coverage`. The mutant draw catches 29 of 30 over all modules and 19 of
+  20 in control logic (`signoff run ... --only lock,design,bench,mutants`, testbench of 5003d2e on
+  the RTL of 0fb48f3; 28 of 30 and 19 of 20 with the testbench of 93f800d).
 - Constraints by mode (`constraints/`) and the flow from synthesis to GDS (`flow/`, `make cts grt
   route final gds`), with the floorplan on the frozen outline, the power grid, the scan chains, a
   clock tree in SLVT with the RAMs' clock pins on the register tree, and repair at SS and FF.
@@ -86,13 +87,16 @@ Open:
 - The DRC check drew 85 of the die's 425 windows; the other 340 have not been checked.
 - The route stage was stopped after it saved its database, so its antenna loop and
   `check_antennas` did not run in this pass (the kit has no antenna rules).
-- Three mutant survivors remain (run on 0fb48f3 with the testbench of 93f800d). Over all
-  modules: the estimator's comb register reset to a different constant, and the CORDIC's valid
-  chain with its reset inverted. In control logic: bank 7's read enable held at 1. We found no
-  difference at the ports for any of the three: the comb register is loaded before it is read,
-  the spurious valid pulse after reset meets an idle estimator, and the extra bank reads are
-  never captured. The tool's equivalence proof gave up on all three within its time limit, so
-  they stay listed.
+- Two mutant survivors remain (run on 0fb48f3 with the testbench of 5003d2e). Over all modules:
+  bit 12 of the CORDIC's valid chain without its reset. In control logic: bank 7's read enable
+  held at 1. We found no difference at the ports for either, by reasoning and by comparing every
+  port in every cycle against the unmutated RTL: the stray valid pulse after a reset meets an
+  idle estimator, and the extra bank reads are never captured. Only a count of reads at the bank
+  macro's pins would show the second, and the sign-off bench sees the ports alone. The tool's
+  equivalence proof did not finish on either within its time limit, so they stay listed, with
+  the reasoning in the testbench description. The third survivor of the earlier draw, the
+  estimator's comb register reset to 2, is caught since 5003d2e, because the report FIFO loads
+  it during a reset and the bench now checks `rpt_data` while `rpt_valid` is low.
 - The block is 1.8 times its planned size (runs/size_and_lanes.rst).
 
 ## Building and testing
