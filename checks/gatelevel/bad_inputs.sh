@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs each gate-level check on its bad input, a broken copy of the netlist, and expects it to fail
+# Runs each gate-level check on its bad inputs, broken copies of the netlist, and expects it to fail
 # for the planted reason. Usage: bad_inputs.sh [scan|fourstate|latency ...] [netlist]
 set -uo pipefail
 export PYTHONDONTWRITEBYTECODE=1
@@ -53,7 +53,9 @@ for check in "${checks[@]}"; do
         checks/gatelevel/fourstate_netlist.sh "rpt_valid=x" ;;
     latency)
       expect_failure late_write tests/cases/gatelevel_late_write/late_write.py \
-        checks/gatelevel/bank_latency.sh "^bank read to write: 1[0-9] cycles (limit 9)" ;;
+        checks/gatelevel/bank_latency.sh "^bank read to write: 1[0-9] cycles (limit 9)"
+      expect_failure extra_reads tests/cases/gatelevel_extra_reads/tie_read_enable.py \
+        checks/gatelevel/bank_latency.sh "^  transform [AB] .* DIFFER$" ;;
   esac
 done
 [ "$missed" -eq 0 ]

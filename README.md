@@ -62,7 +62,8 @@ Closed:
 - Our own checks, each seen to fail on a bad input in `tests/cases/`: the layout check
   (`make check-layout`: utilization, placed cells, SLVT share, insertion and skew at SS and FF,
   aspect ratio, pin sides, routing layers), the scan-shift simulation, the four-state run on RTL
-  and netlist, and the gate-level bank read-to-write count (`make gatelevel`). All three
+  and netlist, and the gate-level bank check (`make gatelevel`), which holds the bank pins to the
+  read-to-write bound and to the address schedule's read count per transform and bank. All three
   gate-level checks pass on the final netlist of the second pass, and the layout check has
   extracted its routed database (its SS clock items fail there).
 - The second full pass to GDS (a5e489a): detailed route clean after eight iterations in 2 h 30
@@ -135,7 +136,7 @@ the 15 cores, against 45 minutes at a load of 14 when every step ran one after a
 | `make signoff` | builds through GDS, then runs the whole `signoff run` and our own layout and gate-level checks (hours) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
-| `make gatelevel` | scan shift, four-state run and bank read-to-write count on a netlist (`GATE_NETLIST`, default the final one) |
+| `make gatelevel` | scan shift, four-state run, and bank read-to-write latency and read count on a netlist (`GATE_NETLIST`, default the final one) |
 | `make check-layout-cases`, `make gatelevel-bad` | the same checks on their bad inputs, which must fail |
 | `make images`, `make images-final` | pictures of the placed and of the routed design for `runs/` |
 | `make bench` | the testbench under `signoff` |
