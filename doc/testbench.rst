@@ -63,6 +63,45 @@ loads only on a push or a shift, and while a core reset lasts it loads the estim
 number and comb. The check starts three edges after the reset pin rises, once the reset
 synchronizer has released the core.
 
+Checks at the bank pins
+-----------------------
+
+The bank pin check (``make gatelevel-latency``) has a bench of its own, which drives the ports of
+the RTL or of a netlist in Verilator. It writes the configuration of the ``short`` case over the
+ring, streams the case's first antenna-comb pass and logs every enabled read and write at the pins
+of the eight bank macros until the window phase has ended. The script then holds the log to two
+rules, and fails on the netlist too if its figures differ from the RTL's.
+
+Every point that the engine reads is written back at most 9 cycles later, the bound of the
+Kootenay-SRS specification, Engine, Pipeline.
+
+Each transform reads bank b 9P + n_b times, where P is the number of read cycles in a pass (128 at
+8 lanes) and n_b is the number of bins below L that the bank map places in bank b, since the
+engine reads every point once in each pass and skips the zero-filled bins of pass 0. The window
+phase reads each tap of every enabled user of the comb once, and no bank is read at any other
+time. The script takes the schedule, the bank map and the user table from the reference model.
+
+At L = 96 the ``short`` case gives these counts, which the RTL and the final netlist of the full
+pass of the frozen RTL both meet (``make gatelevel-latency`` with the check of e60c8fa):
+
+==============  ========================================================
+phase           reads of banks 0 to 7
+==============  ========================================================
+transform A     1,164 each
+transform B     1,164 each
+window phase    64, 64, 50, 62, 64, 64, 50, 62 (four users, 480 taps)
+other times     none
+==============  ========================================================
+
+A copy of the RTL with bank 7's read enable tied to 1 at its bank wrapper failed the check with
+1,352 reads of bank 7 in each transform, 1,275 in the window phase and 29,185 at other times.
+The bad input ``tests/cases/gatelevel_extra_reads`` ties the macro pin of the final netlist
+instead, and ``checks/gatelevel/bad_inputs.sh latency`` gave the same counts on it.
+
+The count covers one pass of one case (comb 0, L = 96). It counts the reads of each bank within
+a transform, not the edge or address of each read, so a read moved to another edge or word of
+the same transform would pass it.
+
 Mutants
 -------
 
@@ -111,8 +150,5 @@ every cycle of the twelve runs and of core resets at twenty points of a transfor
 window reads of bank 7, and found no difference.
 
 The extra reads show only at the bank's read-enable pin, which the bench cannot reach, since it
-sees the ports alone and the final netlist has no bank wrappers. A check at the macro pins would
-expect each bank to be read 9P + n times in a transform, where P is the number of read cycles in
-a pass (128 at 8 lanes) and n is the number of bins below L that the bank map places in the
-bank. The engine reads every point once in each pass and skips the zero-filled bins of pass 0.
-At L = 96 that is 1,164 reads for every bank.
+sees the ports alone and the final netlist has no bank wrappers. The read count of the bank pin
+check fails on the same fault, so the mutant stays a survivor of the draw alone.

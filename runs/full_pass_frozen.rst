@@ -227,6 +227,10 @@ bank read to bank write at the bank pins         8 cycles (limit 9) on RTL and n
 The same three passed earlier on the netlist written from the global-route database, where they
 also served as a dry run of the last stages.
 
+The bank pin check now also counts bank reads against the address schedule (e60c8fa).
+On this ``final.v`` it counts 1,164 reads of every bank in each transform, as the schedule gives
+at L = 96, and the same counts as the RTL in the window phase.
+
 Not run
 -------
 
