@@ -11,30 +11,30 @@ last line is ``BENCH PASS``. Any check that fails stops the run with ``BENCH FAI
 Runs
 ----
 
-===================  ============  ==============================================================
-run                  case          what the run adds to streaming its case
-===================  ============  ==============================================================
-``workload``         workload      the full slot of 48 users at full rate, with the slot and
-                                   transform cycle figures
-``backpressure``     workload      element gaps, long report stalls, the FIFO full, a commit and
-                                   an order error while the estimator waits, ring resets during
-                                   RAM accesses
-``core_reset``       short         a core reset in mid-symbol with ring traffic, an access in the
-                                   first ring cycle after it, and the case run again
-``core_reset_short`` short         short core resets while idle, during pending writes and in a
-                                   slot's first symbol, with the tables, counters and held RAM
-                                   parts checked after each
-``ring_reset``       short         ring resets in mid-packet and during a pending access, with
-                                   the core running on
-``ring_meetings``    short         meetings of requests (Kootenay-SRS interface, Meetings) on
-                                   the ring, the RAMs and the user tables during a slot
-``order_errors``,    their own     the case's slot, every report and counter, and the UE words
-``fullscale``,                     at the end
+=====================  ============  ==============================================================
+run                    case          what the run adds to streaming its case
+=====================  ============  ==============================================================
+``workload``           workload      the full slot of 48 users at full rate, with the slot and
+                                     transform cycle figures
+``backpressure``       workload      element gaps, long report stalls, the FIFO full, a commit and
+                                     an order error while the estimator waits, ring resets during
+                                     RAM accesses
+``core_reset``         short         a core reset in mid-symbol with ring traffic, an access in the
+                                     first ring cycle after it, and the case run again
+``core_reset_short``   short         short core resets while idle, during pending writes and in a
+                                     slot's first symbol, with the tables, counters and held RAM
+                                     parts checked after each
+``ring_reset``         short         ring resets in mid-packet and during a pending access, with
+                                     the core running on
+``ring_meetings``      short         meetings of requests (Kootenay-SRS interface, Meetings) on
+                                     the ring, the RAMs and the user tables during a slot
+``order_errors``,      their own     the case's slot, every report and counter, and the UE words
+``fullscale``,                       at the end
 ``zeros``,
 ``r1_gain``,
 ``r2_leak``,
 ``exact``
-===================  ============  ==============================================================
+=====================  ============  ==============================================================
 
 Checks in every run
 -------------------
