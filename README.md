@@ -137,6 +137,7 @@ the 15 cores, against 45 minutes at a load of 14 when every step ran one after a
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
 | `make gatelevel` | scan shift, four-state run, and bank read-to-write latency and read count on a netlist (`GATE_NETLIST`, default the final one) |
+| `make handoff`, `make handoff-check` | the views for chip integration (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF, SDC of each mode) from the final database and sign-off's extraction into `build/handoff/`, and their read-back against the netlist (doc/handoff.rst) |
 | `make check-layout-cases`, `make gatelevel-bad` | the same checks on their bad inputs, which must fail |
 | `make images`, `make images-final` | pictures of the placed and of the routed design for `runs/` |
 | `make bench` | the testbench under `signoff` |
