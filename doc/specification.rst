@@ -373,6 +373,28 @@ takes no request after a reset until it has seen request low. Each reset pin mus
 at least two cycles of its own clock. A request is never lost to a ring reset in a way that the host could observe, because
 the ring reset also discards the packet that carried it.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters through a BUFx24 at its pin, which drives two trees: one to the clock gates
+and one to the ungated registers. The SRAM clock pins hang on the register tree, each with a
+BUFx12 of its own. A clock gate with more than 256 registers is cloned before the tree is built,
+one clone for every 256, each on the gate's own CLK, ENA and SE nets and placed at the centre of
+its share of the registers. The eight such gates (the four butterflies', the engine's, the
+committed user table's, and the window's finish and tap stage 6 gates) have 16 clones. All clock buffers and
+gates are SLVT. Below the root buffer a gate sees four to six buffers and its registers two or
+three more, and an ungated register sees eight.
+
+On placement estimates (tree stage of commit f05c141 on the second full pass's placement, run
+record "Clock tree redesign"):
+
+======  ==============  ==========  ================
+corner  insertion, ps   skew, ps    clock slew, ps
+======  ==============  ==========  ================
+SS      322.6           63.2        76.5
+FF      217.1           48.0        68.5
+======  ==============  ==========  ================
+
 Modes
 ~~~~~
 

@@ -163,3 +163,14 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,425 placed with taps
      - 13,111 placed
      - full_pass_frozen.rst
+   * - frozen RTL, clock tree redesign on the second pass's placement
+     - f05c141 (RTL of 0fb48f3)
+     - clock tree, repair at both corners
+     - -30.4
+     - -0.134
+     - -148.4
+     - not run
+     - not run
+     - 98,972 placed with taps
+     -
+     - cts_redesign.rst
