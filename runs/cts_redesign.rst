@@ -22,6 +22,7 @@ insertion delay, ps         383.7         322.6         242.0         217.1
 skew, ps                    89.3          63.2          57.2          48.0
 worst clock slew, ps        105.7         76.5          82.6          68.5
 clock pins over 50 ps       256           5             53            3
+worst slew at a sink, ps    54.4          47.4          not taken     42.3
 clock gate inputs, ps       180.6-301.1   179.3-248.0   112.4-187.7   119.0-164.8
 ungated registers, ps       339.5-383.7   289.6-315.5   208.8-242.0   188.9-213.4
 gated registers, ps         294.3-368.8   259.4-322.6   184.8-231.5   169.1-217.1
@@ -123,10 +124,13 @@ their loads on their drivers, up to 59 fF on one BUFx12, and the leaf buffer beh
 Open
 ----
 
-- The clock slew misses 60 ps on five pins at SS (worst 76.5 ps at
-  ``clkbuf_2_0_0_core_clk_regs_split/A``, 68.5 ps at FF), where a merged or split net of the
-  upper tree still spans 50 to 90 um. TT was not measured. Sign-off's figure on extracted wires
-  has not been taken.
+- The clock slew misses 60 ps on buffer inputs of the register tree at SS (76.5 ps at
+  ``clkbuf_2_0_0_core_clk_regs_split/A``, 68.5 ps at FF), where the first level's nets, driven
+  by ``clkbuf_1_0_0_core_clk_regs`` and ``clkbuf_1_1_0_core_clk_regs``, grew with the split
+  copies. All five pins over 50 ps are on those two nets. Every register and SRAM clock pin stays
+  under 50 ps (47.4 ps at SS, before 54.4 ps with 49 pins over 50). A second round of splitting
+  and sizing made it worse (89.6 ps slew, 331.1 ps insertion and 67.2 ps skew at SS), so it was
+  left out. TT was not measured, and sign-off's figure on extracted wires has not been taken.
 - The skew is 63.2 ps at SS, against an aim of 60. The earliest registers are behind the
   engine gate's first clone (259.4 ps) and the latest behind the user table's staging gates,
   whose path still holds a delay buffer that drives ten buffers (``delaybuf_21_core_clk``, 322.6
