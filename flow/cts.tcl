@@ -183,6 +183,16 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clock buffers: [llength $leaf_drivers]"
 
+# M5 supply straps, for the macros' clock buffers below
+set strap_x {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set strap_x [lsort -integer -unique $strap_x]
+
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set index 0
 foreach entry $macro_clock_pins {
@@ -212,14 +222,30 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  # beside the pin, outside the macro's halo; legalised below
+  # Beside the pin, outside the macro's halo, and centred on the nearest M5
+  # strap within 6 um. These buffers switch the banks' clock pins at the
+  # full rate and drew the deepest IR drop of the second pass from a row's
+  # end 9 um away from a strap. Legalised below.
   set inst [$iterm getInst]
   set box [$inst getBBox]
-  set halo [expr {3 * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {3 * $dbu}]
+  set width [$macro_buffer getWidth]
   if {$px - [$box xMin] < [$box xMax] - $px} {
-    set bx [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
+    set bx [expr {[$box xMin] - $halo - $width}]
+    set side -1
   } else {
     set bx [expr {[$box xMax] + $halo}]
+    set side 1
+  }
+  set centre [expr {$bx + $width / 2}]
+  set nearest [expr {6 * $dbu + 1}]
+  foreach x $strap_x {
+    set offset [expr {($x - $centre) * $side}]
+    if {$offset >= 0 && $offset < $nearest} {
+      set nearest $offset
+      set bx [expr {$x - $width / 2}]
+    }
   }
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
