@@ -121,6 +121,28 @@ The derate changed nothing. ``-no_insertion_delay`` left out the padding but dee
 tree, so the gated registers came 100 ps after the ungated ones. Removing every delay buffer hung
 their loads on their drivers, up to 59 fF on one BUFx12, and the leaf buffer behind it took 70 ps.
 
+On the third pass's placement, to global route
+-----------------------------------------------
+
+We ran the redesigned stage of f05c141 (before the macros' clock buffers were moved onto the
+straps) and the global route of the third pass on that pass's placement, beside the third pass's
+detailed route, and measured the global-route database as above. The tree took out 9 delay
+buffers, sized up 59 drivers and split 9, and its own line read ``arrival at SS 262.8 to 326.3
+ps``. After the tree's repair setup WNS was -10.5 ps and hold -118.8 ps (the ring node's chain).
+Global route had no overflow (20.7% of the resource), and its repair ended at +1.6 ps of setup
+and +8.0 ps of hold, with 94,765 placed cells (99,591 with taps), 1.9% SLVT and 13,260 um2 of
+standard cells.
+
+======  ==============  ==========  ===============
+corner  insertion, ps   skew, ps    worst slew, ps
+======  ==============  ==========  ===============
+SS      329.4           66.7        75.6
+FF      218.6           44.0        67.2
+======  ==============  ==========  ===============
+
+The second pass's tree, on its own global-route database, read 383.7 and 89.3 ps at SS. This
+database was not routed in this session, so its extracted figures are still to come.
+
 Open
 ----
 
