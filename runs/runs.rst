@@ -174,3 +174,25 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 98,972 placed with taps
      -
      - cts_redesign.rst
+   * - third pass, global route
+     - 707ae78 (RTL of 0fb48f3)
+     - global route, repair at both corners with margins
+     - +5.8
+     - 0.0
+     - +8.0
+     - 0
+     - not run
+     - 99,658 placed with taps
+     - 13,267 placed
+     - third_pass.rst
+   * - clock tree redesign on the third pass's placement
+     - f05c141 (RTL of 0fb48f3)
+     - global route, repair at both corners with margins
+     - +1.6
+     - 0.0
+     - +8.0
+     - 0
+     - not run
+     - 99,591 placed with taps
+     - 13,260 placed
+     - cts_redesign.rst

@@ -19,6 +19,15 @@ come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 
 5003d2e for the mutants). The records are runs/full_pass_frozen.rst and, for the first pass on
 the trial netlist, runs/first_full_pass.rst.
 
+A third pass (flow of 707ae78, record runs/third_pass.rst) adds M5 straps over the bank cluster
+for the IR drop, splits every tie cell at placement, and repairs at global route with margins
+for slew, setup and the ring clock's hold. It reached global route with no overflow, +5.8 ps of
+setup and +8.0 ps of hold, and its detailed route was in its fifth iteration with 10 violations
+left when this commit was made, so it has no sign-off figures yet. A redesigned clock tree
+(runs/cts_redesign.rst) took the tree's insertion and skew at SS from 383.7 and 89.3 ps to
+329.4 and 66.7 ps on global-route estimates of the third pass's placement; it has not been
+routed.
+
 ## Targets and results
 
 | target | specification | measured | source |
@@ -79,20 +88,32 @@ Open:
   hold -14.9 ps from `scan_in[15]` and -8.6 ps from `ring_in_data[0]`), clock slew at TT (82.9 ps against 60 ps on
   37 pins), and signal slew (388 pins, 314 of them on one constant net). The tie cell behind the
   last was never split; the flow now splits every tie from placement on, which has not yet been
-  through a whole pass. The drop needs a mesh sized for the cluster. The other misses are for
+  through a whole pass. The third pass's grid lays M5 straps half a pitch over the others across
+  the cluster and its channels, and its global route repairs with margins; its route has not
+  ended, so neither fix has been judged by sign-off. The other misses are for
   the ECO stage (`make eco`), which repairs on the extracted routing. On the second pass's route
   database, its first round's changes, placed but not yet routed, clear the setup, slew and
   clock slew misses and the hold misses from `scan_in[15]` in our own timing, and leave hold
   misses on scan paths out of the split clock leaves for its second round. Its detailed route
   has not yet run to the end (run record "Timing ECO on the routed design").
 - `core_clk` insertion delay and skew miss their limits at SS on extracted wires (357.5 ps and
-  88.1 ps against 350 and 80 ps); these stand in `signoff/pending`. The builder's balancing
-  buffers set the depth. With them taken out of a copy of the tree, the clock gates' inputs
-  spread over 69 ps instead of 121 ps, and the latest branch is the committed user table's
-  single gate with its 1,536 flops, at 360 ps (placement estimates).
+  88.1 ps against 350 and 80 ps); these stand in `signoff/pending`. The clock tree stage now
+  puts a root buffer at the pin, clones the eight gates with more than 256 registers by
+  location, takes the builder's delay buffers off the latest branches, sizes and splits clock
+  drivers for slew, and centres the macros' clock buffers on an M5 strap. On the third pass's
+  placement it reached global route at 329.4 ps and 66.7 ps at SS and 218.6 ps and 44.0 ps at
+  FF (estimates), with 75.6 ps of slew on a buffer input of the register tree's first level
+  (runs/cts_redesign.rst). It has not been routed, and sign-off's equivalence check has not run
+  on its cloned gates.
 - The DRC check drew 85 of the die's 425 windows; the other 340 have not been checked.
-- The route stage was stopped after it saved its database, so its antenna loop and
-  `check_antennas` did not run in this pass (the kit has no antenna rules).
+- The second pass's route stage was stopped after it saved its database, so its antenna loop
+  and `check_antennas` did not run in that pass (the kit has no antenna rules). Run alone on
+  that database, `repair_antennas` found nothing to repair and `check_antennas` 0 violations in
+  2 minutes (runs/third_pass.rst). The third pass's route stage runs to its end but has not
+  ended yet.
+- The ECO stage (`make eco`, runs/eco_stage.rst) has run its first round on the second pass's
+  routed database up to placement; its detailed route, second round, extraction after the
+  changes and `make eco` itself have not run to the end.
 - Two mutant survivors remain (run on 0fb48f3 with the testbench of 5003d2e). Over all modules:
   bit 12 of the CORDIC's valid chain without its reset. In control logic: bank 7's read enable
   held at 1. We found no difference at the ports for either, by reasoning and by comparing every
