@@ -64,15 +64,18 @@ iteration  violations   time, min     second pass
 1          3,644        62            3,587 in 48 min
 2          2,154        43            2,219 in 28 min
 3          76           29            86 in 16 min
-4          10 at 90%    over 35       14 in 9 min
+4          5            35            14 in 9 min
+5          3            13            9 in 2 min
+6          running                    9 in 2 min
 =========  ===========  ============  ===========================
 
 The violations fall as in the second pass, so the added M5 straps over the bank cluster did not
-make the lower layers harder to route. Each iteration took 30 to 80% longer than in the second
-pass, on a busier machine. The fourth iteration stayed at 90% for over 20 minutes with 10
-violations left, and the route had not ended when this record was written, so its database,
-the ECO stage, fill, GDS and the sign-off of this pass have not run. The peak memory was
-38.7 GB.
+make the lower layers harder to route. The first four iterations took 30 to 80% longer than in
+the second pass, on a busier machine. From the fifth iteration on, the few violations left sit
+in one region, which a single worker routes: the fourth iteration used 40 minutes of CPU in its
+35, and the fifth 13 of 13. The route had not ended when this record was written (sixth
+iteration, from 15:30), so its database, the ECO stage, fill, GDS and the sign-off of this pass
+have not run. The peak memory was 38.7 GB.
 
 The antenna loop and ``check_antennas`` were run once on the second pass's routed database
 (``route_first.odb``) to see what the end of the route stage costs: ``repair_antennas``
