@@ -70,11 +70,11 @@ iteration  violations   time, min     second pass
 =========  ===========  ============  ===========================
 
 The violations fall as in the second pass, so the added M5 straps over the bank cluster did not
-make the lower layers harder to route. The first four iterations took 30 to 80% longer than in
-the second pass, on a busier machine. From the fifth iteration on, the few violations left sit
-in one region, which a single worker routes: the fourth iteration used 40 minutes of CPU in its
-35, and the fifth 13 of 13. The route had not ended when this record was written (sixth
-iteration, from 15:30), so its database, the ECO stage, fill, GDS and the sign-off of this pass
+make the lower layers harder to route. Iterations 0 to 3 took 30 to 80% longer than in
+the second pass, on a busier machine. From iteration 4 on, the few violations left sit
+in one region, which a single worker routes: iteration 4 used 40 minutes of CPU in its
+35, and iteration 5 13 of 13. The route had not ended when this record was written (iteration
+6, from 15:30), so its database, the ECO stage, fill, GDS and the sign-off of this pass
 have not run. The peak memory was 38.7 GB.
 
 The antenna loop and ``check_antennas`` were run once on the second pass's routed database
