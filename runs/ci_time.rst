@@ -174,11 +174,26 @@ which held the func gate's output, so CI did not print them::
 This is why 90cf2dc prints a failed log's FAIL lines as well. We checked that
 printing on the same logs, not in a second failing run.
 
+Placement without repair in CI
+------------------------------
+
+None of CI's gates reads the repair buffers: the floorplan gate measures
+utilization on the scan-inserted cells before repair, and the two mode gates
+check constraints, macros and supplies. From dc56b76 the CI placement
+(``PLACE_TIMING_DRIVEN=0``) therefore skips ``repair_design`` as well as the
+setup repair, which takes the serial 470 s out of the flow group. A clean
+clone at dc56b76 passed all eight steps, but took 72.6 minutes, run at nice
+10 beside a 14-thread detailed route at a higher priority and other jobs (the
+function sign-off alone took 63 minutes there, against 15 at 90cf2dc). That
+run shows that CI still passes; it gives no figure for its time on a quiet
+machine, which we have not measured since.
+
 Open
 ----
 
-- The flow is still the longest group, at an estimated 22 minutes. Synthesis
-  and ``repair_design`` are serial, and we did not change either.
+- The flow is still the longest group, at an estimated 22 minutes before
+  dc56b76 and about 14 after it (not measured). Synthesis is serial, and we
+  did not change it.
 - The early sign-off on 4 cores ends about as late as the func gate. With the
   function sign-off's cores, which are idle by then, it could run its six
   timing sessions at once.
