@@ -43,7 +43,7 @@ routed.
 | routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after eight iterations | `make check-layout`, a5e489a |
 | SLVT share | at most 28% of cells | 1.7% in the final database | `make check-layout`, a5e489a |
 | static IR drop | at most 3% per rail | **3.57% on VDD and 3.49% on VSS (missed)**, at the bank cluster | whole `signoff run`, a5e489a |
-| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist | `make gatelevel-latency`, a5e489a |
+| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist; every bank's reads per transform equal the schedule's (1,164 at L = 96) | `make gatelevel-latency`, a5e489a (the count with the check of e60c8fa) |
 | transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
 | slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
 | size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,599 placed (99,425 with taps) in the final database, 47.3% utilization | synthesis of the second pass and `make check-layout`, a5e489a |
