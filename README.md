@@ -119,7 +119,10 @@ Open:
   held at 1. We found no difference at the ports for either, by reasoning and by comparing every
   port in every cycle against the unmutated RTL: the stray valid pulse after a reset meets an
   idle estimator, and the extra bank reads are never captured. Only a count of reads at the bank
-  macro's pins would show the second, and the sign-off bench sees the ports alone. The tool's
+  macro's pins shows the second, and the sign-off bench sees the ports alone; our gate-level
+  bank check now makes that count and fails on a copy with bank 7's read enable tied to 1
+  (1,352 reads a transform against 1,164), though the sign-off draw still counts the mutant as
+  a survivor. The tool's
   equivalence proof did not finish on either within its time limit, so they stay listed, with
   the reasoning in the testbench description. The third survivor of the earlier draw, the
   estimator's comb register reset to 2, is caught since 5003d2e, because the report FIFO loads
