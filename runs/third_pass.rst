@@ -66,7 +66,8 @@ iteration  violations   time, min     second pass
 3          76           29            86 in 16 min
 4          5            35            14 in 9 min
 5          3            13            9 in 2 min
-6          running                    9 in 2 min
+6          1            20            9 in 2 min
+7          running                    0 in 8 min
 =========  ===========  ============  ===========================
 
 The violations fall as in the second pass, so the added M5 straps over the bank cluster did not
@@ -74,7 +75,7 @@ make the lower layers harder to route. Iterations 0 to 3 took 30 to 80% longer t
 the second pass, on a busier machine. From iteration 4 on, the few violations left sit
 in one region, which a single worker routes: iteration 4 used 40 minutes of CPU in its
 35, and iteration 5 13 of 13. The route had not ended when this record was written (iteration
-6, from 15:30), so its database, the ECO stage, fill, GDS and the sign-off of this pass
+7, from 15:50), so its database, the ECO stage, fill, GDS and the sign-off of this pass
 have not run. The peak memory was 38.7 GB.
 
 The antenna loop and ``check_antennas`` were run once on the second pass's routed database
