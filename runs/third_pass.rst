@@ -66,7 +66,7 @@ iteration  violations   time, min     second pass
 3          76           29            86 in 16 min
 4          5            35            14 in 9 min
 5          3            13            9 in 2 min
-6          1            20            9 in 2 min
+6          1            14            9 in 2 min
 7          running                    0 in 8 min
 =========  ===========  ============  ===========================
 
