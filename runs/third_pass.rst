@@ -67,7 +67,8 @@ iteration  violations   time, min     second pass
 4          5            35            14 in 9 min
 5          3            13            9 in 2 min
 6          1            14            9 in 2 min
-7          running                    0 in 8 min
+7          1            11            0 in 8 min
+8          running
 =========  ===========  ============  ===========================
 
 The violations fall as in the second pass, so the added M5 straps over the bank cluster did not
@@ -75,7 +76,7 @@ make the lower layers harder to route. Iterations 0 to 3 took 30 to 80% longer t
 the second pass, on a busier machine. From iteration 4 on, the few violations left sit
 in one region, which a single worker routes: iteration 4 used 40 minutes of CPU in its
 35, and iteration 5 13 of 13. The route had not ended when this record was written (iteration
-7, from 15:50), so its database, the ECO stage, fill, GDS and the sign-off of this pass
+8, from 16:01, with one violation left), so its database, the ECO stage, fill, GDS and the sign-off of this pass
 have not run. The peak memory was 38.7 GB.
 
 The antenna loop and ``check_antennas`` were run once on the second pass's routed database

@@ -22,7 +22,7 @@ the trial netlist, runs/first_full_pass.rst.
 A third pass (flow of 707ae78, record runs/third_pass.rst) adds M5 straps over the bank cluster
 for the IR drop, splits every tie cell at placement, and repairs at global route with margins
 for slew, setup and the ring clock's hold. It reached global route with no overflow, +5.8 ps of
-setup and +8.0 ps of hold, and its detailed route was in iteration 7 (counted from 0) with 1 violation
+setup and +8.0 ps of hold, and its detailed route was in iteration 8 (counted from 0) with 1 violation
 left when this commit was made, so it has no sign-off figures yet. A redesigned clock tree
 (runs/cts_redesign.rst) took the tree's insertion and skew at SS from 383.7 and 89.3 ps to
 329.4 and 66.7 ps on global-route estimates of the third pass's placement; it has not been
