@@ -186,14 +186,18 @@ clone at dc56b76 passed all eight steps, but took 72.6 minutes, run at nice
 10 beside a 14-thread detailed route at a higher priority and other jobs (the
 function sign-off alone took 63 minutes there, against 15 at 90cf2dc). That
 run shows that CI still passes; it gives no figure for its time on a quiet
-machine, which we have not measured since.
+machine.
+
+The CI run that landed fd1c6e1 ran ``.ci/run`` on a clean clone on this
+machine and passed all eight steps in 966 s (16 minutes 6 s), under the aim of
+20 minutes. Its per-step times were not kept, and the load during it was not
+logged.
 
 Open
 ----
 
-- The flow is still the longest group, at an estimated 22 minutes before
-  dc56b76 and about 14 after it (not measured). Synthesis is serial, and we
-  did not change it.
+- The flow is still the longest group. Synthesis is serial, and we did not
+  change it.
 - The early sign-off on 4 cores ends about as late as the func gate. With the
   function sign-off's cores, which are idle by then, it could run its six
   timing sessions at once.

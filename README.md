@@ -151,9 +151,9 @@ Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci
 if any step fails or leaves no result. The flow is the longest group, as synthesis and placement
 repair run on one thread. A clean run at commit 90cf2dc took 30 minutes at a median load of 21 on
 the 15 cores, against 45 minutes at a load of 14 when every step ran one after another
-(cca8fef), and on a quiet machine we estimate 22 minutes. Since dc56b76 CI's placement skips
-`repair_design` too, which none of its gates needs; a clean clone there passed all eight steps,
-on a machine too busy to time it (runs/ci_time.rst). Other targets:
+(cca8fef). Since dc56b76 CI's placement skips `repair_design` too, which none of its gates
+needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed all eight steps in
+966 s (16.1 minutes), under the aim of 20 (runs/ci_time.rst). Other targets:
 
 | target | what it does |
 |---|---|
