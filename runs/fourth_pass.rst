@@ -59,9 +59,27 @@ iteration  violations   time, min     second pass         third pass
 1          3,700        48            3,587 in 48 min     3,644 in 62 min
 2          2,247        39            2,219 in 28 min     2,154 in 43 min
 3          62           31            86 in 16 min        76 in 29 min
+4          3            30            14 in 9 min         5 in 35 min
+5          2            5             9 in 2 min          3 in 13 min
+6          1            4             9 in 2 min          1 in 14 min
+7          1            4             0 in 8 min          1 in 11 min
+8          0            6                                 stopped in iteration 8
 =========  ===========  ============  ==================  ==================
 
 Iterations 2 and 3 ended on a single worker for their last minutes: the machine's load fell to
 about 1.5 while the route's 14 threads waited on it. The 62 violations after iteration 3 are
 spread over the die (29 end-of-line keep-outs, 18 spacing, 10 shorts), 35 of them on nets of
 the engine's butterflies and 5 on a root net of the register block's staging clocks.
+
+The route was clean after iteration 8, at 20:26, 3 hours 28 minutes after it started, with a
+peak of 40.1 GB. The last violation to go, from iteration 4 to 7, was a spacing of 48 nm short
+on M4 between the root net of a staging clock's gate (``clknet_0_u_regs/staging_clock[17]``) and
+a VDD landing pad of the M2-to-M5 via stack under the M5 strap pair at x = 99.6 to 99.9 um. The
+tree builder gives each clock root net a non-default rule of double spacing (48 nm on M4 and
+M5, 64 nm on M6 and M7; 296 nets), and the cloned gate ``u_regs/u_committed_gate/u_cell_clone3``
+sits 1.7 um west of that stack. The third pass's last violation was of the same kind at the
+same strap pair (``clknet_0_u_regs/staging_clock[11]`` against a VSS pad, y = 142.5 um).
+
+The route stage then ran to its end inside ``make`` for the first time: ``repair_antennas`` found
+nothing to repair (the kit has no diode cell), ``check_antennas`` found 0 net and 0 pin
+violations, and ``route.odb`` was written at 20:27. The ECO stage started on it at once.
