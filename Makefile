@@ -120,6 +120,15 @@ $(STAGES)/final.gds: $(STAGES)/final.odb
 	  'ASAP7_USE_VT=LVT RVT SLVT' do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# Fill and GDS on the route database, without the timing ECO, to judge a
+# pass at sign-off while its ECO is not done. The final stamp is removed, so
+# that the next 'make final' builds from the ECO database again.
+.PHONY: final-without-eco
+final-without-eco: $(STAGES)/route.odb
+	rm -f $(STAGES)/final.stamp $(STAGES)/final.gds
+	FINAL_SOURCE=$(STAGES)/route.odb $(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(STAGES)/final.log flow/final.tcl
+	$(MAKE) -o $(STAGES)/final.odb $(STAGES)/final.gds
+
 cts: $(STAGES)/cts.odb
 grt: $(STAGES)/grt.odb
 route: $(STAGES)/route.odb

@@ -1,6 +1,11 @@
 # Kootenay-SRS fill, final database, DEF and netlist
 
-read_db build/flow/eco.odb
+# The ECO stage's database; FINAL_SOURCE names another, such as the route
+# database when the ECO has not run (a pass judged without it)
+set source build/flow/eco.odb
+if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
+puts "final: fill on $source"
+read_db $source
 
 # Filler and decap cells
 # The filler placer fills each threshold voltage's gaps from its own flavor

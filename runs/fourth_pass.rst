@@ -83,3 +83,114 @@ same strap pair (``clknet_0_u_regs/staging_clock[11]`` against a VSS pad, y = 14
 The route stage then ran to its end inside ``make`` for the first time: ``repair_antennas`` found
 nothing to repair (the kit has no diode cell), ``check_antennas`` found 0 net and 0 pin
 violations, and ``route.odb`` was written at 20:27. The ECO stage started on it at once.
+
+ECO stage
+---------
+
+The stage's own extraction of the routed database (OpenRCX, the functional SDC, both corners in
+one session) gave, before any change::
+
+    before the ECO, on extracted parasitics
+      slow setup WNS     9.7 ps TNS      0.0 ps, hold WNS    13.0 ps TNS      0.0 ps
+      fast setup WNS   132.8 ps TNS      0.0 ps, hold WNS    -4.5 ps TNS     -4.5 ps
+      slew violations 9, capacitance 0
+      register clock pins over 60 ps of slew: 18
+
+Against the second pass's route database (-5.2 ps of setup, -14.9 ps of hold, 389 slew
+violations and 58 clock pins over 60 ps), the margins at global route and the tie split left
+one hold miss, a scan path inside the register block (``u_regs/seq_ram_write_enable`` to
+``u_regs/gen_entry[2].entry[16]/SI``, -4.5 ps at FF), and 9 slew misses of up to 329 ps, 8 of
+them on the engine's write crossbar. The worst setup endpoint is the report port's ready input
+into the estimator's FIFO (+9.7 ps).
+
+The first round then made these changes: ``repair_tie_fanout`` took out the placement's 227 tie
+cells and put in 560; ``repair_design`` resized 1 cell and added 3 buffers on 5 nets; setup
+repair swapped one cell's flavor (+10.1 ps); hold repair added 104 buffers, for a hold WNS of
++8.0 ps on estimates; and three clock leaves of the staging clocks were split. In all 670 cells
+were added, 227 removed and 2 resized, no cell moved, and 113 routed nets lost their wires.
+
+Its detailed route read the design, took 5 minutes for pin access and reported 10% of its first
+iteration after 3.5 minutes. About 16 minutes into that iteration the router held 44.6 GB on 14
+threads, against a peak of 40.1 GB for the whole detailed route of the block. The machine's
+memory was then full, and the kernel stopped two processes of the whole sign-off run that we had
+started beside it on the database without the ECO (below). We stopped the stage there, at 21:07,
+so no ECO database exists for this pass.
+
+Two causes are plain from the log. The tie step, written for the second pass's 17 ties, now
+replaces the placement's split ties and so makes 560 new nets to route; and the incremental
+detailed route works through the whole block on every thread, at a memory that grows with the
+thread count (19.5 GB on 6 threads in the earlier trial).
+
+Sign-off without the ECO
+------------------------
+
+So that the pass is judged at all, fill and GDS were made on the route database itself
+(``make final-without-eco``: ``flow/final.tcl`` with ``FINAL_SOURCE`` naming the route
+database, then the GDS), and the whole ``signoff run`` ran on that final database and GDS
+(12 jobs, 21:09 to the end). Its lines for the checks that fail::
+
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 9 pins over; worst u_engine/u_write_crossbar/_1467_/A1 0.329 ns (at most 0.32)
+    FAIL  slack        34 of 37 items passed
+          fail pending/setup/func/SS: nothing fails under the pending row kootenay_srs:slack:setup/func/SS: remove the row
+          fail hold/func/FF: -0.004469 ns (at least 0), u_regs/seq_ram_write_enable$_SDFF_PP0_/QN to
+               u_regs/gen_entry[2].entry[16]$_DFF_P_/SI; 1 of 22788 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 101.66 ps (at most 60), u_regs/gen_entry[5].entry[11]$_DFF_P_/CLK; 15 of 10687 pins over
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.2621 % (at most 3), 22.8 mV at u_banks/gen_bank[3].u_bank/u_macro (118.93, 99.024)
+          fail drop/VSS: 3.4653 % (at most 3), 24.3 mV at u_banks/gen_bank[5].u_bank/u_macro (127.3, 98.64)
+
+The shift mode fails the same hold and slew items. The setup row in ``signoff/pending`` is
+removed, since setup now passes. The sign-off hold miss equals the ECO stage's own extraction
+(-4.469 ps on the same endpoint), and so does the slew count (9).
+
+Five worst setup paths at SS (func), from the run's ``timing/func/SS/setup.rpt``; all five are
+the ring node's held address and write data into the core clock, timed against their 904 ps
+bound through the hold repair's delay chains:
+
+========  ==========================================================================
+slack     path
+========  ==========================================================================
++17.7 ps  ``u_ring_node/write_data[19]`` to ``u_regs/write_data_q[19]``
++19.7 ps  ``u_ring_node/address[12]`` to ``u_regs/address_q[12]``
++20.8 ps  ``u_ring_node/address[11]`` to ``u_regs/address_q[11]``
++21.1 ps  ``u_ring_node/address[13]`` to ``u_regs/address_q[13]``
++26.4 ps  ``u_ring_node/address[10]`` to ``u_regs/address_q[10]``
+========  ==========================================================================
+
+Five worst hold paths at FF (func), from ``timing/func/FF/hold.rpt``:
+
+========  ==========================================================================
+slack     path
+========  ==========================================================================
+-4.5 ps   ``u_regs/seq_ram_write_enable`` to ``u_regs/gen_entry[2].entry[16]`` (SI)
++2.6 ps   ``u_ue_port/ram_address[3]`` to ``u_estimator/u_cordic/gen_stage[9].stage_z[3]``
++3.3 ps   ``u_estimator/read_delay[0]`` to ``u_estimator/u_cordic/gen_stage[9].stage_x[16]``
++3.6 ps   ``u_ue_port/clear_address[0]`` to ``u_estimator/u_cordic/gen_stage[9].stage_y[15]``
++5.0 ps   ``u_ingest/element_data[2]`` to ``u_ingest/word_held[43]``
+========  ==========================================================================
+
+Our own checks on the same final database and netlist: ``make check-layout`` fails 1 of 14
+items, ``core_clk`` skew at SS (84.0 ps against 80 ps, earliest the UE RAM's clock pin at
+254.1 ps, latest ``u_regs/gen_entry[5].entry[11]`` at 338.1 ps); insertion at SS is 338.1 ps,
+and FF gives 240.6 ps and 67.3 ps. Utilization is 47.4%, 94,819 placed cells (99,645 with
+taps), SLVT 1.9%. ``make gatelevel`` passes all three checks: 16 chains shift their pattern,
+control outputs are known 3,331 cycles after reset, and the bank pins show 8 cycles from read
+to write with 1,164 reads a transform in every bank.
+
+Before and after
+----------------
+
+============================  ========================  ==================================
+figure                        second pass (a5e489a)     fourth pass, without the ECO
+============================  ========================  ==================================
+setup WNS, func, SS           -5.2 ps                   +17.7 ps
+hold WNS, FF                  -14.9 ps                  -4.5 ps
+signal slew pins over, SS     388                       9
+clock slew, TT                82.9 ps on 37 pins        101.7 ps on 15 pins
+IR drop VDD / VSS             3.57% / 3.49%             3.26% / 3.47%
+insertion / skew SS, own      357.5 / 88.1 ps           338.1 / 84.0 ps
+insertion / skew FF, own      235.1 / 63.9 ps           240.6 / 67.3 ps
+DRT iterations to clean       8                         9
+============================  ========================  ==================================

@@ -196,3 +196,14 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,591 placed with taps
      - 13,260 placed
      - cts_redesign.rst
+   * - fourth pass, fill on the route database without the ECO
+     - af44035 (RTL of 0fb48f3)
+     - whole sign-off run on the final database and GDS
+     - +17.7
+     - 0.0
+     - -4.5
+     - 0
+     - 0 after iteration 8; none in 85 of 425 windows
+     - 99,645 placed with taps
+     - 13,266 placed
+     - fourth_pass.rst

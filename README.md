@@ -11,43 +11,38 @@ over a byte-wide register ring on its own 100 MHz clock.
 
 ![second full pass, final placement by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/final_layout.png)
 
-The block is **not signed off**. The second full pass took the frozen RTL on the frozen outline
-to GDS with the flow of commit a5e489a, and the whole `signoff run` on its final database and GDS
-ended in SIGNOFF FAIL: 24 checks pass, and ir, slack, clocks and electrical fail, each with a row
-in `signoff/pending`. Layout and sign-off figures below come from that pass; function figures
-come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d (that of
-5003d2e for the mutants). The records are runs/full_pass_frozen.rst and, for the first pass on
-the trial netlist, runs/first_full_pass.rst.
-
-A third pass (flow of 707ae78, record runs/third_pass.rst) adds M5 straps over the bank cluster
-for the IR drop, splits every tie cell at placement, and repairs at global route with margins
-for slew, setup and the ring clock's hold. It reached global route with no overflow, +5.8 ps of
-setup and +8.0 ps of hold, and its detailed route was in iteration 8 (counted from 0) with 1 violation
-left when this commit was made, so it has no sign-off figures yet. A redesigned clock tree
-(runs/cts_redesign.rst) took the tree's insertion and skew at SS from 383.7 and 89.3 ps to
-329.4 and 66.7 ps on global-route estimates of the third pass's placement; it has not been
-routed.
+The block is **not signed off**. The latest whole `signoff run` is that of the fourth full pass
+(runs/fourth_pass.rst): the frozen RTL through the flow of commit af44035, with the redesigned
+clock tree, detailed route clean after nine iterations, and fill and GDS on the route database,
+because the timing ECO stage did not finish its detailed route. It ends in SIGNOFF FAIL with
+four checks open and each in `signoff/pending`: IR drop (3.26% on VDD and 3.47% on VSS against
+3%), hold (-4.5 ps at FF on one scan endpoint), clock slew at TT (101.7 ps on 15 pins) and
+signal slew (9 pins, worst 329 ps); setup at SS now passes. Our layout check on the same
+database misses only `core_clk` skew at SS (84.0 ps against 80). Layout and sign-off figures
+below come from that pass unless a row names the second pass (a5e489a); function figures come
+from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d (that of
+5003d2e for the mutants).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | **WNS -5.2 ps (one endpoint, missed)** in func at SS on extracted parasitics | whole `signoff run`, a5e489a |
-| hold at FF, uncertainty 10 ps | no negative slack | **-14.9 ps from `scan_in[15]` and -8.6 ps from `ring_in_data[0]` (missed)**, both into the ring node, at FF in both modes | whole `signoff run`, a5e489a |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +17.7 ps in func at SS on extracted parasitics (second pass: -5.2 ps) | whole `signoff run`, fourth pass, flow af44035 |
+| hold at FF, uncertainty 10 ps | no negative slack | **-4.5 ps (missed)** on one scan endpoint in the register block, at FF in both modes; the ring node's inputs now hold | whole `signoff run`, fourth pass, flow af44035 |
 | ring clock | 100 MHz, uncertainty 300 ps | about +4 ns of setup slack after global route | runs/full_pass_frozen.rst, a5e489a |
-| signal slew | at most 320 ps | **388 pins over at SS (missed)**, 314 of them on one constant net with 1.3 ns | whole `signoff run`, a5e489a |
-| layout rules | no DRC or LVS error | none in the 85 of 425 windows that the DRC check drew; LVS by tracing metal to the cells' pins (the kit has no LVS deck) | whole `signoff run`, a5e489a |
-| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | **357.5 ps and 88.1 ps at SS (missed)**, 235.1 ps and 63.9 ps at FF, on extracted wires; clock slew **82.9 ps at TT against 60 ps** on 37 pins | `make check-layout` and `signoff run` on the final database, a5e489a |
-| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run`, a5e489a |
-| outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 45.3% after placement and 47.3% after global route | doc/specification.rst (RTL freeze), runs/full_pass_frozen.rst |
-| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after eight iterations | `make check-layout`, a5e489a |
-| SLVT share | at most 28% of cells | 1.7% in the final database | `make check-layout`, a5e489a |
-| static IR drop | at most 3% per rail | **3.57% on VDD and 3.49% on VSS (missed)**, at the bank cluster | whole `signoff run`, a5e489a |
-| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist; every bank's reads per transform equal the schedule's (1,164 at L = 96) | `make gatelevel-latency`, a5e489a (the count with the check of e60c8fa) |
+| signal slew | at most 320 ps | **9 pins over at SS (missed)**, worst 329 ps, 8 on the engine's write crossbar (second pass: 388) | whole `signoff run`, fourth pass, flow af44035 |
+| layout rules | no DRC or LVS error | none in the 85 of 425 windows that the DRC check drew; LVS by tracing metal to the cells' pins (the kit has no LVS deck); 0 antenna violations in `check_antennas` (the kit has no antenna rules) | whole `signoff run`, fourth pass, flow af44035 |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 338.1 ps and **84.0 ps (missed)** at SS, 240.6 ps and 67.3 ps at FF, on extracted wires; sign-off's clock checks pass at every corner except clock slew, **101.7 ps at TT against 60 ps** on 15 pins | `make check-layout` and whole `signoff run`, fourth pass, flow af44035 |
+| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run`, fourth pass, flow af44035 |
+| outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 45.3% after placement and 47.4% after global route | doc/specification.rst (RTL freeze), runs/fourth_pass.rst |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after nine iterations | `make check-layout`, fourth pass |
+| SLVT share | at most 28% of cells | 1.9% in the final database | `make check-layout`, fourth pass |
+| static IR drop | at most 3% per rail | **3.26% on VDD and 3.47% on VSS (missed)**, at the pins of bank macros 3 and 5 | whole `signoff run`, fourth pass, flow af44035 |
+| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist; every bank's reads per transform equal the schedule's (1,164 at L = 96) | `make gatelevel-latency` on the final netlist of the fourth pass |
 | transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
 | slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
-| size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,599 placed (99,425 with taps) in the final database, 47.3% utilization | synthesis of the second pass and `make check-layout`, a5e489a |
-| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan`, `make gatelevel-scan`, a5e489a |
+| size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,819 placed (99,645 with taps) in the final database, 47.4% utilization | synthesis of the second pass and `make check-layout`, fourth pass |
+| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan` (second pass), `make gatelevel-scan` (fourth pass) |
 | coverage | 90% of lines and branches | 98.3% of lines, 96.6% of branches, nothing excluded | `signoff run ... --only coverage`, 0fb48f3 |
 
 ## What is closed and what is open
@@ -81,39 +76,40 @@ Closed:
   parasitics, corners, exceptions, constrained, sdc, gatesim, routing, rtl, drc, power, mutants
   and goals pass. Our layout check on the extracted final database and the three gate-level
   checks on the final netlist ran too.
+- The fourth full pass to GDS (flow of af44035, runs/fourth_pass.rst): the redesigned clock tree,
+  the denser M5 grid over the bank cluster, the tie split and the repair margins; global route
+  with no overflow, detailed route clean after nine iterations in 3 h 28 min, and the route stage
+  to its end (0 antenna violations). Its whole `signoff run`, with fill and GDS made by `make
+  final-without-eco` on the route database, passes lock, placement, size, structure, design,
+  grid, equiv (the cloned clock gates included), bench, crossings, lvs, macros, coverage, power,
+  exceptions, constrained, sdc, gatesim, rtl, drc, corners and parasitics; `core_clk`
+  insertion and skew pass there at every corner. The three gate-level checks pass on its final
+  netlist.
 
 Open:
-- Four sign-off checks fail on the second pass, each in `signoff/pending` with its figure: IR
-  drop (3.57% and 3.49% against 3%, at the bank cluster), slack (setup -5.2 ps on one endpoint,
-  hold -14.9 ps from `scan_in[15]` and -8.6 ps from `ring_in_data[0]`), clock slew at TT (82.9 ps against 60 ps on
-  37 pins), and signal slew (388 pins, 314 of them on one constant net). The tie cell behind the
-  last was never split; the flow now splits every tie from placement on, which has not yet been
-  through a whole pass. The third pass's grid lays M5 straps half a pitch over the others across
-  the cluster and its channels, and its global route repairs with margins; its route has not
-  ended, so neither fix has been judged by sign-off. The other misses are for
-  the ECO stage (`make eco`), which repairs on the extracted routing. On the second pass's route
-  database, its first round's changes, placed but not yet routed, clear the setup, slew and
-  clock slew misses and the hold misses from `scan_in[15]` in our own timing, and leave hold
-  misses on scan paths out of the split clock leaves for its second round. Its detailed route
-  has not yet run to the end (run record "Timing ECO on the routed design").
-- `core_clk` insertion delay and skew miss their limits at SS on extracted wires (357.5 ps and
-  88.1 ps against 350 and 80 ps); these stand in `signoff/pending`. The clock tree stage now
-  puts a root buffer at the pin, clones the eight gates with more than 256 registers by
-  location, takes the builder's delay buffers off the latest branches, sizes and splits clock
-  drivers for slew, and centres the macros' clock buffers on an M5 strap. On the third pass's
-  placement it reached global route at 329.4 ps and 66.7 ps at SS and 218.6 ps and 44.0 ps at
-  FF (estimates), with 75.6 ps of slew on a buffer input of the register tree's first level
-  (runs/cts_redesign.rst). It has not been routed, and sign-off's equivalence check has not run
-  on its cloned gates.
+- Four sign-off checks fail on the fourth pass, which was judged without its ECO stage, each in
+  `signoff/pending` with its figure and cause: IR drop (3.26% on VDD and 3.47% on VSS against
+  3%, now at the pins of bank macros 3 and 5, no longer at their clock buffers), hold (-4.5 ps
+  at FF on one scan endpoint in the register block), clock slew at TT (101.7 ps against 60 ps on
+  15 pins of the staging clocks' leaves) and signal slew (9 pins, worst 329 ps, on the engine's
+  write crossbar). Against the second pass, setup (-5.2 ps to +17.7 ps), the ring node's hold
+  misses and 379 of the 388 slew misses are gone, from the tie split and the repair margins at
+  global route. The remaining misses are what the ECO stage repairs: on the same route
+  database its first round's repair reached +8.0 ps of hold and 0 slew misses on estimates
+  and split the three clock leaves over the limit.
+- The ECO stage has not yet produced a database. On the fourth pass its detailed route grew to
+  44.6 GB on 14 threads, filled the machine's memory beside the sign-off run and was stopped.
+  Its tie step also replaced the placement's 227 split ties with 560 new ones, which makes
+  560 nets to route that the ECO does not need (runs/fourth_pass.rst, "ECO stage").
+- `core_clk` skew at SS is 84.0 ps against 80 ps in our layout check (insertion 338.1 ps passes,
+  and both FF figures pass): the UE RAM's clock pin arrives first (254.1 ps), 84 ps before the
+  register block's latest flops. Sign-off's own insertion and skew items pass.
+- Detailed route's last violation in the third and fourth passes was a clock root net's
+  double-spacing rule against a via landing pad on M4 under the same M5 strap pair, which took
+  four iterations to clear in the fourth pass.
 - The DRC check drew 85 of the die's 425 windows; the other 340 have not been checked.
-- The second pass's route stage was stopped after it saved its database, so its antenna loop
-  and `check_antennas` did not run in that pass (the kit has no antenna rules). Run alone on
-  that database, `repair_antennas` found nothing to repair and `check_antennas` 0 violations in
-  2 minutes (runs/third_pass.rst). The third pass's route stage runs to its end but has not
-  ended yet.
-- The ECO stage (`make eco`, runs/eco_stage.rst) has run its first round on the second pass's
-  routed database up to placement; its detailed route, second round, extraction after the
-  changes and `make eco` itself have not run to the end.
+- The release run (`make signoff` on a clean checkout), the hand-off views from an ECO
+  database and the v1.0 tag have not been made.
 - Two mutant survivors remain (run on 0fb48f3 with the testbench of 5003d2e). Over all modules:
   bit 12 of the CORDIC's valid chain without its reset. In control logic: bank 7's read enable
   held at 1. We found no difference at the ports for either, by reasoning and by comparing every
