@@ -194,3 +194,14 @@ insertion / skew SS, own      357.5 / 88.1 ps           338.1 / 84.0 ps
 insertion / skew FF, own      235.1 / 63.9 ps           240.6 / 67.3 ps
 DRT iterations to clean       8                         9
 ============================  ========================  ==================================
+
+Pictures
+--------
+
+Drawn by ``make images-final`` on the final database of this pass (``flow/images_final.tcl``):
+placement by unit, and the clock tree: its buffers and gates highlighted, with the clock nets on
+M4 to M7.
+
+.. image:: pass4_final_layout.png
+
+.. image:: pass4_final_clock.png

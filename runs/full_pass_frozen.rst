@@ -116,7 +116,7 @@ antenna check has nothing to judge.
 Fill placed 150,211 filler and decap cells of all three flavors, and the GDS was streamed by the
 flow's own merge from the final DEF.
 
-.. image:: final_layout.png
+.. image:: pass2_final_layout.png
 
 The picture shows the final placement by unit: engine green, window cyan, registers red,
 estimator yellow, ingest magenta, UE port blue, with the corner RAMs and the bank cluster outlined.

@@ -9,7 +9,7 @@ them into 6-bit timing-advance commands and 16-bit frequency-offset reports. The
 1,105.92 MHz on ASAP7 with two 256x128 SRAMs and eight 128x64 register files, and is configured
 over a byte-wide register ring on its own 100 MHz clock.
 
-![second full pass, final placement by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/final_layout.png)
+![fourth full pass, final placement by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/pass4_final_layout.png)
 
 The block is **not signed off**. The latest whole `signoff run` is that of the fourth full pass
 (runs/fourth_pass.rst): the frozen RTL through the flow of commit af44035, with the redesigned
