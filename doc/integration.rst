@@ -160,7 +160,7 @@ the mean arrival over the 10,574 flop clock pins at SS, TT and FF. The latest ar
 its columns are taken from the arrival of each pin that the run writes, and the last column is the
 farthest that any register on a port path lies from the mean. All figures are in ps.
 
-.. list-table:: ``core_clk`` arrival, second full pass (flow commit a5e489a), extracted wires
+.. list-table:: ``core_clk`` arrival, fourth full pass (flow commit af44035, fill on the route database without the ECO), extracted wires
    :header-rows: 1
    :widths: 16 14 12 12 12 12 22
 
@@ -172,26 +172,26 @@ farthest that any register on a port path lies from the mean. All figures are in
      - skew, sign-off
      - port registers from the mean, sign-off
    * - SS, 0.63 V, 100 C
-     - **357.5**
-     - **88.1**
-     - 292.6
-     - 335.4
-     - **82.2**
-     - 40.4
+     - 338.1
+     - **84.0**
+     - 280.5
+     - 316.5
+     - 73.1
+     - not taken
    * - TT, 0.70 V, 25 C
      - not timed
      - not timed
-     - 223.8
-     - 260.2
-     - 67.1
-     - 35.4
+     - 221.7
+     - 257.0
+     - 66.1
+     - not taken
    * - FF, 0.77 V, 0 C
-     - 235.1
-     - 63.9
-     - 187.6
-     - 220.9
-     - 59.7
-     - 32.3
+     - 240.6
+     - 67.3
+     - 190.2
+     - 225.7
+     - 63.1
+     - not taken
    * - limit
      - 350
      - 80
@@ -200,18 +200,28 @@ farthest that any register on a port path lies from the mean. All figures are in
      - 80
      - 45.2 (5% of the period)
 
-The figures in bold miss their limits and stand in ``signoff/pending``. Both runs find the
-latest and the earliest arrival at the same flops (``u_regs/gen_entry[8].entry[1]`` and
-``u_window/u_taps/gen_sum[1].high[8]``), but the layout check's latest is 22 ps higher at SS. The
-two use different extractions, and we have not traced the difference. The arrivals at the 18
-macro clock pins rest on the macros' typical-only pin loads and are estimates.
+The figure in bold misses its limit and stands in ``signoff/pending``. The sign-off columns
+count the 10,574 flop clock pins; both runs find the latest arrival at the same flop
+(``u_regs/gen_entry[5].entry[11]``). The layout check's skew is wider because it counts the
+macros' clock pins as well: its earliest pin at SS is the UE RAM's (254.1 ps), while sign-off's
+earliest flop is ``u_ingest/sum_q[17]`` (243.4 ps at SS by sign-off's extraction). The two
+use different extractions (22 ps apart at the latest pin at SS), and we have not traced the
+difference. The arrivals at the 18 macro clock pins rest on the macros' typical-only pin loads
+and are estimates. The column of port registers was not taken from this run; in the second
+pass it was 40.4, 35.4 and 32.3 ps at SS, TT and FF.
+
+In the second full pass (a5e489a) the same columns were, at SS: 357.5, 88.1, 292.6, 335.4 and
+82.2 ps; at TT: 223.8, 260.2 and 67.1 ps from sign-off; at FF: 235.1, 63.9, 187.6, 220.9 and
+59.7 ps.
 
 The front end and the scheduler share the root of ``core_clk`` with this block. The port budgets
 below count from the mean arrival at this block's registers, so the top level balances the clock
-at the neighbours' port registers to that mean: 292.6 ps after the ``core_clk`` pin at SS,
-223.8 ps at TT and 187.6 ps at FF. Any difference comes out of the port budgets. The tree also
-has a clock-slew miss at TT, 82.9 ps against 60 ps on 37 of the user table's flops, which is
-pending too.
+at the neighbours' port registers to that mean: 280.5 ps after the ``core_clk`` pin at SS,
+221.7 ps at TT and 190.2 ps at FF in the fourth pass. Any difference comes out of the port
+budgets. The tree also has a clock-slew miss at TT, 101.7 ps against 60 ps on 15 flops of the
+register block's staging clocks, which is pending too. These figures come from a final
+database without the timing ECO stage, which splits those leaves; the ECO's database will move
+them by an amount not yet measured.
 
 ``ring_clk`` reaches its flops 74.3 ps after its pin at SS, 55.2 ps at TT and 45.2 ps at FF, on
 average, with a spread under 4 ps (sign-off run).

@@ -143,20 +143,23 @@ database, then the GDS), and the whole ``signoff run`` ran on that final databas
 
 The shift mode fails the same hold and slew items. The setup row in ``signoff/pending`` is
 removed, since setup now passes. The sign-off hold miss equals the ECO stage's own extraction
-(-4.469 ps on the same endpoint), and so does the slew count (9).
+(-4.469 ps on the same endpoint), and so do the setup WNS at SS (+9.8 ps against +9.7 ps) and the
+slew count (9).
 
-Five worst setup paths at SS (func), from the run's ``timing/func/SS/setup.rpt``; all five are
-the ring node's held address and write data into the core clock, timed against their 904 ps
-bound through the hold repair's delay chains:
+Five worst setup paths at SS (func), from the run's ``timing/func/SS/setup.rpt`` sorted by
+slack (the report lists its paths by group). All five are the report port's ready input into
+one entry of the estimator's FIFO, timed against the port's budget; the worst internal paths
+are the ring node's held address and write data into the core clock, from +17.7 ps, through
+the hold repair's delay chains:
 
 ========  ==========================================================================
 slack     path
 ========  ==========================================================================
-+17.7 ps  ``u_ring_node/write_data[19]`` to ``u_regs/write_data_q[19]``
-+19.7 ps  ``u_ring_node/address[12]`` to ``u_regs/address_q[12]``
-+20.8 ps  ``u_ring_node/address[11]`` to ``u_regs/address_q[11]``
-+21.1 ps  ``u_ring_node/address[13]`` to ``u_regs/address_q[13]``
-+26.4 ps  ``u_ring_node/address[10]`` to ``u_regs/address_q[10]``
++9.8 ps   ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[5].value[12]``
++10.3 ps  ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[5].value[22]``
++10.6 ps  ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[5].value[15]``
++10.7 ps  ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[5].value[14]``
++10.7 ps  ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[5].value[10]``
 ========  ==========================================================================
 
 Five worst hold paths at FF (func), from ``timing/func/FF/hold.rpt``:
@@ -185,7 +188,7 @@ Before and after
 ============================  ========================  ==================================
 figure                        second pass (a5e489a)     fourth pass, without the ECO
 ============================  ========================  ==================================
-setup WNS, func, SS           -5.2 ps                   +17.7 ps
+setup WNS, func, SS           -5.2 ps                   +9.8 ps
 hold WNS, FF                  -14.9 ps                  -4.5 ps
 signal slew pins over, SS     388                       9
 clock slew, TT                82.9 ps on 37 pins        101.7 ps on 15 pins

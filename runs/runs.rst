@@ -199,7 +199,7 @@ reaches them. Area is standard-cell area after the stage, without the macros.
    * - fourth pass, fill on the route database without the ECO
      - af44035 (RTL of 0fb48f3)
      - whole sign-off run on the final database and GDS
-     - +17.7
+     - +9.8
      - 0.0
      - -4.5
      - 0

@@ -27,7 +27,7 @@ from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f80
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +17.7 ps in func at SS on extracted parasitics (second pass: -5.2 ps) | whole `signoff run`, fourth pass, flow af44035 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +9.8 ps in func at SS (the report port's ready input) on extracted parasitics (second pass: -5.2 ps) | whole `signoff run`, fourth pass, flow af44035 |
 | hold at FF, uncertainty 10 ps | no negative slack | **-4.5 ps (missed)** on one scan endpoint in the register block, at FF in both modes; the ring node's inputs now hold | whole `signoff run`, fourth pass, flow af44035 |
 | ring clock | 100 MHz, uncertainty 300 ps | about +4 ns of setup slack after global route | runs/full_pass_frozen.rst, a5e489a |
 | signal slew | at most 320 ps | **9 pins over at SS (missed)**, worst 329 ps, 8 on the engine's write crossbar (second pass: 388) | whole `signoff run`, fourth pass, flow af44035 |
@@ -92,7 +92,7 @@ Open:
   3%, now at the pins of bank macros 3 and 5, no longer at their clock buffers), hold (-4.5 ps
   at FF on one scan endpoint in the register block), clock slew at TT (101.7 ps against 60 ps on
   15 pins of the staging clocks' leaves) and signal slew (9 pins, worst 329 ps, on the engine's
-  write crossbar). Against the second pass, setup (-5.2 ps to +17.7 ps), the ring node's hold
+  write crossbar). Against the second pass, setup (-5.2 ps to +9.8 ps), the ring node's hold
   misses and 379 of the 388 slew misses are gone, from the tie split and the repair margins at
   global route. The remaining misses are what the ECO stage repairs: on the same route
   database its first round's repair reached +8.0 ps of hold and 0 slew misses on estimates
