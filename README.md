@@ -155,6 +155,7 @@ needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed 
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, saved as a database under `build/flow/` |
 | `make gds` | streams `build/flow/final.gds` from the final database |
+| `make final-without-eco` | fill, final database and GDS on the route database, skipping the timing ECO, to judge a pass at sign-off while its ECO is not done; the next `make final` builds from the ECO again |
 | `make signoff` | builds through GDS, then runs the whole `signoff run` and our own layout and gate-level checks (hours) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
