@@ -4,8 +4,12 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
-# Detailed route runs alone (about 37 GB), on all but one core
+# Detailed route runs alone (about 40 GB), on all but one core
 ROUTE_CORES := 14
+# The ECO's incremental route held 44.6 GB on 14 threads in the fourth pass
+# and 19.5 GB on 6, so it takes fewer threads to stay inside the machine's
+# 47 GB with room for the tools beside it
+ECO_CORES := 8
 OPENROAD ?= openroad
 export PLACE_TIMING_DRIVEN ?= 1
 
@@ -103,7 +107,7 @@ $(STAGES)/eco.stamp: $(STAGES)/route.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(STAGES)/eco.odb: $(STAGES)/eco.stamp
-	OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
+	OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
 
 $(STAGES)/final.stamp: $(STAGES)/eco.odb FORCE
 	$(call content_stamp,$< flow/final.tcl)

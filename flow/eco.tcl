@@ -291,15 +291,14 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# First round: ties, slew, setup and hold, then the clock leaves
+# First round: slew, setup and hold, then the clock leaves
 # The leaves are split after timing repair, so that repair sees the tree
 # with its extracted wires. The second round repairs what the split moved.
+# Ties are left as placement split them: run here, the tie repair took out
+# the fourth pass's 227 placed ties and put in 560, all of them new nets for
+# the detailed route, with no slew miss on a tie net to repair.
 global_route -start_incremental
 record_layout
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$port
-}
 repair_design -slew_margin 10 -cap_margin 10
 repair_load_slew
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -132,3 +132,18 @@ Not run
 - ``signoff run --only slack,electrical,clocks`` on a final database made from the ECO.
 - The TT clock slew. The stage holds the slow corner to the 60 ps limit, which is stricter, but
   no TT figure has been taken after the split.
+
+On the fourth pass
+------------------
+
+``make signoff`` ran the stage for the first time, on the fourth pass's route database
+(``fourth_pass.rst``, "ECO stage"). Its extraction read +9.7 ps of setup at SS, -4.5 ps of hold
+at FF on one endpoint, 9 slew misses and 18 clock pins over 60 ps, as sign-off did on the same
+routing. Its first round added 670 cells (560 of them ties) and removed 227, and its detailed
+route held 44.6 GB on 14 threads during its first iteration, which filled the machine's memory
+beside a sign-off run; the stage was stopped there.
+
+Two changes follow from that log, neither run yet: the round no longer repairs tie fanout,
+since placement already gives each constant load its own tie and the step only replaced those
+227 ties with 560 new nets to route; and the stage runs on ``ECO_CORES`` (8) threads instead of
+the route's 14, to stay inside the machine's memory.
