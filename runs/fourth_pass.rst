@@ -127,7 +127,12 @@ Sign-off without the ECO
 So that the pass is judged at all, fill and GDS were made on the route database itself
 (``make final-without-eco``: ``flow/final.tcl`` with ``FINAL_SOURCE`` naming the route
 database, then the GDS), and the whole ``signoff run`` ran on that final database and GDS
-(12 jobs, 21:09 to the end). Its lines for the checks that fail::
+(12 jobs, 21:07 to 21:43). Its verdict and the lines of the checks that fail::
+
+    SIGNOFF FAIL kootenay_srs (not signed off): 24 passed; failed: slack, record; open: ir, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  record       16 of 17 items passed
+          fail excepted_endpoints: 5104, recorded as 5072 (within 0.02)
 
     OPEN  electrical   11 of 13 items passed
           fail slew/func/SS: 9 pins over; worst u_engine/u_write_crossbar/_1467_/A1 0.329 ns (at most 0.32)
@@ -140,6 +145,13 @@ database, then the GDS), and the whole ``signoff run`` ran on that final databas
     OPEN  ir           0 of 2 items passed
           fail drop/VDD: 3.2621 % (at most 3), 22.8 mV at u_banks/gen_bank[3].u_bank/u_macro (118.93, 99.024)
           fail drop/VSS: 3.4653 % (at most 3), 24.3 mV at u_banks/gen_bank[5].u_bank/u_macro (127.3, 98.64)
+
+The run's figures line::
+
+    figures: bench_slot_cycles=3.6408e+05 bench_transform_cycles=1361 synth_cells=91857
+    die_area_um2=40423 core_area_um2=38668 cell_area_um2=13125 wire_length_um=6.1009e+05
+    power_mw=95.778 period_ns=0.904 setup_slack_ns=0.009812 hold_slack_ns=-0.004469
+    timed_endpoints=45876 exceptions=14 excepted_endpoints=5104 max_delays_ns=10.904
 
 The shift mode fails the same hold and slew items. The setup row in ``signoff/pending`` is
 removed, since setup now passes. The sign-off hold miss equals the ECO stage's own extraction

@@ -14,10 +14,13 @@ over a byte-wide register ring on its own 100 MHz clock.
 The block is **not signed off**. The latest whole `signoff run` is that of the fourth full pass
 (runs/fourth_pass.rst): the frozen RTL through the flow of commit af44035, with the redesigned
 clock tree, detailed route clean after nine iterations, and fill and GDS on the route database,
-because the timing ECO stage did not finish its detailed route. It ends in SIGNOFF FAIL with
-four checks open and each in `signoff/pending`: IR drop (3.26% on VDD and 3.47% on VSS against
-3%), hold (-4.5 ps at FF on one scan endpoint), clock slew at TT (101.7 ps on 15 pins) and
-signal slew (9 pins, worst 329 ps); setup at SS now passes. Our layout check on the same
+because the timing ECO stage did not finish its detailed route. It ends in `SIGNOFF FAIL
+kootenay_srs (not signed off): 24 passed; failed: slack, record; open: ir, clocks, electrical`.
+The misses, each in `signoff/pending`: IR drop (3.26% on VDD and 3.47% on VSS against 3%), hold
+(-4.5 ps at FF on one scan endpoint), clock slew at TT (101.7 ps on 15 pins) and signal slew
+(9 pins, worst 329 ps). Setup at SS now passes, so slack also failed on its stale pending row,
+which is removed; record failed because the excepted endpoints moved from 5,072 to 5,104 against
+the second pass's recorded figures. Our layout check on the same
 database misses only `core_clk` skew at SS (84.0 ps against 80). Layout and sign-off figures
 below come from that pass unless a row names the second pass (a5e489a); function figures come
 from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d (that of
