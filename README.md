@@ -85,7 +85,8 @@ Closed:
   to its end (0 antenna violations). Its whole `signoff run`, with fill and GDS made by `make
   final-without-eco` on the route database, passes lock, placement, size, structure, design,
   grid, equiv (the cloned clock gates included), bench, crossings, lvs, macros, coverage, power,
-  exceptions, constrained, sdc, gatesim, rtl, drc, corners and parasitics; `core_clk`
+  exceptions, constrained, sdc, gatesim, rtl, drc, corners, parasitics, mutants, routing and
+  goals; `core_clk`
   insertion and skew pass there at every corner. The three gate-level checks pass on its final
   netlist.
 
