@@ -220,3 +220,29 @@ M4 to M7.
 .. image:: pass4_final_layout.png
 
 .. image:: pass4_final_clock.png
+
+Hand-off views
+--------------
+
+``make -j 4 handoff`` built the views from this pass's final database (without the ECO) and the
+sign-off run's extraction, and ``make handoff-check`` passed all 12 readers::
+
+    HANDOFF CHECK PASS: 12 readers on build/handoff
+
+============================  ============
+view                          size, bytes
+============================  ============
+kootenay_srs.gds              152,250,260
+kootenay_srs.lef              28,402
+kootenay_srs.v                24,086,010
+kootenay_srs_physical.v       37,035,199
+kootenay_srs_SS.lib           143,657
+kootenay_srs_TT.lib           143,430
+kootenay_srs_FF.lib           143,305
+kootenay_srs_SS.spef (each)   157,394,109
+kootenay_srs_func.sdc         75,270
+kootenay_srs_shift.sdc        73,154
+============================  ============
+
+The netlist holds 94,829 cells and the physical netlist 154,392 taps, fillers and decaps
+besides. These views are not the release's: that needs the ECO stage's database.

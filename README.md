@@ -113,7 +113,9 @@ Open:
   four iterations to clear in the fourth pass.
 - The DRC check drew 85 of the die's 425 windows; the other 340 have not been checked.
 - The release run (`make signoff` on a clean checkout), the hand-off views from an ECO
-  database and the v1.0 tag have not been made.
+  database and the v1.0 tag have not been made. `make handoff` built all twelve views from the
+  fourth pass's final database without the ECO, and `make handoff-check` passed on them
+  (runs/fourth_pass.rst).
 - Two mutant survivors remain (run on 0fb48f3 with the testbench of 5003d2e). Over all modules:
   bit 12 of the CORDIC's valid chain without its reset. In control logic: bank 7's read enable
   held at 1. We found no difference at the ports for either, by reasoning and by comparing every
