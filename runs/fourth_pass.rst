@@ -246,3 +246,13 @@ kootenay_srs_shift.sdc        73,154
 
 The netlist holds 94,829 cells and the physical netlist 154,392 taps, fillers and decaps
 besides. These views are not the release's: that needs the ECO stage's database.
+
+Recorded figures
+----------------
+
+``signoff run ... --only exceptions,slack --record`` on the same final database renewed the
+slack and exception figures in ``runs/signoff.csv`` (setup +0.009812 ns, hold -0.004469 ns,
+5,104 excepted endpoints), so that the record check follows this pass. The file's other
+figures are still the second pass's, each within 2% of this pass's (timed endpoints 45,844
+against 45,876, cell area 13,110.9 against 13,125 um2, power 95.93 against 95.78 mW, wire
+length 607,781 against 610,090 um). A whole run with ``--record`` will renew them all.

@@ -20,7 +20,8 @@ The misses, each in `signoff/pending`: IR drop (3.26% on VDD and 3.47% on VSS ag
 (-4.5 ps at FF on one scan endpoint), clock slew at TT (101.7 ps on 15 pins) and signal slew
 (9 pins, worst 329 ps). Setup at SS now passes, so slack also failed on its stale pending row,
 which is removed; record failed because the excepted endpoints moved from 5,072 to 5,104 against
-the second pass's recorded figures. Our layout check on the same
+the second pass's recorded figures, and the slack and exception figures in `runs/signoff.csv`
+are now this pass's (`--only exceptions,slack --record`). Our layout check on the same
 database misses only `core_clk` skew at SS (84.0 ps against 80). Layout and sign-off figures
 below come from that pass unless a row names the second pass (a5e489a); function figures come
 from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d (that of
