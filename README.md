@@ -13,8 +13,9 @@ over a byte-wide register ring on its own 100 MHz clock.
 
 The block is **not signed off**. The latest whole `signoff run` is that of the fourth full pass
 (runs/fourth_pass.rst): the frozen RTL through the flow of commit af44035, with the redesigned
-clock tree, detailed route clean after nine iterations, and fill and GDS on the route database,
-because the timing ECO stage did not finish its detailed route. It ends in `SIGNOFF FAIL
+clock tree, detailed route clean after nine iterations, and fill and GDS on the route database
+(`make final-without-eco`, added in e76acc9 with the same fill), because the timing ECO stage
+did not finish its detailed route. It ends in `SIGNOFF FAIL
 kootenay_srs (not signed off): 24 passed; failed: slack, record; open: ir, clocks, electrical`.
 The misses, each in `signoff/pending`: IR drop (3.26% on VDD and 3.47% on VSS against 3%), hold
 (-4.5 ps at FF on one scan endpoint), clock slew at TT (101.7 ps on 15 pins) and signal slew
