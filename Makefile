@@ -6,10 +6,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 # Detailed route runs alone (about 40 GB), on all but one core
 ROUTE_CORES := 14
-# The ECO's incremental route held 44.6 GB on 14 threads in the fourth pass
-# and 19.5 GB on 6, so it takes fewer threads to stay inside the machine's
-# 47 GB with room for the tools beside it
-ECO_CORES := 8
+# The ECO's detailed route works through the whole block, like the full
+# route, and held 32 GB on 12 threads a third into its first iteration. It
+# takes 10, to leave room for the tools beside it.
+ECO_CORES := 10
 OPENROAD ?= openroad
 export PLACE_TIMING_DRIVEN ?= 1
 
@@ -104,7 +104,7 @@ $(STAGES)/route.odb: $(STAGES)/route.stamp
 
 # Timing ECO on the extracted routing, whose detailed route runs alone too
 $(STAGES)/eco.stamp: $(STAGES)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call content_stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(STAGES)/eco.odb: $(STAGES)/eco.stamp
 	OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl

@@ -12,17 +12,20 @@ set block [ord::get_db_block]
 
 # Extraction
 # The kit has one set of extraction rules, so both corners read the same
-# parasitics. The SDC is read again once they are in, so that the port
-# budgets count from the routed tree's mean arrival.
-define_process_corner -ext_model_index 0 X
-proc extract_routing {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
+# parasitics. Each database is extracted from disk in a session of its own
+# (flow/eco_extract.tcl), which leaves this session's wires as routed. The
+# SDC is read again once they are in, so that the port budgets count from
+# the routed tree's mean arrival.
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+proc extract_routing {database spef} {
+  set ::env(ECO_DB) $database
+  set ::env(ECO_SPEF) $spef
+  exec $::openroad -threads 4 -no_init -exit -log [file rootname $spef]_extract.log flow/eco_extract.tcl > /dev/null 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
-extract_routing build/flow/eco_before.spef
+extract_routing build/flow/route.odb build/flow/eco_before.spef
 built_tree_timing
 
 # Figures
@@ -318,8 +321,9 @@ dict for {id net} $leaves {
 
 place_changes
 route_changes 1
+write_db build/flow/eco_1.odb
 set spef build/flow/eco_1.spef
-extract_routing $spef
+extract_routing build/flow/eco_1.odb $spef
 report_figures "after the first round, on extracted parasitics"
 
 # Second round, on the first round's extraction, where a slack or a slew
@@ -333,15 +337,15 @@ if {min([worst_slack slow max], [worst_slack fast max]) < 0 || min([worst_slack 
   repair_timing -hold -hold_margin 8 -repair_tns 100
   place_changes
   route_changes 2
+  write_db build/flow/eco_2.odb
   set spef build/flow/eco_2.spef
-  extract_routing $spef
+  extract_routing build/flow/eco_2.odb $spef
   report_figures "after the second round, on extracted parasitics"
 }
 
 write_db build/flow/eco.odb
 
 # Scan shift hold, before and after
-set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 foreach {stage database parasitics} [list before build/flow/route.odb build/flow/eco_before.spef after build/flow/eco.odb $spef] {
   set ::env(ECO_DB) $database
   set ::env(ECO_SPEF) $parasitics
