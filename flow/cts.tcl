@@ -194,6 +194,7 @@ foreach swire [[$block findNet VDD] getSWires] {
 set strap_x [lsort -integer -unique $strap_x]
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set feed_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
@@ -210,10 +211,24 @@ foreach entry $macro_clock_pins {
 
   # The corner RAMs' clock pins load their buffers about four times as much
   # as a bank's and came out 30 to 50 ps late at SS, so they are fed one
-  # level higher up.
+  # level higher up, through two BUFx4f of their own ahead of the pin's
+  # buffer. Without them the UE RAM's pin came 6 ps before the earliest flop
+  # and 84 ps before the latest at SS in the fourth pass (254.1 ps), which
+  # set the tree's skew. On placement estimates each BUFx4f adds about 13 ps
+  # at SS, which puts both RAMs near the flops' mean.
+  set feeds {}
   if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
     foreach driver [$parent getITerms] {
       if {[$driver isOutputSignal]} { set parent [[[$driver getInst] findITerm A] getNet] }
+    }
+    foreach stage {0 1} {
+      set feed [odb::dbInst_create $block $feed_buffer clkbuf_macro_feed_${index}_$stage]
+      set feed_net [odb::dbNet_create $block clknet_macro_feed_${index}_$stage]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $parent
+      [$feed findITerm Y] connect $feed_net
+      set parent $feed_net
+      lappend feeds $feed
     }
   }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
@@ -249,6 +264,12 @@ foreach entry $macro_clock_pins {
   }
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
+  set fx [expr {$bx + $side * $width}]
+  foreach feed [lreverse $feeds] {
+    $feed setLocation $fx $py
+    $feed setPlacementStatus PLACED
+    set fx [expr {$fx + $side * [$feed_buffer getWidth]}]
+  }
   puts [format "  %s/%s on %s by %s" [$inst getName] [[$iterm getMTerm] getName] [$parent getName] [$buffer getName]]
   incr index
 }
