@@ -61,10 +61,50 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # 8.36 um wide, narrower than the core's M5 pitch, so each macro has M5
 # straps of its own, joined to the core grid's M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_128x64} -halo {2.16 2.16 2.16 2.16}
+  -cells {fakeram_256x128} -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Bank grids
+# pdngen leaves out a macro grid's straps where they enter another macro's
+# halo. Under one grid for all banks, banks 2 to 5, which abut side by side,
+# lost one strap in three, and every stacked pair lost its straps' ends at the
+# seam. So each bank has a grid of its own, with no halo on a side that
+# touches another bank. The bank's M5 to M6 vias then still carry most of
+# its drop, and a strap of 0.216 um takes four bar cuts there, where one of
+# 0.12 um takes two. On the fourth pass's final database the two changes took
+# the worst drop from 3.26% to 2.47% on VDD and from 3.47% to 2.57% on VSS (run
+# record "IR drop at the bank macros").
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { lappend banks $inst }
+}
+set touch [expr {0.1 * $dbu}]
+set index 0
+foreach bank $banks {
+  set box [$bank getBBox]
+  set halo {2.16 2.16 2.16 2.16}
+  foreach other $banks {
+    if {$other eq $bank} continue
+    set near [$other getBBox]
+    set beside [expr {min([$box yMax], [$near yMax]) > max([$box yMin], [$near yMin])}]
+    set stacked [expr {min([$box xMax], [$near xMax]) > max([$box xMin], [$near xMin])}]
+    if {$beside && abs([$near xMax] - [$box xMin]) < $touch} { lset halo 0 0 }
+    if {$stacked && abs([$near yMax] - [$box yMin]) < $touch} { lset halo 1 0 }
+    if {$beside && abs([$near xMin] - [$box xMax]) < $touch} { lset halo 2 0 }
+    if {$stacked && abs([$near yMin] - [$box yMax]) < $touch} { lset halo 3 0 }
+  }
+
+  # -instances takes glob patterns, so the brackets and backslashes of the
+  # bank's name are escaped.
+  set pattern [string map {\\ \\\\ [ \\[ ] \\]} [$bank getName]]
+  set grid bank[incr index]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 
