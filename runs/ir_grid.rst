@@ -72,15 +72,15 @@ grid                                               VDD             VSS          
                                                                                    segments hit
 =================================================  ==============  ==============  ============
 baseline, one grid for all banks                   3.26% (bank 3)  3.47% (bank 5)  0
+M5 straps of 0.216 um, one grid                    2.86% (bank 3)  3.14% (bank 5)  4 on M5
 a grid per bank, no halo toward a neighbour        2.67% (bank 2)  2.76% (bank 5)  0
 a grid per bank, straps of 0.216 um (chosen)       2.47% (bank 2)  2.57% (bank 5)  4 on M5
-M5 straps of 0.216 um, one grid                    not run         not run         4 on M5
 a grid per bank, and M6 at 2.7 um over the banks   not run         not run         233 on M6
 =================================================  ==============  ==============  ============
 
-The runs are ``ir_base``, ``ir_halo`` and ``ir_wide``. The last two rows were started as
-``ir_basewide`` and ``ir_m6band``, and the kernel stopped both for lack of memory, when another
-job on the machine took all of it. The M6 idea adds core M6 straps half a pitch over from the
+The runs are ``ir_base``, ``ir_basewide``, ``ir_halo`` and ``ir_wide``. The last row was
+started as ``ir_m6band``, and the kernel stopped it for lack of memory, when another job on the
+machine took all of it. The M6 idea adds core M6 straps half a pitch over from the
 existing ones, over the banks' height and across the whole core width, since pdngen gives a
 horizontal strap no horizontal bounds. Its 233 hits are those inside the bank cluster alone, on
 a layer that signal routing uses to 39% over banks 2 to 5, so it was the dearest idea even
@@ -101,9 +101,10 @@ bank         baseline     own grids    chosen
 7            12.7 / 13.5  11.1 / 11.7  9.5 / 10.3
 ===========  ===========  ===========  ===========
 
-Own grids alone pass the limit, with VSS at 2.76%. Wider straps double the V5 cuts of each
-crossing (four bar cuts in place of two) and take the worst rail to 2.57%, which leaves 0.43
-points to the limit.
+Wider straps under the shared grid still fail VSS (3.14%), since banks 2 to 5 keep two strap
+pairs and the seams keep their gaps. Own grids alone pass the limit, with VSS at 2.76%. Wider
+straps on top double the V5 cuts of each crossing (four bar cuts in place of two) and take the
+worst rail to 2.57%, which leaves 0.43 points to the limit.
 
 Change
 ------
