@@ -75,16 +75,15 @@ baseline, one grid for all banks                   3.26% (bank 3)  3.47% (bank 5
 M5 straps of 0.216 um, one grid                    2.86% (bank 3)  3.14% (bank 5)  4 on M5
 a grid per bank, no halo toward a neighbour        2.67% (bank 2)  2.76% (bank 5)  0
 a grid per bank, straps of 0.216 um (chosen)       2.47% (bank 2)  2.57% (bank 5)  4 on M5
-a grid per bank, and M6 at 2.7 um over the banks   not run         not run         233 on M6
+a grid per bank, and M6 at 2.7 um over the banks   1.95% (bank 3)  2.01% (bank 5)  233 on M6
 =================================================  ==============  ==============  ============
 
-The runs are ``ir_base``, ``ir_basewide``, ``ir_halo`` and ``ir_wide``. The last row was
-started as ``ir_m6band``, and the kernel stopped it for lack of memory, when another job on the
-machine took all of it. The M6 idea adds core M6 straps half a pitch over from the
+The runs are ``ir_base``, ``ir_basewide``, ``ir_halo``, ``ir_wide`` and ``ir_m6band``. The M6
+idea adds core M6 straps half a pitch over from the
 existing ones, over the banks' height and across the whole core width, since pdngen gives a
 horizontal strap no horizontal bounds. Its 233 hits are those inside the bank cluster alone, on
-a layer that signal routing uses to 39% over banks 2 to 5, so it was the dearest idea even
-before its drop was known.
+a layer that signal routing uses to 39% over banks 2 to 5. It gives the most margin, at the
+highest routing cost.
 
 Drop at each bank's pins in mV, VDD / VSS:
 
