@@ -7,9 +7,9 @@ NUM_CORES := 8
 # Detailed route runs alone (about 40 GB), on all but one core
 ROUTE_CORES := 14
 # The ECO's detailed route works through the whole block, like the full
-# route, and held 32 GB on 12 threads a third into its first iteration. It
-# takes 10, to leave room for the tools beside it.
-ECO_CORES := 10
+# route: 32 GB on 12 threads a third into its first iteration, 37.5 GB on 10
+# at nine tenths. It takes 12, with room for a short job beside it.
+ECO_CORES := 12
 OPENROAD ?= openroad
 export PLACE_TIMING_DRIVEN ?= 1
 

@@ -273,11 +273,16 @@ proc route_changes {round} {
 
   # A pin without an access point (DRT-1231) can stop the router on a net
   # that was not changed. Such nets lose their wires too, and the route
-  # starts again.
+  # starts again. The pin is named only in the router's message, not in the
+  # error that it raises, so the messages are captured.
   set report build/flow/eco_drc_$round.rpt
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 64 -output_drc $report -verbose 1} message]} break
-    set nets [nets_in_message $message]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 64 -output_drc $report -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    set nets [nets_in_message "$message [join [lmap {line pin} $pins {set pin}]]"]
     if {![string match *DRT-1231* $message] || ![llength $nets] || $attempt == 3} { error $message }
     puts "detailed route stopped without pin access on [llength $nets] nets; their wires are destroyed"
     foreach net $nets { destroy_wire $net }
