@@ -87,8 +87,10 @@ The block has one supply, ``VDD``, and its ground, ``VSS``: 0.70 V at TT, 0.63 V
 0.77 V at FF. Its supply pins are the M9 straps of its mesh, 1.6 um wide and as tall as the core.
 They come in pairs every 10.8 um, 23 for ``VSS`` from x = 4.86 um and 22 for ``VDD``, each 2.6 um
 east of a ``VSS`` strap. Below them the mesh has M8 and M7 straps at the same pitch, M6 straps
-every 5.4 um, M5 straps every 10.8 um over the rows and every 2.7 um over each macro, and M1 and
-M2 rails on every row.
+every 5.4 um, M5 straps every 10.8 um over the rows (5.4 um across the bank cluster) and every
+2.7 um over each macro, and M1 and M2 rails on every row. Over the eight banks the M5 straps are
+0.216 um wide and run to the banks' shared edges. The flow has this bank grid since a53321d, and
+no routed pass has it yet.
 
 The static IR-drop analysis of the sign-off takes the chip's bumps as ideal supplies at fixed
 places over the block. ``signoff/bumps.py`` writes these feed points into the sign-off

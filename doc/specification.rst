@@ -378,7 +378,9 @@ Clock tree
 
 ``core_clk`` enters through a BUFx24 at its pin, which drives two trees: one to the clock gates
 and one to the ungated registers. The SRAM clock pins hang on the register tree, each with a
-BUFx12 of its own. A clock gate with more than 256 registers is cloned before the tree is built,
+BUFx12 of its own. A bank's buffer is fed from the net that feeds its nearest leaf buffer. The two
+256x128 SRAMs load their buffers about four times as much, so theirs are fed one level higher
+up, through two BUFx4f, which brings their pins near the flops' mean arrival (flow of a53321d). A clock gate with more than 256 registers is cloned before the tree is built,
 one clone for every 256, each on the gate's own CLK, ENA and SE nets and placed at the centre of
 its share of the registers. The eight such gates (the four butterflies', the engine's, the
 committed user table's, and the window's finish and tap stage 6 gates) have 16 clones. All clock buffers and

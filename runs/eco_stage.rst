@@ -147,3 +147,68 @@ Two changes follow from that log, neither run yet: the round no longer repairs t
 since placement already gives each constant load its own tie and the step only replaced those
 227 ties with 560 new nets to route; and the stage runs on ``ECO_CORES`` (8) threads instead of
 the route's 14, to stay inside the machine's memory.
+
+Extraction and the router
+-------------------------
+
+With the tie step gone, the stage's first round on the fourth pass's route database added 110
+cells (104 hold buffers, 3 slew buffers and 3 split clock leaves), resized 2 and took the wires
+of 113 nets. Its detailed route on 8 threads then reported::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:11:28, memory = 33794.79 (MB).
+    Completing 30% with 1086982 violations.
+    elapsed time = 00:15:13, memory = 38825.47 (MB).
+
+and was stopped at 40 GB. The full route of the same database had 5,145 violations at that
+point of its first iteration. Two probes from the same round's database, written just before
+its detailed route, found the cause:
+
+=================================================  ==================================
+probe                                              first iteration, 30% done
+=================================================  ==================================
+the ECO round's database, guides of every routed   1,086,949 violations
+net removed
+the route database itself, no change, routed       295 violations
+again
+=================================================  ==================================
+
+So the router does not take the fault from the guides, and it does not come from routing a
+routed database again. The ECO session extracts its own routing before it repairs, and OpenRCX
+reorders the wires of every net it extracts. The net ``net10293``, for example, is 919 entries
+of wire code in the route database and 446 after extraction, with its ordered flag set. The
+router reads the reordered wires as broken. Since 6e655cc each database is written and
+extracted from disk in a session of its own (``flow/eco_extract.tcl``), so the ECO session keeps
+its wires as routed. The router on that database then read::
+
+    Completing 30% with 444 violations.
+    Completing 90% with 1101 violations.
+    elapsed time = 00:41:24, memory = 37548.71 (MB).
+
+on 10 threads, and stopped with::
+
+    [ERROR DRT-1231] Pin u_ingest/sum_i\[7\]$_DFF_P_/SE does not have access point
+
+The stage's retry, which destroys the wires of the nets named in the error and routes again,
+found no net, because the Tcl error that ``detailed_route`` raises holds only the message id.
+Since fa184eb the stage captures the router's messages and takes the pins from them. It routes
+on 12 threads (``ECO_CORES``).
+
+The router works through the whole block in an ECO as in the full route (about 40 minutes for
+its first iteration), however few nets it has to route, and a DRT-1231 stop costs that
+iteration again.
+
+The route of fa184eb on the same round stopped once more at the same pin after its first
+iteration, destroyed the wires of its net (``detailed route stopped without pin access on 1
+nets``) and routed again. The second try passed the pin::
+
+    [INFO DRT-0199]   Number of violations = 2472.
+    [INFO DRT-0267] cpu time = 07:02:07, elapsed time = 00:37:27, memory = 37936.71 (MB), peak = 40658.39 (MB)
+
+=========  ==========  =========  ==========================================================
+iteration  violations  time, min  violation types at the end
+=========  ==========  =========  ==========================================================
+0          2,472       37         metal spacing 1,776 (528 on M1, 1,058 on M2), shorts 333,
+                                  end-of-line keep-out 228, the rest end-of-line and cut
+                                  spacing
+=========  ==========  =========  ==========================================================

@@ -207,3 +207,25 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,645 placed with taps
      - 13,266 placed
      - fourth_pass.rst
+   * - fourth pass, ECO stage on its route database
+     - fa184eb (RTL of 0fb48f3)
+     - ECO detailed route, first round; see the record for where it stood
+     - +9.7 before, on extraction
+     - 0.0
+     - -4.5 before; +8.0 after its first round's repair, on estimates
+     - 0
+     - 2,472 after the route's first iteration
+     - 99,755 with taps
+     -
+     - eco_stage.rst
+   * - fifth pass, power grid to global route
+     - a53321d (RTL of 0fb48f3)
+     - global route, repair at both corners with margins
+     - -0.6
+     - -0.0006
+     - +3.6
+     - 0
+     - not run
+     - 99,647 placed with taps
+     - 13,267 placed
+     - fifth_pass_grt.rst

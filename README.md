@@ -15,18 +15,24 @@ The block is **not signed off**. The latest whole `signoff run` is that of the f
 (runs/fourth_pass.rst): the frozen RTL through the flow of commit af44035, with the redesigned
 clock tree, detailed route clean after nine iterations, and fill and GDS on the route database
 (`make final-without-eco`, added in e76acc9 with the same fill), because the timing ECO stage
-did not finish its detailed route. It ends in `SIGNOFF FAIL
+had not produced a database. It ends in `SIGNOFF FAIL
 kootenay_srs (not signed off): 24 passed; failed: slack, record; open: ir, clocks, electrical`.
 The misses, each in `signoff/pending`: IR drop (3.26% on VDD and 3.47% on VSS against 3%), hold
 (-4.5 ps at FF on one scan endpoint), clock slew at TT (101.7 ps on 15 pins) and signal slew
-(9 pins, worst 329 ps). Setup at SS now passes, so slack also failed on its stale pending row,
-which is removed; record failed because the excepted endpoints moved from 5,072 to 5,104 against
-the second pass's recorded figures, and the slack and exception figures in `runs/signoff.csv`
-are now this pass's (`--only exceptions,slack --record`). Our layout check on the same
-database misses only `core_clk` skew at SS (84.0 ps against 80). Layout and sign-off figures
-below come from that pass unless a row names the second pass (a5e489a); function figures come
-from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d (that of
-5003d2e for the mutants).
+(9 pins, worst 329 ps). Record failed because the excepted endpoints moved from 5,072 to 5,104
+against the second pass's recorded figures; the slack and exception figures in
+`runs/signoff.csv` are now this pass's (`--only exceptions,slack --record`). Our layout check on
+the same database misses only `core_clk` skew at SS (84.0 ps against 80). Layout and sign-off
+figures below come from that pass unless a row names the second pass (a5e489a); function
+figures come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d
+(that of 5003d2e for the mutants).
+
+Since then the ECO stage's two faults on that route database were found and fixed (6e655cc,
+fa184eb; runs/eco_stage.rst, "Extraction and the router"), and its detailed route ran again, and
+the flow gained fixes at the cause of the IR drop and of the skew at SS (a53321d), judged on the
+rebuilt grid and at global route but not yet routed (runs/ir_grid.rst,
+runs/fifth_pass_grt.rst). The flow at the head of main is therefore not the flow that made the
+figures below.
 
 ## Targets and results
 
@@ -103,13 +109,26 @@ Open:
   global route. The remaining misses are what the ECO stage repairs: on the same route
   database its first round's repair reached +8.0 ps of hold and 0 slew misses on estimates
   and split the three clock leaves over the limit.
-- The ECO stage has not yet produced a database. On the fourth pass its detailed route grew to
-  44.6 GB on 14 threads, filled the machine's memory beside the sign-off run and was stopped.
-  Its tie step also replaced the placement's 227 split ties with 560 new ones, which makes
-  560 nets to route that the ECO does not need (runs/fourth_pass.rst, "ECO stage").
+- The ECO stage has not yet produced a database. On the fourth pass its detailed route read
+  1.09 million violations a third into its first iteration, because the session's own
+  extraction had reordered the wires that the router then read; each database is now extracted
+  in a session of its own. The next attempt stopped after its first iteration on a pin without
+  an access point (DRT-1231), which the stage's retry could not name; it now reads the router's
+  messages. The route of fa184eb then passed that pin on its retry and cleared its first
+  iteration with 2,472 violations; where it stood when this was written is in
+  runs/eco_stage.rst. Each ECO route works through the whole block, about 40 minutes an
+  iteration on 12 threads.
 - `core_clk` skew at SS is 84.0 ps against 80 ps in our layout check (insertion 338.1 ps passes,
   and both FF figures pass): the UE RAM's clock pin arrives first (254.1 ps), 84 ps before the
-  register block's latest flops. Sign-off's own insertion and skew items pass.
+  register block's latest flops. Sign-off's own insertion and skew items pass. The flow now feeds
+  both corner RAMs through two more buffers, which moved the UE RAM from 273.5 to 300.7 ps on
+  global-route estimates (runs/fifth_pass_grt.rst). The flops alone span 77.8 ps on the fourth
+  pass's extraction, which leaves little margin until the ECO splits the slowest leaves.
+- IR drop: pdngen left out the bank grid's straps inside each neighbouring bank's halo, so the
+  banks' few M5 to M6 crossings carried most of the drop. The flow now gives each bank a grid
+  of its own with 0.216 um straps; sign-off's `ir` check on the fourth pass's final database
+  with its grid rebuilt that way reads 2.47% on VDD and 2.57% on VSS (runs/ir_grid.rst). No
+  routed pass has the new grid yet; at global route it cost no measurable routing resource.
 - Detailed route's last violation in the third and fourth passes was a clock root net's
   double-spacing rule against a via landing pad on M4 under the same M5 strap pair, which took
   four iterations to clear in the fourth pass.
