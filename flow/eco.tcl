@@ -198,6 +198,12 @@ proc place_changes {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # Supply pins of the new cells, before they are routed around: left open,
+  # the 220 pins of the fourth pass's first round stood as fixed M1 and M2
+  # spacing violations against the rails that no router iteration removed
+  # (528 on M1 and 1,046 on M2 after each of two iterations).
+  global_connect
 }
 
 # Wires of every net whose pins changed or moved, then the new routing
