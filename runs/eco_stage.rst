@@ -211,4 +211,14 @@ iteration  violations  time, min  violation types at the end
 0          2,472       37         metal spacing 1,776 (528 on M1, 1,058 on M2), shorts 333,
                                   end-of-line keep-out 228, the rest end-of-line and cut
                                   spacing
+1          1,997       39         metal spacing 1,678 (528 on M1, 1,046 on M2), shorts 173,
+                                  end-of-line keep-out 109, the rest end-of-line and cut
+                                  spacing
 =========  ==========  =========  ==========================================================
+
+The M1 and M2 spacing violations hardly moved, so the route was stopped in its third iteration
+(2 h 2 min after the stage started). The 110 new cells' 220 supply pins were unconnected during
+the route, because the stage ran ``global_connect`` only after it, and their rails stood
+against the grid's M1 and M2 rails as fixed shapes that no iteration can move. The round's
+database has 220 unconnected supply pins, and 0 after ``global_connect``. Since cc80037 the
+stage connects them right after the new cells are placed.
