@@ -217,7 +217,7 @@ iteration  violations  time, min  violation types at the end
 =========  ==========  =========  ==========================================================
 
 The M1 and M2 spacing violations hardly moved, so the route was stopped in its third iteration
-(2 h 2 min after the stage started). The 110 new cells' 220 supply pins were unconnected during
+(2 h 9 min after the stage started). The 110 new cells' 220 supply pins were unconnected during
 the route, because the stage ran ``global_connect`` only after it, and their rails stood
 against the grid's M1 and M2 rails as fixed shapes that no iteration can move. The round's
 database has 220 unconnected supply pins, and 0 after ``global_connect``. Since cc80037 the

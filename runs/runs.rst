@@ -209,12 +209,12 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - fourth_pass.rst
    * - fourth pass, ECO stage on its route database
      - fa184eb (RTL of 0fb48f3)
-     - ECO detailed route, first round; see the record for where it stood
+     - ECO detailed route of the first round, stopped in its third iteration
      - +9.7 before, on extraction
      - 0.0
-     - -4.5 before; +8.0 after its first round's repair, on estimates
+     - -4.5 before; +8.0 after its first round's repair, new wires estimated
      - 0
-     - 2,472 after the route's first iteration
+     - 1,997 after the route's second iteration, 1,574 of them on the new cells' open supply pins
      - 99,755 with taps
      -
      - eco_stage.rst

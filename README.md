@@ -114,10 +114,11 @@ Open:
   extraction had reordered the wires that the router then read; each database is now extracted
   in a session of its own. The next attempt stopped after its first iteration on a pin without
   an access point (DRT-1231), which the stage's retry could not name; it now reads the router's
-  messages. The route of fa184eb then passed that pin on its retry and cleared its first
-  iteration with 2,472 violations; where it stood when this was written is in
-  runs/eco_stage.rst. Each ECO route works through the whole block, about 40 minutes an
-  iteration on 12 threads.
+  messages. The route of fa184eb then passed that pin on its retry, but kept 528 M1 and 1,046
+  M2 spacing violations through two iterations, because the 110 new cells' supply pins were
+  left unconnected until after the route; the stage now connects them first (cc80037). Each ECO
+  route works through the whole block, about 40 minutes an iteration on 12 threads
+  (runs/eco_stage.rst).
 - `core_clk` skew at SS is 84.0 ps against 80 ps in our layout check (insertion 338.1 ps passes,
   and both FF figures pass): the UE RAM's clock pin arrives first (254.1 ps), 84 ps before the
   register block's latest flops. Sign-off's own insertion and skew items pass. The flow now feeds
