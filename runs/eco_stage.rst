@@ -222,3 +222,9 @@ the route, because the stage ran ``global_connect`` only after it, and their rai
 against the grid's M1 and M2 rails as fixed shapes that no iteration can move. The round's
 database has 220 unconnected supply pins, and 0 after ``global_connect``. Since cc80037 the
 stage connects them right after the new cells are placed.
+
+A probe that routed the round's database with its supply pins connected was not valid: that
+database had been written by a session that had already extracted it, and the router read
+1,086,982 violations again at 40%. The stage of cc80037 was then started by hand on the route
+database (``openroad ... flow/eco.tcl``, since ``make eco`` would now rebuild from the power grid,
+whose script has changed); where it stood at this record's commit is below.
