@@ -27,12 +27,12 @@ figures below come from that pass unless a row names the second pass (a5e489a); 
 figures come from commit 0fb48f3, at which the RTL is frozen, and from the testbench of 93f800d
 (that of 5003d2e for the mutants).
 
-Since then the ECO stage's two faults on that route database were found and fixed (6e655cc,
-fa184eb; runs/eco_stage.rst, "Extraction and the router"), and its detailed route ran again, and
-the flow gained fixes at the cause of the IR drop and of the skew at SS (a53321d), judged on the
-rebuilt grid and at global route but not yet routed (runs/ir_grid.rst,
-runs/fifth_pass_grt.rst). The flow at the head of main is therefore not the flow that made the
-figures below.
+Since then three faults of the ECO stage on that route database were found and fixed (6e655cc,
+fa184eb, cc80037; runs/eco_stage.rst, "Extraction and the router"), but no ECO detailed route
+has finished yet. The flow also gained fixes at the cause of the IR drop and of the skew at SS
+(a53321d), judged with sign-off's `ir` check on the rebuilt grid and at global route, and not
+yet routed (runs/ir_grid.rst, runs/fifth_pass_grt.rst). The flow at the head of main is
+therefore not the flow that made the figures below.
 
 ## Targets and results
 
