@@ -228,3 +228,10 @@ database had been written by a session that had already extracted it, and the ro
 1,086,982 violations again at 40%. The stage of cc80037 was then started by hand on the route
 database (``openroad ... flow/eco.tcl``, since ``make eco`` would now rebuild from the power grid,
 whose script has changed); where it stood at this record's commit is below.
+
+It reached ``Completing 90% with 1101 violations`` after 28.6 minutes of its first iteration,
+the same count as the route of fa184eb there, stopped again with DRT-1231 on
+``u_ingest/sum_i[7]$_DFF_P_/SE``, destroyed that net's wires and started its retry, which was
+stopped for this commit. The router counts violations by type only at an iteration's end, so the
+effect of the connected supply pins has not been seen, and the pin without access point comes
+back whether they are connected or not.
