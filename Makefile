@@ -10,6 +10,10 @@ ROUTE_CORES := 14
 # route: 32 GB on 12 threads a third into its first iteration, 37.5 GB on 10
 # at nine tenths. It takes 12, with room for a short job beside it.
 ECO_CORES := 12
+# ECO_CELLS = 0 stops the ECO stage after its threshold-voltage swaps, to
+# judge a pass at sign-off before its cell rounds are routed. The value is
+# part of the stage's stamp, so the next run with cells redoes the stage.
+ECO_CELLS ?= 1
 OPENROAD ?= openroad
 export PLACE_TIMING_DRIVEN ?= 1
 
@@ -104,10 +108,10 @@ $(STAGES)/route.odb: $(STAGES)/route.stamp
 
 # Timing ECO on the extracted routing, whose detailed route runs alone too
 $(STAGES)/eco.stamp: $(STAGES)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS))
 
 $(STAGES)/eco.odb: $(STAGES)/eco.stamp
-	OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
+	ECO_CELLS=$(ECO_CELLS) OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
 
 $(STAGES)/final.stamp: $(STAGES)/eco.odb FORCE
 	$(call content_stamp,$< flow/final.tcl)

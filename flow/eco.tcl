@@ -40,8 +40,26 @@ proc clock_pins_over_limit {} {
   return $pins
 }
 
+# Worst and total negative slack from the paths themselves. After a swap of
+# masters (flow/eco_swap.tcl) the timer's running worst slack read -970 ps
+# at SS on the fourth pass while no path had a negative slack, so neither
+# figure is taken from it.
+proc endpoint_slacks {corner side slack_max count} {
+  set slacks {}
+  foreach path_end [find_timing_paths -corner $corner -path_delay $side -group_path_count $count \
+                      -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
+    lappend slacks [get_property $path_end slack]
+  }
+  return $slacks
+}
+
 proc worst_slack {corner side} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+  set slacks [endpoint_slacks $corner $side 1e30 1]
+  return [tcl::mathfunc::min 1e30 {*}$slacks]
+}
+
+proc total_negative_slack {corner side} {
+  return [tcl::mathop::+ 0.0 {*}[endpoint_slacks $corner $side 0 1000000]]
 }
 
 proc report_figures {stage} {
@@ -49,8 +67,8 @@ proc report_figures {stage} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     puts [format "  %-4s setup WNS %7.1f ps TNS %8.1f ps, hold WNS %7.1f ps TNS %8.1f ps" $corner \
-      [worst_slack $corner max] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [worst_slack $corner min] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+      [worst_slack $corner max] [total_negative_slack $corner max] \
+      [worst_slack $corner min] [total_negative_slack $corner min]]
   }
   puts [format "  slew violations %d, capacitance %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
@@ -62,6 +80,23 @@ proc report_figures {stage} {
   report_check_types -max_slew -max_capacitance -violators -max_count 10
 }
 report_figures "before the ECO, on extracted parasitics"
+
+# Threshold-voltage swaps first (flow/eco_swap.tcl): they change no wire,
+# so the routed database stands as it is if they mend every miss.
+source flow/eco_swap.tcl
+swap_round 10 8
+report_figures "after the swaps, on the same parasitics"
+set spef build/flow/eco_before.spef
+set cells_needed [expr {min([worst_slack slow max], [worst_slack fast max]) < 0
+  || min([worst_slack slow min], [worst_slack fast min]) < 0
+  || [sta::max_slew_violation_count] || [llength [clock_pins_over_limit]]}]
+if {!$cells_needed} { puts "the swaps leave no miss: no cell is added and no net routed again" }
+
+# ECO_CELLS=0 (make ECO_CELLS=0) ends the stage here, misses or not
+set cells_allowed [expr {![info exists ::env(ECO_CELLS)] || $::env(ECO_CELLS) ne "0"}]
+if {$cells_needed && !$cells_allowed} {
+  puts "ECO_CELLS=0: the misses above stand; no cell is added and no net routed again"
+}
 
 # Placement and connectivity before a round's changes
 # Both are kept by name, since a new object can take a deleted one's id.
@@ -305,53 +340,55 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# First round: slew, setup and hold, then the clock leaves
-# The leaves are split after timing repair, so that repair sees the tree
-# with its extracted wires. The second round repairs what the split moved.
-# Ties are left as placement split them: run here, the tie repair took out
-# the fourth pass's 227 placed ties and put in 560, all of them new nets for
-# the detailed route, with no slew miss on a tie net to repair.
-global_route -start_incremental
-record_layout
-repair_design -slew_margin 10 -cap_margin 10
-repair_load_slew
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8 -repair_tns 100
-
-set leaves {}
-foreach pin [clock_pins_over_limit] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  dict set leaves [$net getId] $net
-}
-puts "clock leaves over [format %.0f $clock_slew_limit] ps of slew: [dict size $leaves]"
-set index 0
-dict for {id net} $leaves {
-  split_leaf $net $index
-  incr index
-}
-
-place_changes
-route_changes 1
-write_db build/flow/eco_1.odb
-set spef build/flow/eco_1.spef
-extract_routing build/flow/eco_1.odb $spef
-report_figures "after the first round, on extracted parasitics"
-
-# Second round, on the first round's extraction, where a slack or a slew
-# still fails
-if {min([worst_slack slow max], [worst_slack fast max]) < 0 || min([worst_slack slow min], [worst_slack fast min]) < 0
-    || [sta::max_slew_violation_count]} {
+if {$cells_needed && $cells_allowed} {
+  # First round: slew, setup and hold, then the clock leaves
+  # The leaves are split after timing repair, so that repair sees the tree
+  # with its extracted wires. The second round repairs what the split moved.
+  # Ties are left as placement split them: run here, the tie repair took out
+  # the fourth pass's 227 placed ties and put in 560, all of them new nets for
+  # the detailed route, with no slew miss on a tie net to repair.
   global_route -start_incremental
   record_layout
+  repair_design -slew_margin 10 -cap_margin 10
   repair_load_slew
   repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_timing -hold -hold_margin 8 -repair_tns 100
+
+  set leaves {}
+  foreach pin [clock_pins_over_limit] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaves [$net getId] $net
+  }
+  puts "clock leaves over [format %.0f $clock_slew_limit] ps of slew: [dict size $leaves]"
+  set index 0
+  dict for {id net} $leaves {
+    split_leaf $net $index
+    incr index
+  }
+
   place_changes
-  route_changes 2
-  write_db build/flow/eco_2.odb
-  set spef build/flow/eco_2.spef
-  extract_routing build/flow/eco_2.odb $spef
-  report_figures "after the second round, on extracted parasitics"
+  route_changes 1
+  write_db build/flow/eco_1.odb
+  set spef build/flow/eco_1.spef
+  extract_routing build/flow/eco_1.odb $spef
+  report_figures "after the first round, on extracted parasitics"
+
+  # Second round, on the first round's extraction, where a slack or a slew
+  # still fails
+  if {min([worst_slack slow max], [worst_slack fast max]) < 0 || min([worst_slack slow min], [worst_slack fast min]) < 0
+      || [sta::max_slew_violation_count]} {
+    global_route -start_incremental
+    record_layout
+    repair_load_slew
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 8 -repair_tns 100
+    place_changes
+    route_changes 2
+    write_db build/flow/eco_2.odb
+    set spef build/flow/eco_2.spef
+    extract_routing build/flow/eco_2.odb $spef
+    report_figures "after the second round, on extracted parasitics"
+  }
 }
 
 write_db build/flow/eco.odb

@@ -235,3 +235,46 @@ the same count as the route of fa184eb there, stopped again with DRT-1231 on
 stopped for this commit. The router counts violations by type only at an iteration's end, so the
 effect of the connected supply pins has not been seen, and the pin without access point comes
 back whether they are connected or not.
+
+Threshold-voltage swaps
+-----------------------
+
+Each library cell comes in SLVT, LVT and RVT with one footprint and the same pin shapes, so a
+swap between flavours changes no wire, and the routed database takes it without a detailed
+route. Since this record's swap commit the stage swaps first (``flow/eco_swap.tcl``) and adds
+cells only for what the swaps leave:
+
+- clock slew: the buffer that drives a register clock pin over 60 ps at SS, one flavour faster;
+- slew: the driver of a net with a load over its limit, one flavour faster, kept if the count of
+  misses falls;
+- setup: the cells of a path under 10 ps, one flavour faster, kept while each keeps 8 ps of hold;
+- hold: the cells of a path under 8 ps, one flavour slower, those with the most setup slack
+  first, kept while each keeps 10 ps of setup slack.
+
+A swap is also undone if the worst setup or hold slack at SS or FF falls under the lower of its
+value before the swaps and its margin. Those two figures are read from the paths: after the
+swaps the timer's running worst slack (``sta::worst_slack_scene``) read -970.0 ps at SS and
+-725.6 ps at FF while ``report_checks -slack_max 0`` found no path, and a fresh session on the
+swapped database read +12.7 and +133.8 ps. The stage's own worst and total slack now come from
+``find_timing_paths`` as well.
+
+A probe (``/var/cache``, not committed) ran the four steps on the fourth pass's route database
+with the stage's extraction of it (``eco_before.spef``), then wrote the database and timed it
+again in a fresh session:
+
+==========================  ====================  ====================
+figure                      before the swaps      after, fresh session
+==========================  ====================  ====================
+setup WNS SS / FF           +9.7 / +132.8 ps      +12.7 / +133.8 ps
+hold WNS SS / FF            +13.0 / -4.5 ps       +23.7 / +6.0 ps
+TNS setup SS, hold FF       0 / -4.5 ps           0 / 0 ps
+slew misses, SS             9                     0
+clock pins over 60 ps, SS   18                    18
+==========================  ====================  ====================
+
+One inverter went from RVT to LVT (``u_engine/gen_butterfly[3].u_butterfly/_4469_``, which drives
+all nine slew misses), one from LVT to SLVT on the only setup path under 10 ps, and 103 flops from
+LVT to RVT on hold paths (the launching flop of ``seq_ram_write_enable`` took the one miss from
+-4.5 to +6.0 ps; the rest lifted endpoints that stood between +2.6 and +8.0 ps). The swaps took 323 s on 2 threads.
+The three clock leaves over the limit are driven by BUFx12 and BUFx16f in SLVT already, so no
+swap can mend them; they need the cell rounds or a change to the tree.
