@@ -458,8 +458,48 @@ while {1} {
 }
 puts [format "delay buffers taken out: %d (%d drivers to BUFx24), arrival at SS %.1f to %.1f ps, latest %s" $removed $upsized $early $late [get_full_name $latest]]
 
+# Leaves (nets that drive only flops) whose loads span more than 60 um, as
+# half the perimeter of their box, are split as well. On the fourth pass the
+# user table's gated leaves drove 12 to 16 flops over 65 to 80 um. Their
+# estimated slew (40 to 45 ps at SS) held on most of them once routed, but
+# three were routed round and read 68 to 104 ps at SS after extraction,
+# against 34 to 44 ps estimated.
+proc wide_clock_drivers {span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [clock_pins [get_nets core_clk]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+  }
+  set drivers {}
+  foreach net [dict values $nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || [llength $xs] < 2} continue
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$hpwl > $span} { lappend drivers $cell }
+  }
+  return $drivers
+}
+
 set split 0
-foreach cell [slow_clock_drivers 50] {
+set wide [wide_clock_drivers 60]
+set to_split [dict create]
+foreach cell [concat [slow_clock_drivers 50] $wide] { dict set to_split [get_full_name $cell] $cell }
+puts "clock leaves over 60 um wide: [llength $wide]"
+foreach cell [dict values $to_split] {
   if {![string match BUF* [get_property $cell ref_name]]} continue
   set driver [sta::sta_to_db_inst $cell]
   set net [[$driver findITerm Y] getNet]
