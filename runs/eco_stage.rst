@@ -241,7 +241,7 @@ Threshold-voltage swaps
 
 Each library cell comes in SLVT, LVT and RVT with one footprint and the same pin shapes, so a
 swap between flavours changes no wire, and the routed database takes it without a detailed
-route. Since this record's swap commit the stage swaps first (``flow/eco_swap.tcl``) and adds
+route. Since b370af8 the stage swaps first (``flow/eco_swap.tcl``) and adds
 cells only for what the swaps leave:
 
 - clock slew: the buffer that drives a register clock pin over 60 ps at SS, one flavour faster;

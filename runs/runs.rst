@@ -229,3 +229,14 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,647 placed with taps
      - 13,267 placed
      - fifth_pass_grt.rst
+   * - sixth pass, clock tree to global route (wide leaves split)
+     - 8229962 (RTL of 0fb48f3)
+     - global route, repair at both corners with margins
+     - +5.4
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - 99,652 placed with taps
+     - 13,280 placed
+     - sixth_pass_grt.rst
