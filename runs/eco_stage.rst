@@ -278,3 +278,11 @@ LVT to RVT on hold paths (the launching flop of ``seq_ram_write_enable`` took th
 -4.5 to +6.0 ps; the rest lifted endpoints that stood between +2.6 and +8.0 ps). The swaps took 323 s on 2 threads.
 The three clock leaves over the limit are driven by BUFx12 and BUFx16f in SLVT already, so no
 swap can mend them; they need the cell rounds or a change to the tree.
+
+The pin that stops the ECO route, ``u_ingest/sum_i[7]$_DFF_P_/SE``, has no new or moved cell
+beside it in the round's database written just before its detailed route: the cells within 1 um
+are the same as in the route database, and its net (``net13675``, the ingest block's scan
+enable, driven by ``place13692``) kept its wires. The router recomputes pin access for the
+whole block in an ECO and loses this pin's access point there, though the full route found one.
+We have not found why; the stage's retry, which destroys that net's wires and routes again,
+passed it in the route of fa184eb.
