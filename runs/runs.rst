@@ -229,6 +229,17 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,647 placed with taps
      - 13,267 placed
      - fifth_pass_grt.rst
+   * - fifth pass, ECO swaps only, whole sign-off
+     - b370af8 (RTL of 0fb48f3)
+     - whole sign-off run on the ECO's final database and GDS
+     - +11.8
+     - 0.0
+     - +6.2
+     - 0
+     - 0 after iteration 7; sign-off drc pass
+     - 99,647 placed with taps
+     -
+     - fifth_pass.rst
    * - sixth pass, clock tree to global route (wide leaves split)
      - 8229962 (RTL of 0fb48f3)
      - global route, repair at both corners with margins
