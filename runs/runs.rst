@@ -251,3 +251,14 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,652 placed with taps
      - 13,280 placed
      - sixth_pass_grt.rst
+   * - release run on a clean checkout (sixth pass's flow)
+     - adaf1e8 (flow of 8229962, RTL of 0fb48f3)
+     - detailed route (see the record for how far)
+     - +5.4 at global route
+     - 0.0
+     - +8.0 at global route
+     - 0
+     - 2,794 after iteration 2
+     -
+     -
+     - release_run.rst
