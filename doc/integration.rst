@@ -203,6 +203,11 @@ farthest that any register on a port path lies from the mean. All figures are in
      - 45.2 (5% of the period)
 
 Every figure meets its limit; sign-off's insertion and skew items passed at every corner. The
+release run (clean checkout of adaf1e8, flow of 8229962, which splits the wide leaves), the
+latest final extraction, gives in our layout check 324.0 ps of insertion and 72.6 ps of skew at
+SS, and 222.0 ps and 54.7 ps at FF; sign-off's clock skew there is 67.8 ps and its port skew
+22.5 ps. Its mean arrivals per corner were not taken, so the balance figures below stay the
+fifth pass's. The
 fifth pass's build folder was on a machine that has since been replaced, and only the figures
 above were taken from its reports while it ran. The arrivals at the 18 macro clock pins rest on
 the macros' typical-only pin loads and are estimates.

@@ -73,5 +73,57 @@ Iteration 0 ended with 609,111 um of wire and a peak of 36.1 GB, its violations 
 iterations ran in under half the fifth pass's time with the same thread count; the fifth pass
 ran on an earlier machine.
 
-At the commit of this record detailed route was in iteration 3; the run has no final database
-yet, so it gives no sign-off figure.
+Iterations 3 to 5 then read 96, 3 and 0 violations (9.7, 9.1 and 1.5 min): clean after six
+iterations, 1 h 7 min in all, peak 40.2 GB; ``check_antennas`` found 0 nets and 0 pins.
+
+ECO, final and sign-off
+-----------------------
+
+``make signoff SIGNOFF_JOBS=12 ECO_CELLS=0`` started at 15:46. The ECO stage's own lines
+(``build/flow/eco.log``)::
+
+    before the ECO, on extracted parasitics
+      slow setup WNS    15.9 ps TNS      0.0 ps, hold WNS    17.5 ps TNS      0.0 ps
+      fast setup WNS   147.0 ps TNS      0.0 ps, hold WNS    -0.3 ps TNS     -0.3 ps
+      register clock pins over 60 ps of slew: 0
+    threshold-voltage swaps: clock slew 0, slew 0, setup 0, hold 100
+    after the swaps, on the same parasitics
+      slow setup WNS    15.9 ps TNS      0.0 ps, hold WNS    24.5 ps TNS      0.0 ps
+      fast setup WNS   147.0 ps TNS      0.0 ps, hold WNS     8.0 ps TNS      0.0 ps
+    the swaps leave no miss: no cell is added and no net routed again
+
+Shift mode at FF went from +0.2 to +7.6 ps of hold. Since the swaps left no miss,
+``ECO_CELLS=0`` changed nothing here. The sign-off run's verdict::
+
+    SIGNOFF FAIL kootenay_srs (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    fail pending/slew/*: nothing fails under the pending row kootenay_srs:clocks:slew/*: remove the row
+    fail excepted_endpoints: 5104, recorded as 5106 (within 0.02)
+
+Both failures are bookkeeping: the clock slew miss of the fifth pass is gone (worst 52.8 ps
+against 60), so its pending row had nothing left to cover, and the excepted endpoints moved back
+by two. ``lock`` is not applicable because the clean clone has no locked copy beside it. The row
+was removed and ``signoff run --only exceptions --record`` wrote the figures now in
+``runs/signoff.csv`` (``SIGNOFF PARTIAL``, exceptions pass). Every other class passed: slack,
+clocks' other 16 items, electrical, ir, drc, lvs, equiv, gatesim, mutants and the rest.
+
+=========================================  ==========================================
+figure (sign-off extraction)               release run
+=========================================  ==========================================
+setup WNS, SS / TT / FF (func)             +15.9 / +115.0 / +147.5 ps
+hold, SS / TT / FF (both modes)            +24.5 / +12.9 / +8.0 ps
+clock slew                                 52.8 ps worst, against 60
+clock skew / port skew                     67.8 / 22.5 ps
+IR drop                                    2.47% VDD (17.3 mV), 2.57% VSS (18.0 mV)
+power                                      95.8 mW
+wire length                                606,840 um
+placed cells                               94,826 (99,652 with taps), 47.4%, SLVT 2.0%
+=========================================  ==========================================
+
+Our own checks (``checks/signoff.sh``): layout PASS 14 items (``core_clk`` insertion 324.0 ps
+and skew 72.6 ps at SS, 222.0 and 54.7 ps at FF), scan shift PASS (16 chains), four-state on
+RTL and netlist PASS, bank latency PASS (8 cycles, 1,164 reads per bank); ``5 passed, 1
+failed``, the failed step being the sign-off command above. The pictures are
+``release_final_layout.png`` and ``release_final_clock.png``.
+
+Not run: ``signoff run --release``, which needs a whole run with nothing open (about 36
+minutes); the hand-off views from this database; and the five-worst-path listings.

@@ -253,12 +253,12 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - sixth_pass_grt.rst
    * - release run on a clean checkout (sixth pass's flow)
      - adaf1e8 (flow of 8229962, RTL of 0fb48f3)
-     - detailed route (see the record for how far)
-     - +5.4 at global route
+     - whole sign-off run on the ECO's final database and GDS
+     - +15.9
      - 0.0
-     - +8.0 at global route
+     - +8.0
      - 0
-     - 2,794 after iteration 2
+     - 0 after iteration 5; sign-off drc pass
      -
      -
      - release_run.rst

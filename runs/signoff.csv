@@ -4,7 +4,7 @@ kootenay_srs,bench_transform_cycles,1361
 kootenay_srs,cell_area_um2,13110.9
 kootenay_srs,core_area_um2,38668.5
 kootenay_srs,die_area_um2,40422.8
-kootenay_srs,excepted_endpoints,5106
+kootenay_srs,excepted_endpoints,5104
 kootenay_srs,exceptions,14
 kootenay_srs,hold_slack_ns,0.006156
 kootenay_srs,max_delays_ns,10.904

@@ -9,49 +9,45 @@ them into 6-bit timing-advance commands and 16-bit frequency-offset reports. The
 1,105.92 MHz on ASAP7 with two 256x128 SRAMs and eight 128x64 register files, and is configured
 over a byte-wide register ring on its own 100 MHz clock.
 
-![fourth full pass, final placement by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/pass4_final_layout.png)
+![release run, final layout by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/release_final_layout.png)
 
-The block is **not signed off**. The latest whole `signoff run` is that of the fifth full pass
-(runs/fifth_pass.rst): the frozen RTL through the flow of commit b370af8, detailed route clean
-after eight iterations, the ECO stage on the extracted route with its threshold-voltage swaps
-only (`make signoff ECO_CELLS=0`), fill, GDS and sign-off in both modes. It ended in `SIGNOFF
-FAIL kootenay_srs (not signed off): 24 passed; failed: ir, slack, electrical, record; open:
-clocks`, where ir, slack and electrical failed only because their pending rows no longer had
-anything to cover, and record because the excepted endpoints moved by two. With those rows
-removed, `signoff run --only exceptions,slack,electrical,ir,clocks --record` on the same database
-gave `SIGNOFF PARTIAL` with clocks open. The one miss is `core_clk` slew at TT, **102.2 ps
-against 60 ps on 11 of 10,687 clock pins**, in `signoff/pending`. Our layout check and the three
-gate-level checks passed on that database. The picture above is of the fourth pass; none was
-made of the fifth.
-
-The flow at the head of main differs from b370af8 in the clock tree stage only: it splits every
-flop leaf wider than 60 um, the cause of the clock slew miss (8229962), judged at global route
-(runs/sixth_pass_grt.rst) and not yet routed. Layout and sign-off figures below come from the
-fifth pass unless a row names another run; function figures come from commit 0fb48f3, at which
-the RTL is frozen, and from the testbench of 93f800d (that of 5003d2e for the mutants).
+The block is **not signed off** and 1.0 is not released, but no target is missed. The release
+run (runs/release_run.rst) rebuilt everything from a clean checkout of adaf1e8 (flow of
+8229962, RTL frozen at 0fb48f3): detailed route clean after six iterations, the ECO stage's
+threshold-voltage swaps (which left no miss, so no cell was added), fill, GDS and the whole
+sign-off in both modes. It ended in `SIGNOFF FAIL kootenay_srs (not signed off): 26 passed;
+failed: clocks, record`, where both failures are bookkeeping: the clock slew miss of the fifth
+pass is gone (worst 52.8 ps against 60 ps), so its pending row had nothing left to cover, and
+the excepted endpoints moved by two against `runs/signoff.csv`. The row is removed and the
+figures recorded (`--only exceptions --record`); `signoff/pending` is empty. What remains for
+sign-off is one whole `signoff run --release` with nothing pending, which has not been run, and
+then the v1.0 tag. Our layout check and the three gate-level checks passed on the release run's
+database. Layout and sign-off figures below come from the release run unless a row names
+another; function figures come from 0fb48f3 and the testbench of 93f800d (5003d2e for the
+mutants).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +11.8 ps at SS, +124.3 at TT, +167.4 at FF, on extracted parasitics | whole `signoff run`, fifth pass, flow b370af8 |
-| hold at FF, uncertainty 10 ps | no negative slack | +6.2 ps at FF, +14.0 at TT, +22.7 at SS, in both modes | whole `signoff run`, fifth pass, flow b370af8 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +15.9 ps at SS, +115.0 at TT, +147.5 at FF, on extracted parasitics | whole `signoff run`, release run, adaf1e8 |
+| hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.5 at SS, in both modes | whole `signoff run`, release run, adaf1e8 |
 | ring clock | 100 MHz, uncertainty 300 ps | about +4 ns of setup slack after global route | runs/full_pass_frozen.rst, a5e489a |
-| signal slew | at most 320 ps | no pin over | whole `signoff run`, fifth pass, flow b370af8 |
-| layout rules | no DRC or LVS error | sign-off's drc passes in the windows it draws (85 of 425 in the fourth pass's run); LVS by tracing metal to the cells' pins (the kit has no LVS deck); 0 antenna violations in `check_antennas` (the kit has no antenna rules) | whole `signoff run`, fifth pass, flow b370af8 |
-| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 339.9 ps and 79.1 ps at SS, 241.0 ps and 68.0 ps at FF, on extracted wires; sign-off's mean arrival 281.2, 222.5 and 191.0 ps at SS, TT and FF | `make check-layout` and whole `signoff run`, fifth pass |
-| clock slew | at most 60 ps | **102.2 ps at TT on 11 pins (missed)**, leaves of the register block's staging clocks | whole `signoff run`, fifth pass |
-| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run`, fifth pass |
-| outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 47.4% utilization in the final database | `make check-layout`, fifth pass |
-| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after eight iterations | `make check-layout`, fifth pass |
-| SLVT share | at most 28% of cells | 2.0% in the final database | `make check-layout`, fifth pass |
-| static IR drop | at most 3% per rail | 2.47% on VDD (17.3 mV, bank 2) and 2.57% on VSS (18.0 mV, bank 5) | whole `signoff run`, fifth pass |
-| power | from the workload | 95.8 mW | whole `signoff run`, fifth pass |
-| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist; every bank's reads per transform equal the schedule's (1,164 at L = 96) | `make gatelevel-latency` on the final netlist of the fifth pass |
+| signal slew | at most 320 ps | no pin over | whole `signoff run`, release run, adaf1e8 |
+| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws; LVS by tracing metal to the cells' pins (the kit has no LVS deck); 0 antenna violations in `check_antennas` (the kit has no antenna rules) | whole `signoff run`, release run, adaf1e8 |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.0 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's clock skew 67.8 ps, port skew 22.5 ps | `make check-layout` and whole `signoff run`, release run |
+| clock slew | at most 60 ps | 52.8 ps worst (fifth pass: 102.2 ps at TT) | whole `signoff run`, release run |
+| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run`, release run |
+| outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 47.4% utilization in the final database | `make check-layout`, release run |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after six iterations | `make check-layout`, release run |
+| SLVT share | at most 28% of cells | 2.0% in the final database | `make check-layout`, release run |
+| static IR drop | at most 3% per rail | 2.47% on VDD (17.3 mV, bank 2) and 2.57% on VSS (18.0 mV, bank 5) | whole `signoff run`, release run |
+| power | from the workload | 95.8 mW | whole `signoff run`, release run |
+| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist; every bank's reads per transform equal the schedule's (1,164 at L = 96) | `make gatelevel-latency` on the final netlist of the release run |
 | transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
 | slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
-| size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,821 placed (99,647 with taps) in the final database | synthesis of the second pass and `make check-layout`, fifth pass |
-| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan` (second pass), `make gatelevel-scan` (fifth pass) |
+| size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,826 placed (99,652 with taps) in the final database | synthesis of the second pass and `make check-layout`, release run |
+| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan` (second pass), `make gatelevel-scan` (release run) |
 | coverage | 90% of lines and branches | 98.3% of lines, 96.6% of branches, nothing excluded | `signoff run ... --only coverage`, 0fb48f3 |
 
 ## What is closed and what is open
@@ -89,22 +85,21 @@ Closed:
 - `make handoff` built all twelve views from the fifth pass's final database and `make
   handoff-check` passed on them (doc/handoff.rst).
 
+- The release run on a clean checkout (runs/release_run.rst): every class of the whole
+  `signoff run` passes but for two bookkeeping failures since mended (a pending row with nothing
+  left to cover, two excepted endpoints against the record). It closed the clock slew miss of
+  the fifth pass with the tree stage's split of every flop leaf wider than 60 um (8229962).
+
 Open:
-- `core_clk` slew at TT: 102.2 ps against 60 ps on 11 pins, leaves of the register block's
-  staging clocks (worst `u_regs/gen_entry[5].entry[11]`). The user table's gated leaves drive 12
-  to 16 flops spread over 65 to 80 um, which routed round reach 68 to 104 ps at SS against 34 to
-  44 ps estimated. Their drivers are SLVT already, so the ECO's swaps cannot mend them; the ECO's
-  cell rounds would split them, but no ECO cell round has finished a detailed route
-  (runs/eco_stage.rst). The tree stage now splits every flop leaf wider than 60 um (8229962):
-  97 leaves at global route, with no overflow, setup +5.4 ps and hold +8.0 ps on estimates
-  (runs/sixth_pass_grt.rst). No routed pass has it yet.
-- Sign-off's `record` check compares with `runs/signoff.csv`, which now holds the fifth pass's
-  slack and exception figures; the next pass will differ again where its cells differ.
-- The DRC check draws a sample of the die's 425 windows; the others have not been checked.
-- The ECO stage's cell rounds: each ECO detailed route works through the whole block, about 40
-  minutes an iteration on 12 threads, and none has finished (runs/eco_stage.rst, which also
-  records the faults found and fixed in them). The fifth pass used the swaps alone.
-- The release run (`make signoff` on a clean checkout) and the v1.0 tag have not been made.
+- Sign-off: `signoff run signoff/kootenay_srs.toml --release` has not been run on the release
+  run's database with the empty `signoff/pending`; until it passes the block is not signed off,
+  and the v1.0 tag and release note are not made.
+- The hand-off views have not been rebuilt from the release run's database; the last set,
+  which passed `make handoff-check`, came from the fifth pass's (doc/handoff.rst describes the
+  second pass's set).
+- The DRC check draws 85 of the die's 425 windows; the others have not been checked.
+- The ECO stage's cell rounds: none has finished a detailed route (runs/eco_stage.rst). Neither
+  the fifth pass nor the release run needed them.
 - Two mutant survivors remain (run on 0fb48f3 with the testbench of 5003d2e). Over all modules:
   bit 12 of the CORDIC's valid chain without its reset. In control logic: bank 7's read enable
   held at 1. We found no difference at the ports for either, by reasoning and by comparing every
