@@ -251,7 +251,7 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 99,652 placed with taps
      - 13,280 placed
      - sixth_pass_grt.rst
-   * - release run on a clean checkout (sixth pass's flow)
+   * - first release run on a clean checkout (sixth pass's flow): SIGNOFF FAIL on bookkeeping only
      - adaf1e8 (flow of 8229962, RTL of 0fb48f3)
      - whole sign-off run on the ECO's final database and GDS
      - +15.9
@@ -261,4 +261,15 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 0 after iteration 5; sign-off drc pass
      -
      -
+     - release_run.rst
+   * - release run 1.0 on a clean checkout: SIGNOFF PASS, ``--release`` PASS
+     - cababb2 (flow of 8229962, RTL of 0fb48f3)
+     - whole sign-off run and release run on the ECO's final database and GDS
+     - +15.9
+     - 0.0
+     - +8.0
+     - 0
+     - 0 after iteration 5; sign-off drc pass
+     - 94,826 placed (99,652 with taps)
+     - 13,139 placed
      - release_run.rst
