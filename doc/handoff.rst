@@ -8,9 +8,10 @@ run's extraction. It starts no flow stage. It stops when one of those inputs is 
 the final database, the GDS or either mode's SDC differs from the file that the sign-off run
 recorded in its report. ``make handoff-check`` reads every view back.
 
-The views below come from the final database of the second full pass, made with the flow of
-commit a5e489a and described in the run record "Full pass of the frozen RTL". That database is
-not signed off, and its open items stand in ``signoff/pending``.
+The views below come from the final database of release 1.0: ``make signoff`` on a clean
+checkout of commit cababb2 (RTL 0fb48f3, flow of 8229962), whose whole ``signoff run`` and
+``signoff run --release`` both gave SIGNOFF PASS (run record "Release run on a clean checkout
+(1.0)"). ``make -j 3 handoff`` wrote them in 4 min 40 s.
 
 Views
 -----
@@ -18,28 +19,30 @@ Views
 ===========================  ================================================  ==========
 file                         contents                                          size
 ===========================  ================================================  ==========
-kootenay_srs.gds             layout with fillers and decaps, cells as           150.5 MB
+kootenay_srs.gds             layout with fillers and decaps, cells as           152.2 MB
                              instances
 kootenay_srs.lef             abstract: outline, pins, obstructions              28.4 kB
-kootenay_srs.v               netlist as signed off (94,609 cells)               24.1 MB
+kootenay_srs.v               netlist as signed off (94,836 cells, the ten       24.1 MB
+                             macros included)
 kootenay_srs_physical.v      netlist with taps, fillers, decaps and supplies    37.1 MB
-                             (249,646 cells)
+                             (249,177 cells)
 kootenay_srs_SS.lib          timing view, functional mode, SS 0.63 V 100 C      143.6 kB
 kootenay_srs_TT.lib          timing view, functional mode, TT 0.70 V 25 C       143.4 kB
-kootenay_srs_FF.lib          timing view, functional mode, FF 0.77 V 0 C        143.2 kB
-kootenay_srs_SS.spef         parasitics at SS                                   156.7 MB
-kootenay_srs_TT.spef         parasitics at TT                                   156.7 MB
-kootenay_srs_FF.spef         parasitics at FF                                   156.7 MB
-kootenay_srs_func.sdc        functional mode after the clock tree               70.5 kB
-kootenay_srs_shift.sdc       scan shift after the clock tree                    74.6 kB
+kootenay_srs_FF.lib          timing view, functional mode, FF 0.77 V 0 C        143.3 kB
+kootenay_srs_SS.spef         parasitics at SS                                   156.8 MB
+kootenay_srs_TT.spef         parasitics at TT                                   156.8 MB
+kootenay_srs_FF.spef         parasitics at FF                                   156.8 MB
+kootenay_srs_func.sdc        functional mode after the clock tree               75.6 kB
+kootenay_srs_shift.sdc       scan shift after the clock tree                    72.4 kB
 ===========================  ================================================  ==========
 
-The whole set takes six to eight minutes with ``make -j4``, one thread per OpenROAD session.
+The whole set takes five to eight minutes with ``make -j3`` or ``-j4``, one thread per OpenROAD
+session.
 
 GDS
    The flow's KLayout merge already streams the final DEF with the platform's layer map
    (``KLayout/asap7.lyt``), every cell kept as an instance under the top cell, so the hand-off
-   copies ``build/flow/final.gds``. It holds 61,111 fillers, 89,100 decaps and 4,826 taps beside
+   copies ``build/flow/final.gds``. It holds 60,387 fillers, 89,128 decaps and 4,826 taps beside
    the logic. The ASAP7 flow has no metal density fill. The SRAM macros are empty cells, because
    the kit's fakeram and fakeregfile macros have no layout.
 
@@ -67,7 +70,7 @@ Liberty
    ``write_timing_model`` runs once per corner, each in its own session, on the final database
    with that corner's extraction and ``constraints/func.sdc`` read with ``clock_tree_built`` set
    and propagated clocks. The SDC's ``set_driving_cell`` and ``set_load`` lines are left out. A
-   driver on the clock port adds its delay to every arc (31 ps for the BUFx4 at SS), and the
+   driver on the clock port adds its delay to every arc (8.0 ps for the BUFx4 at SS), and the
    output tables add the load at the top to an arrival that would already hold the SDC's 10 fF.
    The views are nominal (see below). The supplies appear as plain input pins without arcs. The
    test controls ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds
@@ -85,17 +88,19 @@ SDC
 =====  ========  ==================================================  ======  ======  ======
 mode   clock     reference register                                  SS, ps  TT, ps  FF, ps
 =====  ========  ==================================================  ======  ======  ======
-func   core_clk  ``u_regs/committed[1090]$_DFF_P_``                  292.5   223.8   187.5
-shift  core_clk  ``u_banks/gen_bank[7].write_enable$_SDFF_PN0_``     314.9   239.4   199.6
-both   ring_clk  ``u_ring_node/drop_count[8]$_SDFFE_PN0P_``          74.3    55.1    45.2
+func   core_clk  ``u_estimator/u_fifo/gen_entry[1].value[29]$_DFF_P_``  271.5   213.8   182.8
+shift  core_clk  ``u_ue_port/ram_write_data[66]$_DFF_P_``            267.7   211.8   182.2
+both   ring_clk  ``u_ring_node/address[2]$_DFFE_PP_``                78.4    58.0    47.4
 =====  ========  ==================================================  ======  ======  ======
 
-In shift the clock gates' test enable is held at 1, and the platform's ICG view then passes no
-clock edge in OpenSTA. The registers behind a gate drop out of the mean, which is therefore 22 ps
-later at SS than in func. Sign-off times those registers in shift and takes its reference from
-the whole tree, and it picks one register for each corner in a session of its own. Its shift
-budgets therefore start up to 22 ps earlier at SS than the hand-off SDC's, against 4 ns budgets in
-a 10 ns period.
+The shift register's arrival is within 0.7 ps of the shift mean at each corner (268.3, 211.8 and
+181.7 ps). In shift the clock gates' test enable is held at 1, and the platform's ICG view then
+passes no clock edge in OpenSTA. The registers behind a gate drop out of the mean, which is
+therefore 3.2 ps earlier at SS than in func (it was 22 ps later in the second pass, before the
+tree was redesigned). Sign-off times those registers in shift and takes its reference from the
+whole tree, and it picks one register for each corner in a session of its own. Its shift budgets
+therefore start up to 4 ps later at SS than the hand-off SDC's, against 4 ns budgets in a 10 ns
+period.
 
 Read-back check
 ---------------
@@ -121,7 +126,7 @@ GDS                    top cell, a label for every port and supply (VDD and VSS 
                        per master as many instances as in the physical netlist
 =====================  =======================================================================
 
-All 12 readers pass on the views above. On a copy with the pin ``rpt_data[5]`` removed from the
+All 12 readers pass on the views above (``HANDOFF CHECK PASS: 12 readers``, in 2 min). On a copy with the pin ``rpt_data[5]`` removed from the
 LEF and ``rpt_ready`` misspelt once in the func SDC, the check failed as it should::
 
     SDC_func FAIL: sdc func: Warning 366: kootenay_srs_func.sdc line 35, port 'rpt_readi' not found.
@@ -139,49 +144,50 @@ SDC's 5% (OCV, as in sign-off). An input's setup is the path from the pin to its
 the register's setup less the capture clock's latency, and its hold is the latency less the
 shortest path plus the hold time. An output's arc is its arrival from the clock pin, read from
 the Liberty table at the SDC's 10 fF plus the pin capacitance that the view gives, which is the
-wire inside the block. Figures are in ps, at SS, from the second full pass (commit a5e489a).
+wire inside the block. Figures are in ps, at SS, from the views of release 1.0.
 
 ===============  =============  ========  =======  =======  ======  =============
 port             arc            clock     Liberty  nominal  OCV 5%  OCV - Liberty
 ===============  =============  ========  =======  =======  ======  =============
-s_axis_tdata[0]  setup rise     core_clk  -21.1    -21.2    6.0     27.1
-s_axis_tdata[0]  setup fall     core_clk  18.3     18.2     47.7    29.4
-s_axis_tdata[0]  hold rise      core_clk  49.6     49.6     76.6    27.0
-s_axis_tdata[0]  hold fall      core_clk  17.2     17.3     46.6    29.4
-rpt_ready        setup rise     core_clk  37.8     37.8     65.2    27.4
-rpt_ready        setup fall     core_clk  33.9     34.0     61.4    27.5
-rpt_ready        hold rise      core_clk  200.0    200.1    219.3   19.3
-rpt_ready        hold fall      core_clk  183.0    183.0    202.4   19.4
-ring_in_valid    setup rise     ring_clk  663.2    663.2    700.0   36.8
-ring_in_valid    setup fall     ring_clk  808.9    808.9    853.5   44.6
-ring_in_valid    hold rise      ring_clk  -605.1   -605.1   -569.9  35.2
-ring_in_valid    hold fall      ring_clk  -750.4   -750.4   -707.1  43.3
-rpt_data[0]      clock to rise  core_clk  481.9    484.5    508.7   26.8
-rpt_data[0]      clock to fall  core_clk  475.0    477.3    501.1   26.1
-s_axis_tready    clock to rise  core_clk  555.7    556.4    584.2   28.5
-s_axis_tready    clock to fall  core_clk  553.7    554.3    582.0   28.3
-ring_out_valid   clock to rise  ring_clk  1094.7   1096.4   1151.2  56.5
-ring_out_valid   clock to fall  ring_clk  904.0    905.4    950.7   46.7
+s_axis_tdata[0]  setup rise     core_clk  -102.6   -102.6   -83.3   19.3
+s_axis_tdata[0]  setup fall     core_clk  -81.1    -81.1    -60.5   20.6
+s_axis_tdata[0]  hold rise      core_clk  127.6    127.7    147.2   19.6
+s_axis_tdata[0]  hold fall      core_clk  114.2    114.3    135.2   21.0
+rpt_ready        setup rise     core_clk  27.8     27.8     46.3    18.5
+rpt_ready        setup fall     core_clk  22.6     22.6     40.8    18.2
+rpt_ready        hold rise      core_clk  187.7    187.7    205.4   17.7
+rpt_ready        hold fall      core_clk  167.8    167.8    185.6   17.8
+ring_in_valid    setup rise     ring_clk  741.7    741.7    782.8   41.1
+ring_in_valid    setup fall     ring_clk  908.6    908.6    958.5   49.9
+ring_in_valid    hold rise      ring_clk  -675.4   -675.4   -636.3  39.1
+ring_in_valid    hold fall      ring_clk  -842.5   -842.4   -794.2  48.3
+rpt_data[0]      clock to rise  core_clk  503.6    504.6    529.8   26.2
+rpt_data[0]      clock to fall  core_clk  496.1    497.0    521.9   25.8
+s_axis_tready    clock to rise  core_clk  501.4    503.2    528.4   27.0
+s_axis_tready    clock to fall  core_clk  504.5    506.1    531.4   26.9
+ring_out_valid   clock to rise  ring_clk  999.6    1001.2   1051.2  51.6
+ring_out_valid   clock to fall  ring_clk  832.2    833.6    875.3   43.1
 ===============  =============  ========  =======  =======  ======  =============
 
 The views equal the block's nominal timing: the input checks to 0.1 ps, and the clock-to-output
-arcs to within 2.6 ps below it. The table holds the output buffer's delay against capacitance
-alone, and we take the rest to be the delay along the wire from that buffer to the pin (6 to 7 ps
-in the block's timing), which we have not traced further.
+arcs to within 1.8 ps below it. The table holds the output buffer's delay against capacitance
+alone, and we take the rest to be the delay along the wire from that buffer to the pin, which we
+have not traced further.
 
-``write_timing_model`` ignores the SDC's derates. With every derate set to 1 it writes a
-byte-identical SS view. The block's own timing, as sign-off runs it, applies 5% late and early
-on cells and wires, so at SS the views' input checks are 19 to 29 ps short on ``core_clk`` and 35
-to 45 ps on ``ring_clk``, where the paths run through hold buffers, and the clock-to-output arcs
-are 26 to 57 ps short. A 5% cell derate on the block's instance at the top would scale the
-clock-to-output arcs about as the block's own timing does (1.05 x 481.9 = 506.0 ps against
-508.7 ps on ``rpt_data[0]``), but setup and hold values are checks, which a delay derate does not
+``write_timing_model`` ignores the SDC's derates: on the second pass's database, with every
+derate set to 1 it wrote a byte-identical SS view (not repeated on the release database). The block's own timing, as sign-off runs it, applies 5% late and early
+on cells and wires, so at SS the views' input checks are 18 to 21 ps short on ``core_clk`` and 39
+to 50 ps on ``ring_clk``, where the paths run through hold buffers, and the clock-to-output arcs
+are 26 to 27 ps short on ``core_clk`` and 43 to 52 ps on ``ring_clk``. A 5% cell derate on the
+block's instance at the top would scale the clock-to-output arcs about as the block's own timing
+does (1.05 x 503.6 = 528.8 ps against 529.8 ps on ``rpt_data[0]``), but setup and hold values are checks, which a delay derate does not
 reach. Integration should therefore time the block flat from the netlist, the SPEF and the SDC,
 or add these margins to the views' checks. We compared at SS alone. The FF view comes from the
 same writer, so we expect its hold checks to lack the derate as well.
 
-The SDC's BUFx4 on ``core_clk`` delays the clock inside the block by 31 ps at SS (279.4 ps to the
-register behind ``s_axis_tdata[0]``, 310.6 ps with it). That is the delay which the views would
+The SDC's BUFx4 on ``core_clk`` delays the clock inside the block by 8.0 ps at SS (243.5 ps to the
+register behind ``s_axis_tdata[0]``, 251.5 ps with it); it was 31 ps in the second pass, before the tree was
+redesigned with a root buffer at the pin. That is the delay which the views would
 otherwise carry in every arc.
 
 Not covered
