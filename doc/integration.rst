@@ -7,11 +7,12 @@ edge, the register ring passes along the north edge, and the clock, the resets a
 come in on the south edge. The block holds ten SRAM macros and about 95,000 placed standard cells,
 laid out flat and signed off as one level.
 
-The block is not signed off yet (README, What is closed and what is open). The layout and
-sign-off figures on this page come from the second full pass, which ran the frozen RTL (0fb48f3)
-through the flow of commit a5e489a, from the whole ``signoff run`` on its final database and GDS,
-and from our own layout and gate-level checks on that database. The run record is Full pass of
-the frozen RTL. These figures will change with the next pass.
+The block is signed off as release 1.0. The layout and sign-off figures on this page come from
+its release run: ``make signoff`` on a clean checkout of commit cababb2, which ran the frozen RTL
+(0fb48f3) through the flow of commit 8229962, from the whole ``signoff run`` on its final
+database and GDS (SIGNOFF PASS, and again with ``--release``), and from our own layout and
+gate-level checks on that database. The run record is Release run on a clean checkout (1.0).
+Figures of earlier passes are named as such.
 
 Outline and pins
 ----------------
@@ -22,7 +23,7 @@ lies 2.16 um inside it on every side (241.92 x 159.84 um). The outline was fixed
 RAM the north-east corner, each 16.72 x 84.0 um and reaching from y = 78.0 um to the top of the
 core. The eight banks form a cluster in the middle, from (86.40, 48.48) to (159.83, 115.68) um.
 
-Signals are routed on M1 to M7, and the second pass used M2 to M7 only. M8 and M9 carry the
+Signals are routed on M1 to M7, and the release run uses M2 to M7 only. M8 and M9 carry the
 block's supply mesh over the whole die. The pin script places every interface on its own edge.
 West and east pins stay at least 5 um below the corner RAMs, north pins at least 5 um clear of
 them, and no pin comes within 5 um of a die corner. Pins on the west and east edges are on M4,
@@ -31,7 +32,7 @@ middle of the south edge on an M5 track. Every other position comes from the pin
 move in the next pass, while the edges and layers are fixed and are held by the floorplan check
 and the layout check.
 
-.. list-table:: Pins of the second pass's final database
+.. list-table:: Pins of the release run's final database
    :header-rows: 1
    :widths: 14 42 6 7 6 25
 
@@ -89,8 +90,8 @@ They come in pairs every 10.8 um, 23 for ``VSS`` from x = 4.86 um and 22 for ``V
 east of a ``VSS`` strap. Below them the mesh has M8 and M7 straps at the same pitch, M6 straps
 every 5.4 um, M5 straps every 10.8 um over the rows (5.4 um across the bank cluster) and every
 2.7 um over each macro, and M1 and M2 rails on every row. Over the eight banks the M5 straps are
-0.216 um wide and run to the banks' shared edges. The flow has this bank grid since a53321d, and
-no routed pass has it yet.
+0.216 um wide and run to the banks' shared edges. The flow has this bank grid since a53321d; the
+fifth pass and the release run were routed with it.
 
 The static IR-drop analysis of the sign-off takes the chip's bumps as ideal supplies at fixed
 places over the block. ``signoff/bumps.py`` writes these feed points into the sign-off
@@ -119,13 +120,12 @@ configuration from the die size and the M9 strap pitch of the power grid script:
        for each of the other two RAMs added to the power that the macros' Liberty models give
 
 The limit is 3% of the supply on each rail (statement of work, Targets), 21 mV at 0.70 V. The
-feed model follows the design review's finding R8 (Kootenay-SRS design review). The second pass
-misses it, with 3.57% (25.0 mV) on ``VDD`` and 3.49% (24.4 mV) on ``VSS`` in the whole sign-off
-run. The drop is local. Over the 249,646 nodes of each rail the median is 1.4 mV on ``VDD`` and
-1.7 mV on ``VSS``, and only 17 ``VDD`` nodes and 2 ``VSS`` nodes exceed 21 mV, at two clock
-buffers of the macros east of bank column 3 and at the pins of banks 2 to 5 (run record Full pass
-of the frozen RTL, Sign-off). The macros' power comes from typical-only models, so these drops are
-estimates.
+feed model follows the design review's finding R8 (Kootenay-SRS design review). The release run
+meets it: 2.47% (17.3 mV) on ``VDD``, worst at the macro of bank 2, and 2.57% (18.0 mV) on ``VSS``,
+worst at the macro of bank 5, in the whole sign-off run. The second pass, before the bank grid,
+had 3.57% and 3.49%, local to two clock buffers of the macros east of bank column 3 and to the
+pins of banks 2 to 5 (run record Full pass of the frozen RTL, Sign-off). The macros' power comes
+from typical-only models, so these drops are estimates.
 
 Because the feeds are ideal, the analysis spends the whole 3% inside the block, from the M9 straps
 under the bumps down to the cell rails, and the block is one sign-off level with nothing below
@@ -162,7 +162,7 @@ the mean arrival over the 10,574 flop clock pins at SS, TT and FF. The latest ar
 its columns are taken from the arrival of each pin that the run writes, and the last column is the
 farthest that any register on a port path lies from the mean. All figures are in ps.
 
-.. list-table:: ``core_clk`` arrival, fifth full pass (flow commit b370af8, ECO stage with threshold-voltage swaps only), extracted wires
+.. list-table:: ``core_clk`` arrival, release run (clean checkout of cababb2, flow of 8229962), extracted wires
    :header-rows: 1
    :widths: 16 14 12 12 12 12 22
 
@@ -173,27 +173,27 @@ farthest that any register on a port path lies from the mean. All figures are in
      - latest, sign-off
      - skew, sign-off
      - port registers from the mean, sign-off
-   * - SS, 0.63 V, 100 C
-     - 339.9
-     - 79.1
-     - 281.2
-     - not kept
-     - not kept
-     - not kept
+      * - SS, 0.63 V, 100 C
+     - 324.0
+     - 72.6
+     - 271.5
+     - 303.0
+     - 67.8
+     - 22.5
    * - TT, 0.70 V, 25 C
      - not timed
      - not timed
-     - 222.5
-     - not kept
-     - not kept
-     - not kept
+     - 213.8
+     - 239.3
+     - 54.8
+     - 20.7
    * - FF, 0.77 V, 0 C
-     - 241.0
-     - 68.0
-     - 191.0
-     - not kept
-     - not kept
-     - not kept
+     - 222.0
+     - 54.7
+     - 182.8
+     - 207.7
+     - 50.6
+     - 19.6
    * - limit
      - 350
      - 80
@@ -203,14 +203,17 @@ farthest that any register on a port path lies from the mean. All figures are in
      - 45.2 (5% of the period)
 
 Every figure meets its limit; sign-off's insertion and skew items passed at every corner. The
-release run (clean checkout of adaf1e8, flow of 8229962, which splits the wide leaves), the
-latest final extraction, gives in our layout check 324.0 ps of insertion and 72.6 ps of skew at
-SS, and 222.0 ps and 54.7 ps at FF; sign-off's clock skew there is 67.8 ps and its port skew
-22.5 ps. Its mean arrivals per corner were not taken, so the balance figures below stay the
-fifth pass's. The
-fifth pass's build folder was on a machine that has since been replaced, and only the figures
-above were taken from its reports while it ran. The arrivals at the 18 macro clock pins rest on
-the macros' typical-only pin loads and are estimates.
+sign-off columns are read from the arrival of each flop clock pin in the run's per-corner timing
+tables. Both our layout check and sign-off find the latest arrival in the register block
+(``u_regs/gen_entry[35].entry[11]`` at SS) and the earliest in the ingest unit. The layout
+check's figures are larger because it takes its own extraction and counts the 18 macro clock
+pins as well; the arrivals at those pins rest on the macros' typical-only pin loads and are
+estimates.
+
+In the fifth full pass (flow b370af8, before the tree stage split the wide leaves) the columns
+were 339.9, 79.1 and 281.2 ps at SS, 222.5 ps (mean) at TT, and 241.0, 68.0 and 191.0 ps at FF;
+its clock slew was 102.2 ps at TT on 11 pins, which the split closed (52.8 ps in the release
+run).
 
 In the fourth full pass (af44035, fill on the route database without the ECO) the columns were,
 at SS: 338.1, 84.0, 280.5, 316.5 and 73.1 ps; at TT: 221.7, 257.0 and 66.1 ps from sign-off;
@@ -225,15 +228,13 @@ In the second full pass (a5e489a) the same columns were, at SS: 357.5, 88.1, 292
 
 The front end and the scheduler share the root of ``core_clk`` with this block. The port budgets
 below count from the mean arrival at this block's registers, so the top level balances the clock
-at the neighbours' port registers to that mean: 281.2 ps after the ``core_clk`` pin at SS,
-222.5 ps at TT and 191.0 ps at FF in the fifth pass. Any difference comes out of the port
-budgets. The tree has a clock-slew miss at TT, 102.2 ps against 60 ps on 11 pins of the
-register block's staging clocks, which is pending. The flow at the head of main splits those
-leaves in the tree stage, which will move these figures by an amount not yet measured on a
-routed pass.
+at the neighbours' port registers to that mean: 271.5 ps after the ``core_clk`` pin at SS,
+213.8 ps at TT and 182.8 ps at FF in the release run. Any difference comes out of the port
+budgets. The registers on port paths lie within 22.5 ps of the mean at SS (limit 45.2 ps, 5% of
+the period).
 
-``ring_clk`` reaches its flops 74.3 ps after its pin at SS, 55.2 ps at TT and 45.2 ps at FF, on
-average, with a spread under 4 ps (sign-off run).
+``ring_clk`` reaches its 113 flops 78.4 ps after its pin at SS, 58.0 ps at TT and 47.4 ps at FF,
+on average, with a spread of 3.0, 2.4 and 2.2 ps (release run's sign-off).
 
 Port budgets by mode
 --------------------
@@ -243,8 +244,9 @@ the block's registers. Inputs may change as soon as 0 ps after the edge and outp
 outside, so the block meets its hold checks on its own. The constraints drive every input with a
 ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF. The functional mode holds ``scan_en`` and
 ``test_mode`` low. The shift mode runs both clocks at 10 ns with ``scan_en`` and ``test_mode``
-high. The slack columns are the worst of each group in the whole sign-off run of the second pass,
-in the functional mode, setup at SS and hold at FF.
+high. The slack columns are the worst of each group in the whole sign-off run of the release run, in
+the functional mode, setup at SS and hold at FF: the worst endpoint whose worst path starts or
+ends at a port of the group, read from the run's per-endpoint slack tables.
 
 .. list-table:: Port budgets (constraints for the functional and shift modes)
    :header-rows: 1
@@ -260,59 +262,61 @@ in the functional mode, setup at SS and hold at FF.
      - ``core_clk``
      - 400 ps
      - 400 ps
-     - 54.5
-     - 10.4
+     - 57.8
+     - 8.4
    * - ``s_axis_tready`` out
      - ``core_clk``
      - 400 ps
      - 400 ps
-     - 170.0
-     - 134.0
+     - 225.4
+     - 103.5
    * - ``rpt_ready`` in
      - ``core_clk``
      - 470 ps
      - 470 ps
-     - 29.4
-     - 11.0
+     - 47.0
+     - 18.7
    * - ``rpt_valid``, ``rpt_data`` out
      - ``core_clk``
      - 470 ps
      - 470 ps
-     - 122.7
-     - 77.4
+     - 138.6
+     - 69.8
    * - ``ring_in_valid``, ``ring_in_data`` in
      - ``ring_clk``
      - 4.5 ns
      - 4.5 ns
-     - 4,191.3
-     - **-8.6** (``ring_in_data[0]``)
+     - 4,076.4
+     - 19.0
    * - ``ring_out_valid``, ``ring_out_data`` out
      - ``ring_clk``
      - 4.5 ns
      - 4.5 ns
-     - 4,068.6
-     - 73.2
+     - 4,034.0
+     - 39.7
    * - ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
      - ``core_clk``
      - 400 ps
      - 4.0 ns
-     - 203.9
-     - 11.7
+     - 166.2
+     - 9.1
    * - ``scan_in[15]`` in, ``scan_out[15]`` out
      - ``ring_clk``
      - 400 ps
      - 4.0 ns
-     - 8,391.8
-     - **-14.9** (``scan_in[15]``)
+     - 8,352.5
+     - 21.7
    * - ``core_rst_n``, ``ring_rst_n`` in
      - asynchronous
      - 904 ps
      - 10 ns
-     - 782.0
+     - 791.9
      - not checked
 
-The two hold misses at FF enter the ring node, where the ring clock's hold uncertainty of 300 ps
-meets an input that may change 0 ps after the edge. They stand in ``signoff/pending``. The reset
+Every group meets its budget in both checks. The second pass missed hold at FF by 8.6 ps on
+``ring_in_data[0]`` and 14.9 ps on ``scan_in[15]``, where the ring clock's hold uncertainty of
+300 ps meets an input that may change 0 ps after the edge; repair with margin at those ports
+closed both (19.0 and 21.7 ps now). The reset
 pins are bounded by one period of the core clock, with the clock latency left out and no hold
 check, since they are asynchronous.
 
@@ -394,7 +398,7 @@ reset, and never on a synchronizer's first stage.
 The scan flops have only an inverted output, so the data inverts at every link. The order of each
 chain follows the placement and is stitched again in every pass. The flow writes no separate chain
 description, so the order and each chain's inversion are read from the final netlist of the same
-pass. In the second pass they were:
+pass. In the release run they were, as in the second pass:
 
 =======================  ============  ======  ===============
 chains                   clock         flops   output inverted
@@ -405,25 +409,25 @@ chains                   clock         flops   output inverted
 15                       ``ring_clk``  113     yes
 =======================  ============  ======  ===============
 
-All 16 chains shift a pattern through in a gate-level simulation of that netlist
-(``make gatelevel-scan``).
+All 16 chains shift a pattern through in a gate-level simulation of the release run's final
+netlist (``make gatelevel-scan``).
 
 Power
 -----
 
-The power check of the whole sign-off run gives 95.9 mW at TT in the functional mode, averaged
+The power check of the release run's whole sign-off gives 95.8 mW at TT in the functional mode, averaged
 over the 519.9 us of the testbench's workload run, which carries a full slot of 48 users. The
 activity comes from a simulation without cell delays, so glitches are left out.
 
 =================================================================  ========
 part                                                               mW
 =================================================================  ========
-clock network                                                      5.3
-sequential cells                                                   4.1
+clock network                                                      5.2
+sequential cells                                                   4.2
 combinational cells                                                5.5
 macros, as their Liberty models give it                            55.0
 macros, the figures for the analysis (2.5 a bank, 3 for each RAM)  26.0
-total                                                              95.9
+total                                                              95.8
 =================================================================  ========
 
 The macros have typical-only models, and their power is only what those models and the added
@@ -432,17 +436,21 @@ figures state, so the total is an estimate. Leakage is 1.4 mW of the total.
 Views and what was not checked
 ------------------------------
 
-The flow writes the GDS (``make gds``), the final DEF and the final netlist, and the constraints
-for both modes are in ``constraints/``. It does not write a LEF abstract, a Liberty model or a
-SPEF of the block yet.
+``make handoff`` writes every view that integration receives from the release database: the
+GDS with fill, the LEF abstract, Liberty timing views at SS, TT and FF, the netlist with and
+without its physical cells, the SPEF at each corner and the SDC of each mode, and ``make
+handoff-check`` reads each one back (Kootenay-SRS hand-off views). The Liberty views are nominal:
+they lack the 5% derate of the block's own timing, so integration times the block flat from the
+netlist, SPEF and SDC, or adds the margins that the hand-off description gives.
 
-These were not checked in the second pass:
+These were not checked in the release run:
 
 * The DRC deck ran on 85 of the die's 425 windows, drawn by the sign-off tool, and found nothing
-  in them. The other 340 windows were not checked, and 44,073 markers in 17 rules that stock
+  in them. The other 340 windows were not checked, and 47,588 markers in 18 rules that stock
   blocks also break were not judged.
-* The kit has no antenna rules, so the sign-off's antenna check had nothing to judge, and the
-  route stage's own antenna repair and ``check_antennas`` did not run in this pass.
+* The kit has no antenna rules, so the sign-off's antenna check had nothing to judge. The route
+  stage's own ``check_antennas`` ran to its end and reported 0 net and 0 pin violations, which
+  without antenna rules in the kit says little, and the platform has no diode cell for repair.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no devices, and it took both macros as their LEF pins, in DRC as well.
 * The SRAM macros have only typical views. At SS and FF their timing is the typical view with a
