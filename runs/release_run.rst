@@ -8,7 +8,10 @@ fill, GDS, the whole ``signoff run`` and our own layout and gate-level checks. T
 8229962 (the sixth pass: the tree stage splits every flop leaf wider than 60 um), the RTL is frozen
 at 0fb48f3, and ``signoff/pending`` is empty. ``ECO_CELLS`` kept its default, so the ECO stage was
 free to add cells; its swaps left no miss, so it added none. ``signoff run
-signoff/kootenay_srs.toml --release`` then ran on the same checkout and build, and passed.
+signoff/kootenay_srs.toml --release`` then ran on the same checkout and build, and passed. It
+passed again, with the same figures, on a checkout of 959350f (tagged ``v1.0``) with the same
+build: that commit adds only documents, run records and the worst-path script to cababb2, and
+every stage's stamp still matched the content of its inputs.
 
 Stages
 ------
@@ -29,6 +32,7 @@ fill, final database, GDS               19:43:43    under 1 min
 whole ``signoff run`` (``-j 12``)       20:02:34    18 min 57 s
 own layout and gate-level checks        20:12:15    9 min 41 s
 ``signoff run --release`` (``-j 12``)   20:44:02    about 19 min 30 s
+the same on 959350f                     21:21:30    about 19 min
 ======================================  ==========  =================================
 
 ``make signoff`` took 2 h 19 min from an empty build folder to its last check.
