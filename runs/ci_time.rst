@@ -201,3 +201,11 @@ Open
 - The early sign-off on 4 cores ends about as late as the func gate. With the
   function sign-off's cores, which are idle by then, it could run its six
   timing sessions at once.
+
+Release 1.0
+-----------
+
+``.ci/run`` with an empty HOME on a clean clone of 511a0ba, on an idle machine, passed all eight
+steps in 399 s: lock, schedule, vectors and four-state in 13 s, the flow to placement in 313 s,
+the function sign-off in 318 s, then the early sign-off (78 s) and the placement gates (86 s).
+The CI run that landed cababb2 took 476 s.

@@ -151,7 +151,8 @@ the 15 cores, against 45 minutes at a load of 14 when every step ran one after a
 (cca8fef). Since dc56b76 CI's placement skips `repair_design` too, which none of its gates
 needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed all eight steps in
 966 s (16.1 minutes), under the aim of 20 (runs/ci_time.rst); the CI run that landed cababb2 took
-476 s. Other targets:
+476 s, and `.ci/run` with an empty HOME on a clean clone of 511a0ba passed all eight steps in
+399 s (6.7 minutes). Other targets:
 
 | target | what it does |
 |---|---|
