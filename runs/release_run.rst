@@ -10,7 +10,8 @@ at 0fb48f3, and ``signoff/pending`` is empty. ``ECO_CELLS`` kept its default, so
 free to add cells; its swaps left no miss, so it added none. ``signoff run
 signoff/kootenay_srs.toml --release`` then ran on the same checkout and build, and passed. It
 passed again, with the same figures, on a checkout of 959350f (tagged ``v1.0``) with the same
-build: that commit adds only documents, run records and the worst-path script to cababb2, and
+build: that commit adds only documents, run records and the worst-path script with its two test cases
+to cababb2, and
 every stage's stamp still matched the content of its inputs.
 
 Stages

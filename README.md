@@ -103,8 +103,8 @@ each mode from the final database; the specification, interface, integration not
 description; and the run records in `runs/`.
 
 Signed-off figures: release run 1.0, `make signoff` on a clean checkout of cababb2 (flow of
-8229962), with `signoff run --release` passing on that build. The commit tagged `v1.0` adds only
-run records, documents and the worst-path listing script to cababb2, so no flow stage's inputs
+8229962), with `signoff run --release` passing on that build. The commit tagged `v1.0` adds only run records, documents and the worst-path listing script with its two test
+cases to cababb2, so no flow stage's inputs
 differ (the stages are stamped by content), and `signoff run --release` passed again on a
 checkout of the tagged commit with the same build. The layout repeats exactly at a pinned thread
 count: an earlier clean run of adaf1e8, on another machine, gave the same violation count at every
