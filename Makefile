@@ -188,6 +188,116 @@ ci-gate-floorplan: $(STAGES)/place.odb
 clean-flow:
 	rm -rf $(STAGES) $(ORFS_WORK)
 
+# Release 1.1: the dead-zone change as a functional ECO on the 1.0 database
+# The 1.0 sources stay as they are. The change is a patch that is applied to
+# a copy under build/eco/tree, whose design.json names the copied files.
+ECO := build/eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCH := eco/dead_zone.patch
+ECO_STAGES := $(ECO)/flow
+ECO_ORFS_WORK := $(CURDIR)/$(ECO)/orfs
+ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/kootenay_srs/base
+ECO_COPIED_FILES = $(shell find rtl model models tb -type f | sort)
+
+.PHONY: eco-tree eco-synth
+
+$(ECO)/tree.stamp: FORCE
+	$(call content_stamp,$(ECO_PATCH) eco/tree_design.py design.json $(ECO_COPIED_FILES))
+
+$(ECO_TREE)/design.json: $(ECO)/tree.stamp
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl model models tb $(ECO_TREE)/
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
+	python3 eco/tree_design.py design.json $(ECO_TREE) > $@.new
+	mv $@.new $@
+
+eco-tree: $(ECO_TREE)/design.json
+
+# Synthesis of the patched RTL, with the 1.0 settings: the reference of the
+# equivalence check
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_TREE)/design.json"))["files"]))')
+
+$(ECO_STAGES)/synth.stamp: $(ECO_TREE)/design.json FORCE
+	$(call content_stamp,$(ECO_TREE)/design.json $(ECO_RTL_FILES) flow/config.mk,$(DONT_USE_CELLS))
+
+$(ECO_STAGES)/1_synth.v: $(ECO_STAGES)/synth.stamp
+	rm -rf $(ECO_ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
+	  'VERILOG_FILES=$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))' \
+	  'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(ECO_ORFS_RESULTS)/1_2_yosys.v
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ECO_ORFS_WORK)/reports/asap7/kootenay_srs/base/synth_stat.txt $(ECO_STAGES)/synth_stat.txt
+
+eco-synth: $(ECO_STAGES)/1_synth.v
+
+# The 1.0 base is the timing-ECO database, before fill. Its placement and
+# wiring must equal the committed digest of the released base, or the build
+# stops here.
+$(ECO_STAGES)/base.stamp: $(STAGES)/eco.odb FORCE
+	$(call content_stamp,$< eco/base.digest eco/base_digest.py eco/base_digest.tcl)
+
+$(ECO_STAGES)/base.check: $(ECO_STAGES)/base.stamp
+	DIGEST_DB=$(STAGES)/eco.odb DIGEST_DEF=$(ECO_STAGES)/base.def $(OPENROAD) -threads 1 -no_init -exit \
+	  -log $(ECO_STAGES)/base_digest.log eco/base_digest.tcl
+	python3 eco/base_digest.py $(ECO_STAGES)/base.def --check eco/base.digest > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	rm -f $(ECO_STAGES)/base.def
+	mv $@.new $@
+
+# The change on the base, routed incrementally
+$(ECO_STAGES)/functional.stamp: $(ECO_STAGES)/base.check FORCE
+	$(call content_stamp,$< eco/dead_zone.tcl eco/route.tcl)
+
+$(ECO_STAGES)/route.odb: $(ECO_STAGES)/functional.stamp
+	ECO_OUT=$(ECO_STAGES) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(ECO_STAGES)/dead_zone.log eco/dead_zone.tcl
+
+# The 1.0 timing ECO, fill and GDS run unchanged on the ECO's database, in a
+# work folder whose build/flow is the ECO's own.
+ECO_WORK := $(ECO)/work
+
+$(ECO_WORK)/build/flow:
+	mkdir -p $(ECO_WORK)/build
+	ln -sfn $(CURDIR)/flow $(ECO_WORK)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO_WORK)/constraints
+	ln -sfn $(CURDIR)/$(ECO_STAGES) $@
+
+$(ECO_STAGES)/eco.stamp: $(ECO_STAGES)/route.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS))
+
+$(ECO_STAGES)/eco.odb: $(ECO_STAGES)/eco.stamp | $(ECO_WORK)/build/flow
+	cd $(ECO_WORK) && ECO_CELLS=$(ECO_CELLS) OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit \
+	  -log build/flow/eco.log flow/eco.tcl
+
+$(ECO_STAGES)/final.stamp: $(ECO_STAGES)/eco.odb FORCE
+	$(call content_stamp,$< flow/final.tcl)
+
+$(ECO_STAGES)/final.odb: $(ECO_STAGES)/final.stamp | $(ECO_WORK)/build/flow
+	cd $(ECO_WORK) && $(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log build/flow/final.log flow/final.tcl
+
+$(ECO_STAGES)/final.gds: $(ECO_STAGES)/final.odb
+	mkdir -p $(ECO_ORFS_RESULTS) $(subst /results/,/logs/,$(ECO_ORFS_RESULTS)) $(subst /results/,/reports/,$(ECO_ORFS_RESULTS))
+	cp $(ECO_STAGES)/final.def $(ECO_ORFS_RESULTS)/6_final.def
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
+	  'ASAP7_USE_VT=LVT RVT SLVT' do-gds
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
+
+.PHONY: eco-base eco-route eco-timing eco-final eco-gds eco-route-proof eco-signoff
+eco-base: $(ECO_STAGES)/base.check
+eco-route: $(ECO_STAGES)/route.odb
+eco-timing: $(ECO_STAGES)/eco.odb
+eco-final: $(ECO_STAGES)/final.odb
+eco-gds: $(ECO_STAGES)/final.gds
+
+# The incremental route proven on the 1.0 base alone: the data nets of the
+# registers that the change rewires lose their wires and are routed again.
+eco-route-proof: $(ECO_STAGES)/base.check
+	mkdir -p $(ECO)/proof
+	ECO_OUT=$(ECO)/proof $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(ECO)/proof/proof.log eco/route_proof.tcl
+
+# The whole sign-off of release 1.1 and our own checks on its database
+eco-signoff: $(ECO_STAGES)/final.gds $(ECO_STAGES)/1_synth.v
+	checks/signoff.sh eco
+
 # Verification and sign-off
 .PHONY: model-check vectors fourstate bench early signoff-function ci signoff
 
@@ -213,9 +323,10 @@ early: $(STAGES)/place.odb
 ci:
 	checks/ci.sh
 
-# The whole sign-off of the routed design, from a clean checkout through GDS
+# The whole sign-off of the routed design, from a clean checkout through GDS:
+# release 1.0, then the release 1.1 ECO on its database
 signoff: $(STAGES)/final.gds
-	checks/signoff.sh
+	checks/signoff.sh; base=$$?; $(MAKE) eco-signoff; eco=$$?; exit $$((base || eco))
 
 # Gate-level checks on a netlist, the final one unless GATE_NETLIST names
 # another. They never start a flow stage, and fail if the netlist is missing.

@@ -8,14 +8,16 @@ rm -f build/ci/*.result build/ci/*.log
 
 # Cores
 # Three groups run side by side on the machine's 15 cores. The function
-# sign-off keeps 8 from start to end and the flow gets 7. The short checks
-# share the flow's cores while synthesis runs on one. After placement the
-# three gates take one core each and the early sign-off the other 4.
+# sign-offs of release 1.0 and of the release 1.1 patch keep 8 from start to
+# end, one after the other, and the flow gets 7. The short checks share the
+# flow's cores while synthesis runs on one. After placement the three gates
+# take one core each and the early sign-off the other 4.
 function_cores=8
 flow_cores=7
 early_cores=4
 
-steps=(lock schedule vectors fourstate signoff_function flow_to_placement placement_gates signoff_early)
+steps=(lock schedule vectors fourstate eco_config signoff_function eco_tree signoff_function_eco flow_to_placement
+  placement_gates signoff_early)
 
 step() {
   local name="$1"
@@ -35,11 +37,20 @@ step() {
   step schedule python3 model/check_schedule.py
   step vectors python3 model/gen_cases.py --check
   step fourstate checks/fourstate.sh
+  step eco_config python3 eco/signoff_config.py --check
 ) &
 
-# Function sign-off
-step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage \
-  -j "$function_cores" --out build/ci/signoff_function &
+# Function sign-offs, 1.0 and then the patched copy of 1.1
+(
+  step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage \
+    -j "$function_cores" --out build/ci/signoff_function
+  if step eco_tree make eco-tree; then
+    step signoff_function_eco signoff run signoff/kootenay_srs_eco.toml --only lock,design,bench,mutants,coverage \
+      -j "$function_cores" --out build/ci/signoff_function_eco
+  else
+    echo "FAIL signoff_function_eco (not run, eco_tree failed)" | tee build/ci/signoff_function_eco.result
+  fi
+) &
 
 # Flow to placement, then its gates beside the early sign-off
 (

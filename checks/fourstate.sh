@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 netlist="${1:-}"
 if [ -z "$netlist" ]; then
-  files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${FOURSTATE_DESIGN:-design.json}")
 
   # A patch is applied to a copy of the RTL, to see the check fail on a bad input
   if [ -n "${FOURSTATE_PATCH:-}" ]; then

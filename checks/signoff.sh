@@ -1,13 +1,38 @@
 #!/usr/bin/env bash
-# Whole sign-off of the routed design: the sign-off command, then our own layout and gate-level checks
+# Whole sign-off of the routed design, the sign-off command, then our own layout and gate-level
+# checks: release 1.0, or with the argument eco the release 1.1 ECO on its own database
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 passed=0
 failed=0
 
+release="${1:-base}"
+case "$release" in
+  base)
+    config=signoff/kootenay_srs.toml
+    name=kootenay_srs
+    prefix=""
+    stages=build/flow
+    design=design.json
+    rtl=rtl
+    ;;
+  eco)
+    config=signoff/kootenay_srs_eco.toml
+    name=kootenay_srs_eco
+    prefix=eco_
+    stages=build/eco/flow
+    design=build/eco/tree/design.json
+    rtl=build/eco/tree/rtl
+    ;;
+  *)
+    echo "unknown release $release"
+    exit 2
+    ;;
+esac
+
 step() {
-  local name="$1"
+  local name="$prefix$1"
   shift
   local start=$SECONDS
   if "$@" > "build/signoff/$name.log" 2>&1; then
@@ -20,12 +45,12 @@ step() {
   tail -n 3 "build/signoff/$name.log"
 }
 
-step signoff signoff run signoff/kootenay_srs.toml -j "${SIGNOFF_JOBS:-8}" --out build/signoff/kootenay_srs
-step layout make check-layout
-step scan_shift make gatelevel-scan
-step fourstate_rtl make fourstate
-step fourstate_netlist make gatelevel-fourstate
-step bank_latency make gatelevel-latency
+step signoff signoff run "$config" -j "${SIGNOFF_JOBS:-8}" --out "build/signoff/$name"
+step layout env CHECK_DB="$stages/final.odb" make check-layout STAGES="$stages"
+step scan_shift make gatelevel-scan GATE_NETLIST="$stages/final.v"
+step fourstate_rtl env FOURSTATE_DESIGN="$design" make fourstate
+step fourstate_netlist make gatelevel-fourstate GATE_NETLIST="$stages/final.v"
+step bank_latency env LATENCY_RTL="$rtl" make gatelevel-latency GATE_NETLIST="$stages/final.v"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
