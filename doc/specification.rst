@@ -481,9 +481,9 @@ scan insertion plus the macros fill 46% of the core at global placement. Data fl
 east. The sequence RAM stands in the north-west corner with its pins facing east, the UE RAM in the
 north-east corner with its pins facing west, and the eight banks in a cluster in the middle: four
 columns of two, columns 1 and 3 mirrored, columns 1 and 2 facing pin channel A (banks 0 to 3) and
-columns 3 and 4 facing channel B (banks 4 to 7). The crossbars, butterflies and twiddle tables sit
-in bands north and south of the cluster. Signals route on M1 to M7, and M8 and M9 carry power
-only.
+columns 3 and 4 facing channel B (banks 4 to 7). No unit is fenced, so the placer decides where
+each one lies, and Release layout below gives where it put them. Signal wires route on M2 to M7,
+M1 carries only pin access, and M8 and M9 carry power only.
 
 The trial outline was derived from the first synthesis of the full RTL:
 
@@ -504,6 +504,61 @@ the core edges and their pins fall on M4 tracks. That gives a core of 245.16 x 1
 each pin channel of the bank cluster is 20 um wide. The first estimate of 52,000 cells would
 have given a core of about 190 x 127 um, and Size gives the reasons for the larger design. The
 first full pass was laid out on this outline.
+
+Release layout
+~~~~~~~~~~~~~~
+
+The figures below come from the final database of the release run of release 1.0. That run
+uses the frozen outline (see RTL freeze), a die of 246.24 x 164.16 um with its origin at the
+south-west corner and a core from (2.16, 2.16) to (244.08, 162.00) um. The macros stand at:
+
+=================================  ==================  ==================
+macro                              x, um               y, um
+=================================  ==================  ==================
+sequence RAM                       2.16 to 18.88       78.00 to 162.00
+UE RAM                             227.36 to 244.08    78.00 to 162.00
+bank column 1 (banks 0 and 1)      86.40 to 94.76      48.48 to 115.68
+bank column 2 (banks 2 and 3)      114.75 to 123.11    48.48 to 115.68
+bank column 3 (banks 4 and 5)      123.12 to 131.48    48.48 to 115.68
+bank column 4 (banks 6 and 7)      151.47 to 159.83    48.48 to 115.68
+=================================  ==================  ==================
+
+Both RAMs stand flush with the core's north edge and reach down to about the middle of the die. In
+each bank column the even bank takes the lower half (48.48 to 82.08 um) and the odd bank the upper
+half. Columns 2 and 3 abut, so the cluster is centred on the core with channel A from 94.76 to
+114.75 um and channel B from 131.48 to 151.47 um, and every bank's pins face its channel.
+
+Each unit's region below is the span in x and in y that holds the middle 90% of its cell area,
+with the centre of that area. Tie cells are not counted.
+
+=================  ========  ==========  ============  ============  ============
+unit               cells     area, um2   x, um         y, um         centre, um
+=================  ========  ==========  ============  ============  ============
+``u_engine``       33,308    4,348       19 to 173     7 to 84       (90, 39)
+``u_window``       23,235    3,086       163 to 232    26 to 120     (196, 70)
+``u_estimator``    9,842     1,462       138 to 217    106 to 156    (172, 135)
+``u_regs``         9,712     1,768       43 to 136     122 to 155    (88, 139)
+``u_ingest``       5,696     785         26 to 78      79 to 114     (53, 95)
+``u_banks``        4,671     601         89 to 149     42 to 102     (123, 66)
+``u_ue_port``      763       114         130 to 224    120 to 146    (191, 129)
+``u_ring_node``    758       104         29 to 46      122 to 135    (37, 128)
+=================  ========  ==========  ============  ============  ============
+
+The engine lies south and west of the cluster. It takes the whole south of the core from the west
+edge to about x = 200 um, and north of that it fills the west side of the cluster up to about
+y = 80 um, below the ingest. Butterflies 1 to 3 lie in the south band, with their twiddle tables
+near the south edge of the core. Butterfly 0 lies west of the cluster (x 5 to 77 um, y 50 to
+77 um), and its twiddle table sits beside the ingest, west of bank column 1. The read crossbar lies
+at the south mouth of channel A (x 85 to 122 um, y 33 to 42 um). The write crossbar sits in the
+channels, about two thirds of it in channel A, and both address generators sit in channel A.
+
+The window fills the east of the core between the cluster and the east edge, from below the UE RAM
+down to about y = 20 um, with its tap pipeline in the southern part. North of the cluster the
+register block takes the west part, from the ring node to about x = 136 um, and the estimator the
+east part up to the UE RAM. The UE RAM port's few cells are spread through the estimator's region
+toward the UE RAM. The ingest lies west of the cluster, between the sequence RAM and bank column 1,
+and the ring node sits north of the ingest beside the sequence RAM. Nearly two thirds of the bank
+logic sits in the two channels, and most of the rest along the cluster's south side.
 
 RTL freeze
 ----------

@@ -27,8 +27,23 @@ foreach inst [$block getInsts] {
     gui::highlight_inst [$inst getName] [dict get $colours $unit]
   }
 }
-save_image -resolution 0.35 -area $area runs/${stage}_layout.png
+
+# Legend in a strip east of the die
+# We copy the swatch colours from the GUI's fixed list for highlight groups
+# 0 to 7, since it cannot report a group's colour.
+set swatches {green yellow cyan magenta red dark_green dark_magenta blue}
+gui::set_display_controls "Misc/Labels" visible true
+set x [expr {[lindex $area 2] + 6}]
+set y [expr {[lindex $area 3] - 8}]
+dict for {unit group} $colours {
+  add_label -position [list $x $y] -anchor "left center" -color [lindex $swatches $group] -size 11 "\u2588\u2588"
+  add_label -position [list [expr {$x + 11}] $y] -anchor "left center" -color white -size 11 $unit
+  set y [expr {$y - 9}]
+}
+set legend_area [lreplace $area 2 2 [expr {[lindex $area 2] + 60}]]
+save_image -resolution 0.35 -area $legend_area runs/${stage}_layout.png
 gui::clear_highlights -1
+gui::clear_labels
 
 # Clock tree: buffers, gates and their nets
 gui::set_display_controls "Layers/*" visible false

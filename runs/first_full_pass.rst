@@ -72,10 +72,11 @@ repair closed them.
 
 .. image:: grt_layout.png
 
-The picture shows the cells after global route by unit: engine green, window cyan, registers red,
-estimator yellow, ingest magenta, UE port blue, with the corner RAMs and the bank cluster outlined.
-``grt_clock.png`` marks the tree's buffers (green) and the clock gates (yellow); the window's tap
-gates crowd together north-west of the cluster.
+The picture shows the cells after global route by unit: engine green, window yellow, registers
+cyan, estimator red, ingest magenta, UE port dark magenta and ring node blue. The banks and their
+logic are dark green, and the corner RAMs are outlined. ``grt_clock.png`` marks the tree's buffers
+(green) and the clock gates (yellow). The gates that crowd together north-west of the cluster stand
+among the register block's cells.
 
 Global route used 19% of the routing resource, with no overflow on any layer (M2 40%, M3 29%,
 M4 18%, M5 5%, M6 11%, M7 0.4%).

@@ -118,8 +118,9 @@ flow's own merge from the final DEF.
 
 .. image:: pass2_final_layout.png
 
-The picture shows the final placement by unit: engine green, window cyan, registers red,
-estimator yellow, ingest magenta, UE port blue, with the corner RAMs and the bank cluster outlined.
+The picture shows the final placement by unit: engine green, window yellow, registers cyan,
+estimator red, ingest magenta, UE port dark magenta and ring node blue. The banks and their logic
+are dark green, and the corner RAMs are outlined.
 
 Clock tree on extracted wires
 -----------------------------

@@ -92,6 +92,12 @@ Every figure above, the violation count of every route iteration, and the layout
 pictures (byte for byte) equal those of the earlier release run of adaf1e8 on another machine of
 the same kind (below): at a pinned thread count the flow repeats exactly.
 
+The layout picture kept in ``runs/`` (``release_final_layout.png``) was drawn again from this run's
+final database after a legend was added to ``flow/images_final.tcl``. The legend names each unit
+beside its colour, in a strip east of the die: engine green, window yellow, registers cyan, ingest
+magenta, estimator red, banks dark green, UE port dark magenta and ring node blue. Over the die the
+picture matches the run's own pixel for pixel, and the clock picture is the run's, byte for byte.
+
 Sign-off
 --------
 

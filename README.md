@@ -9,7 +9,7 @@ them into 6-bit timing-advance commands and 16-bit frequency-offset reports. The
 1,105.92 MHz on ASAP7 with two 256x128 SRAMs and eight 128x64 register files, and is configured
 over a byte-wide register ring on its own 100 MHz clock.
 
-![release run, final layout by unit: engine green, window cyan, registers red, estimator yellow, ingest magenta, UE port blue](runs/release_final_layout.png)
+![release run, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/release_final_layout.png)
 
 The block is **signed off as release 1.0**. The release run (runs/release_run.rst) was one `make
 signoff` on a clean checkout of commit cababb2 with an empty build folder (RTL frozen at 0fb48f3,
