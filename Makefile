@@ -190,14 +190,15 @@ clean-flow:
 
 # Release 1.1: the dead-zone change as a functional ECO on the 1.0 database
 # The 1.0 sources stay as they are. The change is a patch that is applied to
-# a copy under build/eco/tree, whose design.json names the copied files.
+# a copy under build/eco/tree, whose design.json names the copied files. The
+# copy's testbench reads the copy's vectors.
 ECO := build/eco
 ECO_TREE := $(ECO)/tree
 ECO_PATCH := eco/dead_zone.patch
 ECO_STAGES := $(ECO)/flow
 ECO_ORFS_WORK := $(CURDIR)/$(ECO)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/kootenay_srs/base
-ECO_COPIED_FILES = $(shell find rtl model models tb -type f | sort)
+ECO_COPIED_FILES = $(shell find rtl model models tb tests/cases -type f | sort)
 
 .PHONY: eco-tree eco-synth
 
@@ -206,8 +207,9 @@ $(ECO)/tree.stamp: FORCE
 
 $(ECO_TREE)/design.json: $(ECO)/tree.stamp
 	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/tests
 	cp -r rtl model models tb $(ECO_TREE)/
+	cp -r tests/cases $(ECO_TREE)/tests/
 	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
 	python3 eco/tree_design.py design.json $(ECO_TREE) > $@.new
 	mv $@.new $@
@@ -294,6 +296,14 @@ eco-route-proof: $(ECO_STAGES)/base.check
 	mkdir -p $(ECO)/proof
 	ECO_OUT=$(ECO)/proof $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(ECO)/proof/proof.log eco/route_proof.tcl
 
+# Hand-off views of release 1.1, from its final database and sign-off run
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff:
+	$(MAKE) handoff STAGES=$(ECO_STAGES) HANDOFF=$(ECO)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_eco
+
+eco-handoff-check:
+	$(MAKE) handoff-check STAGES=$(ECO_STAGES) HANDOFF_CHECK=$(ECO)/handoff
+
 # The whole sign-off of release 1.1 and our own checks on its database
 eco-signoff: $(ECO_STAGES)/final.gds $(ECO_STAGES)/1_synth.v
 	checks/signoff.sh eco
@@ -357,14 +367,16 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kootenay_srs,.gds .lef .v _physical.v \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_SESSION = HANDOFF=$(HANDOFF) $(OPENROAD) -threads 1 -no_init -exit
+HANDOFF_SIGNOFF ?= build/signoff/kootenay_srs
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STAGES=$(STAGES) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+HANDOFF_SESSION = $(HANDOFF_ENV) $(OPENROAD) -threads 1 -no_init -exit
 .PHONY: handoff handoff-inputs handoff-check
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 handoff-inputs:
-	python3 flow/handoff_inputs.py
+	$(HANDOFF_ENV) python3 flow/handoff_inputs.py
 	@mkdir -p $(HANDOFF)/logs
 
 # The flow's KLayout merge already streams the final DEF with the platform's
@@ -376,7 +388,7 @@ $(HANDOFF)/kootenay_srs.v: handoff-inputs
 	cp $(STAGES)/final.v $@
 
 $(HANDOFF)/kootenay_srs_%.spef: handoff-inputs
-	cp build/signoff/kootenay_srs/parasitics/$*.spef $@
+	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@
 
 $(HANDOFF)/kootenay_srs.lef $(HANDOFF)/kootenay_srs_physical.v &: handoff-inputs
 	$(HANDOFF_SESSION) -log $(HANDOFF)/logs/abstract.log flow/handoff_abstract.tcl
@@ -392,4 +404,4 @@ $(HANDOFF)/kootenay_srs_%.sdc: handoff-inputs
 # of views.
 HANDOFF_CHECK ?= $(HANDOFF)
 handoff-check:
-	checks/handoff/readback.sh $(HANDOFF_CHECK)
+	HANDOFF_STAGES=$(STAGES) checks/handoff/readback.sh $(HANDOFF_CHECK)

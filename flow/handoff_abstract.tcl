@@ -1,7 +1,7 @@
 # Abstract and physical netlist of the final database
 
 set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/handoff"}]
-read_db build/flow/final.odb
+read_db [expr {[info exists ::env(HANDOFF_STAGES)] ? $::env(HANDOFF_STAGES) : "build/flow"}]/final.odb
 
 # Every layer that the block draws on is obstructed over the whole outline,
 # M8 and M9 included. Their straps carry the supplies, and the chip reaches

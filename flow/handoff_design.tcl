@@ -3,7 +3,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/handoff"}]
-set extraction build/signoff/kootenay_srs/parasitics
+set stages [expr {[info exists ::env(HANDOFF_STAGES)] ? $::env(HANDOFF_STAGES) : "build/flow"}]
+set extraction [expr {[info exists ::env(HANDOFF_SIGNOFF)] ? $::env(HANDOFF_SIGNOFF) : "build/signoff/kootenay_srs"}]/parasitics
 
 # One corner's libraries, into a named corner when several are loaded
 proc read_corner {tag {corner ""}} {
@@ -26,7 +27,7 @@ proc read_corner {tag {corner ""}} {
 # database) are made plain in the session, or those clock nets would go
 # without parasitics.
 proc read_final_database {} {
-  read_db build/flow/final.odb
+  read_db $::stages/final.odb
   set block [ord::get_db_block]
   set renamed 0
   foreach object [concat [$block getInsts] [$block getNets]] {

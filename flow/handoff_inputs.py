@@ -1,14 +1,15 @@
 """Inputs of the hand-off views, held to the files that the sign-off run judged."""
 import hashlib
 import json
+import os
 import sys
 from pathlib import Path
 
-SIGNOFF = Path("build/signoff/kootenay_srs")
-FLOW = Path("build/flow")
+SIGNOFF = Path(os.environ.get("HANDOFF_SIGNOFF", "build/signoff/kootenay_srs"))
+FLOW = Path(os.environ.get("HANDOFF_STAGES", "build/flow"))
 # Files whose content the sign-off run recorded; the views are written from
 # them and must be the ones it judged.
-JUDGED = ["build/flow/final.odb", "build/flow/final.gds", "constraints/func.sdc", "constraints/shift.sdc"]
+JUDGED = [str(FLOW / "final.odb"), str(FLOW / "final.gds"), "constraints/func.sdc", "constraints/shift.sdc"]
 
 
 def digest(path):

@@ -9,7 +9,7 @@ set listing [open $::env(HANDOFF_PORTS)]
 while {[gets $listing line] >= 0} { dict set ports [lindex $line 0] [string toupper [lindex $line 1]] }
 close $listing
 
-read_db build/flow/final.odb
+read_db [expr {[info exists ::env(HANDOFF_STAGES)] ? $::env(HANDOFF_STAGES) : "build/flow"}]/final.odb
 read_lef -library $views/kootenay_srs.lef
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster kootenay_srs]
