@@ -191,7 +191,8 @@ clean-flow:
 # Release 1.1: the dead-zone change as a functional ECO on the 1.0 database
 # The 1.0 sources stay as they are. The change is a patch that is applied to
 # a copy under build/eco/tree, whose design.json names the copied files. The
-# copy's testbench reads the copy's vectors.
+# copy's vectors are written by the copy's generator, and its testbench reads
+# them there.
 ECO := build/eco
 ECO_TREE := $(ECO)/tree
 ECO_PATCH := eco/dead_zone.patch
@@ -211,6 +212,7 @@ $(ECO_TREE)/design.json: $(ECO)/tree.stamp
 	cp -r rtl model models tb $(ECO_TREE)/
 	cp -r tests/cases $(ECO_TREE)/tests/
 	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
+	python3 $(ECO_TREE)/model/gen_cases.py > $(ECO)/tree_vectors.log
 	python3 eco/tree_design.py design.json $(ECO_TREE) > $@.new
 	mv $@.new $@
 

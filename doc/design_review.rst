@@ -123,6 +123,68 @@ Findings
        element until its last element is ingested; ``STATUS[1]`` shows when they are allowed.
      - Bench run ``ring_meetings``
 
+Release 1.1
+-----------
+
+The release 1.1 plan (the timing-advance dead zone as a functional ECO, see the specification's
+Release 1.1 section) had the same kind of review against the requirements and the released
+project, across ordinary operation, limits and mode changes, and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A dead zone on v (suppress c where abs(rhe(v, 13)) <= d, keep all of v in R) makes the
+       loop overshoot. A user steadily one step late with g_t = 2 and d = 3 gets TA 31 for 13
+       slots, then TA 35, then TA 27, every 16 slots; lowering d to 0 after 10 slots
+       (R = 20,480) gives a three-step command.
+     - high
+     - The decision is on the measured angle, abs(θs) < d*8192, and a held loop keeps R and
+       sends TA 31. Otherwise the 1.0 update.
+     - Reference model; bench run ``r1_gain`` with θs on both sides of each threshold for d = 1 to 3
+       and d = 0 equal to 1.0 in every other run. A copy of the RTL with the dead zone tested on v
+       fails ``r1_gain`` (testbench description, Dead zone)
+   * - E2
+     - No sign-off run exercised d other than 0: every ``CONTROL`` write kept bits [7:6] at 0 and
+       coverage was reached at d = 0, so E1 would have passed sign-off.
+     - high
+     - d in the model and in the bench's loop check, folded into an existing run, with a
+       ``CONTROL`` write during an estimator phase.
+     - Bench run ``r1_gain``, with a ``CONTROL`` write while the estimator waits in comb 3; mutants
+       and coverage of the ECO configuration, drawn over the patched RTL
+   * - E3
+     - No ECO detailed route had finished here, and the timing ECO script reads the route
+       database by a fixed path, so run as it was it would time the 1.0 database and drop the
+       change. The ``d`` nets from the register block to the estimator are long.
+     - high
+     - Buffers on the ``d`` nets in the ECO script; the timing ECO stage run on the ECO's database
+       in a work folder of its own; the route proven on the 1.0 database first; a stated fallback
+       (remove every signal wire, keep the guides, route in full).
+     - Route proof and ECO run records (each route iteration), whole sign-off of the ECO
+       configuration
+   * - E4
+     - The frozen start would have been the filled database, where new cells can only take sites
+       that fillers and decaps hold, and the frozen placement item allows no start cell to move
+       or go.
+     - medium
+     - The start is the 1.0 database after its timing ECO and before fill.
+     - The frozen check of the ECO's sign-off
+   * - E5
+     - The 1.0 base was to be rebuilt from history, unnamed and unchecked: a clone holds no tag, a
+       shallow checkout has no history, and nothing showed that the rebuilt base equals the
+       signed-off one.
+     - medium
+     - The 1.0 sources stay as they are and the change is a patch applied to a copy; a committed
+       digest of the base's placement and wiring stops the ECO build on a difference; the release
+       commits are named by hash.
+     - ``make signoff`` on a clean clone of release 1.1
+
 Budgets rechecked
 -----------------
 

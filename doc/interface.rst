@@ -121,7 +121,8 @@ address              kind  reset        contents
 ===================  ====  ===========  =============================================================
 0x0000 ``ID``        RO    0x4B535253   block identifier
 0x0001 ``CONTROL``   RW    0x00000028   [0] enable, [3:2] timing gain shift g_t, [5:4] frequency
-                                        gain shift g_f
+                                        gain shift g_f, [7:6] timing dead zone d, 0 to 3 steps
+                                        (from release 1.1)
 0x0002 ``SEQ_LEN``   RW    816          [10:0] sequence length L, 1 to 1,024
 0x0003 ``COMMIT``    WO                 any write requests a commit of the staging table
 0x0004 ``STATUS``    RO                 [0] commit pending, [1] sequence writes allowed, [2] UE RAM
@@ -141,9 +142,11 @@ address              kind  reset        contents
 read address into the address register to the edge that writes its last point into a bank, both
 included: 1,361 at 8 lanes.
 
-``CONTROL`` keeps bits [5:0], and other bits written are ignored. A read of ``COMMIT`` returns 0.
-A response to a write carries the written data, for NACK as well as ACK, and a NACKed read
-returns 0.
+``CONTROL`` keeps bits [7:0] and returns them on a read. Other bits written are ignored. Release
+1.0 kept bits [5:0]. From release 1.1 bits [7:6] hold the dead zone of the timing loop, with reset
+value 0, which behaves as release 1.0 (Kootenay-SRS specification, Loops). A read of ``COMMIT``
+returns 0. A response to a write carries the written data, for NACK as well as ACK, and a NACKed
+read returns 0.
 
 User entry:
 
@@ -197,6 +200,12 @@ staging write while a commit is pending    answered with NACK; the entry is unch
 commit request while one is pending        ACK, no further effect
 commit while a slot runs                   waits for the slot boundary and for the estimator to finish the
                                            previous slot's users; the next slot's first element waits too
+ring write of ``CONTROL`` during a         from release 1.1: the estimator reads g_t in the first cycle of
+comb's estimator phase                     a user's loop step and d and g_f in the second. A user whose
+                                           step starts after the write takes the new values and one whose
+                                           step has ended the old ones, so the reports of the comb change
+                                           over at one user. A write that lands between the two cycles
+                                           gives that user the old g_t with the new d and g_f
 ring request while the core is in reset    NACK, including a request already pending in the core
 or announcing its reset
 core reset during a pending write          NACK; whether the write took effect is not defined

@@ -290,6 +290,18 @@ The timing loop keeps a residual R in 1/256 tap. With the slope angle θs as a s
     R' = sat16(v - c*8192)
     TA = c + 31                                   (6 bits; 31 means no change)
 
+From release 1.1 the timing loop has a dead zone of d steps, with d from 0 to 3 in ``CONTROL``
+bits [7:6]. Where the measured angle is inside it, ``|θs| < d*8192``, the loop holds: c = 0,
+R' = R and TA = 31. Elsewhere it makes the step above. With d = 0 nothing is held and the loop
+is that of release 1.0. The test is made on θs and not on v. Held errors would otherwise be
+added into R slot after slot and leave later as a run of commands that overshoots.
+
+The CORDIC gives odd angles only, so θs never equals the threshold d*8192 itself. The power and
+the cosine of each tap's phasor are never negative, so the slope angle of a real window lies
+within a quarter turn of zero (θs within ±16,385). A dead zone of 3 therefore holds every user,
+and one of 2 holds every user but one whose energy sits almost wholly on the first tap of a
+128-tap window. Angles beyond a quarter turn reach the loop only from sums written over the ring.
+
 The frequency loop keeps a filtered angle F. With the offset angle θf and gain shift g_f
 (``CONTROL`` bits [5:4])::
 
@@ -603,3 +615,88 @@ passes of a slot take about 347,000 of the 553,000 cycles in 0.5 ms. At 4 lanes 
 7,976 cycles and the slot about 510,000. The window unit spends about 20 cycles on each user
 beyond its taps, for its read-modify-write of the UE word, so the workload slot of 48 users takes
 364,077 cycles in the testbench's workload run.
+
+Release 1.1
+-----------
+
+From release 1.1 the timing loop has a dead zone (see Loops). The change is made as a functional
+ECO on the signed-off 1.0 layout, as the statement of work asks for (Verification and sign-off).
+The 1.0 RTL, constraints and flow scripts are left as they are, so make still rebuilds the 1.0
+database from them. The RTL, model and testbench change is one patch (``eco/dead_zone.patch``)
+that ``make eco-tree`` applies to a copy under ``build/eco/tree``. That copy is synthesized with
+the 1.0 settings (``make eco-synth``), and its netlist is the reference of the equivalence check.
+
+Base
+~~~~
+
+The ECO starts from the 1.0 database after its timing ECO and before fill
+(``build/flow/eco.odb``). Fillers and decaps are placed after the change, so the sites that new
+cells take are not counted as moved cells. ``eco/base.digest`` holds SHA-256 digests of that
+database's placement (the DEF components) and wiring (regular and special nets) as it was
+released. ``make eco-base`` recomputes both from the rebuilt base, and the ECO build stops on any
+difference.
+
+Change
+~~~~~~
+
+``eco/dead_zone.tcl`` finds every object by a query on the base and checks the structure that it
+relies on, so a different base stops the script instead of patching the wrong gate.
+
+=======================  =====  ==========================================================
+part                     cells  how it is made
+=======================  =====  ==========================================================
+``CONTROL`` bits [7:6]   6      two scan flops beside bit 4, on bit 4's clock leaf and scan
+                                enable, each with a NAND2 and an OA211 that copy bit 4's
+                                keep-or-write gate on the same write strobe and reset
+read-back                2      one OA21 a bit, which ANDs "address nibble is 1 and bit set"
+                                into the gate where the bit's register value meets the
+                                register select, as bit 4's read term does
+residual bits [15:14]    6      1.0 synthesis merged residual bits [15:13], which were all
+                                the rounded step's sign. A held residual keeps all 16 bits,
+                                so bits 14 and 15 get flops beside bit 13, each with an
+                                inverter and a copy of bit 13's load gate, and the UE port's
+                                write-data gates of bits 110 and 111 move to them
+compare                  12     beside the slope-angle flops (see below)
+update select            2      hold in the update state (NOR2) and its complement (OR2)
+hold selects             38     a NAND2 and an OA21 on each residual bit, an OR2 on command
+                                bits [4:0] and an AND2 on bit 5, since TA 31 is 011111
+buffers                  7      five BUFx4 on the update select (37 loads, by place in groups
+                                of eight), one on each ``d`` net at its estimator end, where
+                                those loads are over 40 um from the flop
+=======================  =====  ==========================================================
+
+The compare works on the slope angle's inverted flop outputs. With u the angle's bits [14:13],
+inverted for a positive angle, |θs| < d*8192 holds exactly when u + d >= 4, except for a negative
+angle whose bits [12:0] are zero (an exact multiple of 8,192), which needs u + d >= 5. For
+example, θs = -8,191 with d = 1 has u = 3 and holds, while θs = -8,192 also has u = 3 but its
+magnitude is not below 8,192, so the loop makes its 1.0 update. Twelve cells do this: two XOR2
+for u, an OR2, a MAJ and three XOR2/XNOR2 for the sum's carry and low bits, three AND5 for the
+zero test of bits [12:0], a NOR3 and an AO21. We checked the gates against |θs| < d*8192 for
+every θs and d before they went into the script.
+
+New cells start at the middle of the 1.0 pins on their nets and are legalized with every 1.0 cell
+locked, so no 1.0 cell moves. The four new flops join the chains of their neighbours, ``CONTROL``
+bits 6 and 7 after bit 4 and residual bits 14 and 15 after bit 13, so two chains grow by two
+flops each. The chains' new lengths are those of the scan-shift check on the ECO's netlist.
+
+Goals
+~~~~~
+
+The plan above adds 73 cells. The sign-off configuration of release 1.1 allows 100, which leaves
+27 for the timing ECO stage, no moved cell, and 400 rerouted nets: the 69 nets of 1.0 whose pins
+change, the 142 new ones and room for the router's repairs around them.
+
+Route and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The ECO runs global route incrementally, and the detailed router then routes every net without a
+wire. The router works through the whole block in such a route (pin access and a pass over every
+region). The tree builder's non-default rules are taken off the clock nets first, since the router
+held their double spacing against the rails as violations that it could not repair, while the
+wires keep their shapes. Where the route does not converge, the
+fallback is to remove every signal wire, keep the guides and route in full, which the frozen
+items (placement, pins and outline) allow. The 1.0 timing ECO stage, fill and GDS then run
+unchanged on the ECO's database, in a work folder whose ``build/flow`` is ``build/eco/flow``.
+``signoff/kootenay_srs_eco.toml`` is the 1.0 configuration with the copy's design, the ECO's files,
+a ``[frozen]`` table and the goals above. ``eco/signoff_config.py`` writes it, and CI checks that
+it is current.

@@ -31,10 +31,80 @@ run                    case          what the run adds to streaming its case
 ``order_errors``,      their own     the case's slot, every report and counter, and the UE words
 ``fullscale``,                       at the end
 ``zeros``,
-``r1_gain``,
 ``r2_leak``,
 ``exact``
+``r1_gain``            r1_gain       as the cases above, and from release 1.1 a full slot whose
+                                     combs 1 to 3 check the timing loop's dead zone (see Dead zone)
 =====================  ============  ==============================================================
+
+Dead zone
+---------
+
+From release 1.1 the ``r1_gain`` run also checks the dead zone of the timing loop (Kootenay-SRS
+specification, Loops). Its case streams a full slot. Comb 0 carries the two users of release 1.0 at
+d = 0 and must give exactly their release 1.0 reports. Combs 1 to 3 carry zero elements, so every
+tap and window sum is zero, and their users have windows of one tap. During each of these combs,
+after its first window phase, the bench writes ``CONTROL`` and then the whole UE word of each of
+the comb's users over the ring. The slope sums of the word set θs exactly, its residual sets R, and
+the zero windows leave the sums as written until the estimator reads them. The case file
+``stream_writes.hex`` lists these writes with the number of reports before each. The generator
+checks that the reports and UE words stay the same when every such write lands as late as the last
+element of its comb, which the bench enforces.
+
+Comb 3 changes ``CONTROL`` in its estimator phase. The bench holds ``rpt_ready`` low from the last
+report of comb 2, so the FIFO is full after eight users of comb 3 and the estimator waits for room.
+With ``REPORTS`` at 22 and ``STATUS`` showing the estimator busy, the bench writes ``CONTROL``,
+reads ``REPORTS`` again to see that no user has moved on, and lets the reports flow. The first
+eight users of comb 3 must then report with the old value and the rest with the new one. A write
+that lands between the two cycles of one user's loop step (Kootenay-SRS interface, Meetings) cannot
+be aimed at from the ports, and the run does not cover it.
+
+The bench reads ``CONTROL`` back after each write, bits [7:6] included. Before the case it writes a
+dead zone of 3, resets the core and reads the reset value 0x28. Its loop check recomputes TA and R'
+of every report from the θs in the report, the ``CONTROL`` in force and the residual written
+before, holding the loop where the magnitude of θs is below d*8192, and compares them with the
+case's report and with the UE word read back. The model's reports are compared in the report sink
+as in every run.
+
+The cases below lie just inside and just outside each threshold on both sides. The CORDIC gives odd
+angles only, so 8,191 and 8,193 are the nearest angles to a threshold of 8,192. In every row the
+held and the stepped loop differ in TA or R'. In 15 rows, the held ones among them, v lies on the
+other side of the threshold from θs, so a dead zone tested on v would fail them. Combs 1 to 3 run
+at ``CONTROL`` 0x69, 0x91 and 0x35, and comb 3 at 0xCD after the write, which is of 0x3C0001CD so
+that the bits above [7:0] are seen to be dropped.
+
+====  ==  ===  =======  =======  ===  =======  =====
+comb  d   g_t  θs       R        TA   R'       loop
+====  ==  ===  =======  =======  ===  =======  =====
+1     1   2    8,191    8,000    31   8,000    held
+1     1   2    -8,191   -8,000   31   -8,000   held
+1     1   2    8,193    -6,000   31   -3,952   step
+1     1   2    -8,193   -7,000   30   -857     step
+1     1   2    8,193    6,200    32   56       step
+1     1   2    -8,193   3,000    31   951      step
+2     2   0    16,383   1        31   1        held
+2     2   0    -16,383  -3,000   31   -3,000   held
+2     2   0    16,385   -14,000  31   2,385    step
+2     2   0    -16,385  -2,000   29   -2,001   step
+2     2   0    16,385   9,000    34   809      step
+2     2   0    -16,385  15,000   31   -1,385   step
+3     0   1    0        8,000    32   -192     step
+3     0   1    1        4,097    32   -4,095   step
+3     0   1    -1       -4,097   30   4,094    step
+3     0   1    8,191    2,000    32   -2,097   step
+3     0   1    -16,383  0        30   0        step
+3     0   1    24,575   0        32   4,095    step
+3     0   1    -24,575  -4,000   29   96       step
+3     0   1    32,767   16,000   35   -385     step
+3     3   3    24,575   22,000   31   22,000   held
+3     3   3    -24,575  -23,000  31   -23,000  held
+3     3   3    24,577   -3,072   31   0        step
+3     3   3    -24,577  -9,000   30   -3,881   step
+3     3   3    24,577   30,000   35   304      step
+3     3   3    -24,577  500      31   -2,573   step
+3     3   3    32,767   -20,000  29   479      step
+3     3   3    -32,767  0        31   -4,096   step
+====  ==  ===  =======  =======  ===  =======  =====
 
 Checks in every run
 -------------------
@@ -116,9 +186,24 @@ all modules        28 of 30 (93.3%)      29 of 30 (96.7%)
 control logic      19 of 20 (95%)        19 of 20 (95%)
 =================  ====================  ====================
 
-Mutant 0 set the estimator's comb register to 2 at reset instead of 0. The comb is loaded when
-the estimator starts, before anything reads it, but the FIFO loads it into entry 0 during the
-reset, so the idle report word check now catches it in every run.
+From release 1.1, with the dead zone in the RTL and the ``r1_gain`` run above, ``signoff run
+signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 6`` catches 29 of 30 mutants
+over all modules (96.7%) and 19 of 20 in control logic (95%). The two survivors are mutants 11 and
+92 below. Coverage reaches 98.3% of lines and 96.7% of branches. No mutant of this draw falls in
+the dead zone logic, so the ``r1_gain`` run was also run on faulty copies of the RTL, and it fails
+on each:
+
+===========================================  =====================================================
+copy of the RTL                              first failure
+===========================================  =====================================================
+release 1.0, without the dead zone           ``CONTROL`` reads 0x08 after a write of 0xC8
+dead zone tested on v instead of θs          report 2 (UE 64) carries TA 32 where the loop holds
+dead zone tested on θs without its sign      report 3 (UE 65, θs = -8,191) carries TA 30, not 31
+===========================================  =====================================================
+
+Mutant 0 of release 1.0 set the estimator's comb register to 2 at reset instead of 0. The comb is
+loaded when the estimator starts, before anything reads it, but the FIFO loads it into entry 0
+during the reset, so the idle report word check now catches it in every run.
 
 Survivors
 ~~~~~~~~~

@@ -527,6 +527,7 @@ write_db $out/functional.odb
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 set left [route_missing $block $out/route_drc.rpt 64]
 if {$left > 0} { error "the ECO's detailed route left $left violations" }
+restore_clock_rules $block
 check_antennas -report_file $out/route_antennas.rpt
 write_db $out/route.odb
 puts [format "eco: routed, %d s" [expr {[clock seconds] - $start}]]

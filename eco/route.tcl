@@ -10,16 +10,27 @@ proc destroy_wire {net} {
 # 956 M1 and M2 spacing violations between such nets and the rails and kept
 # them through two iterations, where the full route had left none. Sign-off
 # judges the technology rules alone, so the rules are taken off before the
-# route; the wires keep their shapes.
+# route; the wires keep their shapes. Each rule goes back after the route,
+# so that the nets leave the ECO as they came.
 proc clear_clock_rules {block} {
-  set cleared 0
+  set ::clock_rules {}
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set ::clock_rules [$net getName] [$rule getName]
       $net setNonDefaultRule NULL
-      incr cleared
     }
   }
-  puts "non-default rules taken off $cleared nets"
+  puts "non-default rules taken off [dict size $::clock_rules] nets"
+}
+
+proc restore_clock_rules {block} {
+  dict for {name rule} $::clock_rules {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name is gone" }
+    $net setNonDefaultRule [$block findNonDefaultRule $rule]
+  }
+  puts "non-default rules put back on [dict size $::clock_rules] nets"
 }
 
 proc count_violations {path} {

@@ -30,5 +30,6 @@ foreach inst $flops {
 puts "route proof: $count flops, their data nets lose their wires"
 global_route -end_incremental -congestion_report_file $out/proof_congestion.rpt
 set left [route_missing $block $out/proof_drc.rpt 64]
+restore_clock_rules $block
 write_db $out/proof.odb
 puts [format "route proof: %d violations left, %d s" $left [expr {[clock seconds] - $start}]]
