@@ -398,7 +398,7 @@ reset, and never on a synchronizer's first stage.
 The scan flops have only an inverted output, so the data inverts at every link. The order of each
 chain follows the placement and is stitched again in every pass. The flow writes no separate chain
 description, so the order and each chain's inversion are read from the final netlist of the same
-pass. In the release run they were, as in the second pass:
+pass. In the release run of 1.0 they were, as in the second pass:
 
 =======================  ============  ======  ===============
 chains                   clock         flops   output inverted
@@ -408,6 +408,11 @@ chains                   clock         flops   output inverted
 5, 6, 11, 14             ``core_clk``  704     no
 15                       ``ring_clk``  113     yes
 =======================  ============  ======  ===============
+
+From release 1.1 the ECO adds four scan flops (10,691 in all). ``CONTROL`` bits 6 and 7 follow
+bit 4 in chain 5, which grows to 706 flops, and report residual bits 14 and 15 follow bit 13 in
+chain 12, which grows to 707. Both chains keep their inversion, and every other chain is as in 1.0
+(scan-shift check on the final netlist of the release 1.1 ECO run).
 
 All 16 chains shift a pattern through in a gate-level simulation of the release run's final
 netlist (``make gatelevel-scan``).

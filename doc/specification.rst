@@ -691,9 +691,9 @@ Route and sign-off
 
 The ECO runs global route incrementally, and the detailed router then routes every net without a
 wire. The router works through the whole block in such a route (pin access and a pass over every
-region). The tree builder's non-default rules are taken off the clock nets first, since the router
-held their double spacing against the rails as violations that it could not repair, while the
-wires keep their shapes. Where the route does not converge, the
+region). The M1 and M2 spacing of the tree builder's non-default rules is set to the layers' own
+for the route and put back after it, since the router held the clock nets' doubled spacing
+against the rails as violations that it could not repair. Where the route does not converge, the
 fallback is to remove every signal wire, keep the guides and route in full, which the frozen
 items (placement, pins and outline) allow. The 1.0 timing ECO stage, fill and GDS then run
 unchanged on the ECO's database, in a work folder whose ``build/flow`` is ``build/eco/flow``.

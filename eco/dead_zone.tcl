@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
-clear_clock_rules $block
+relax_clock_rules $block
 global_route -start_incremental
 
 # Queries

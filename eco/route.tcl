@@ -7,30 +7,34 @@ proc destroy_wire {net} {
 
 # The tree builder's non-default rules (double spacing) stay on 296 clock
 # nets in the database. Read back for an incremental route, the router found
-# 956 M1 and M2 spacing violations between such nets and the rails and kept
-# them through two iterations, where the full route had left none. Sign-off
-# judges the technology rules alone, so the rules are taken off before the
-# route; the wires keep their shapes. Each rule goes back after the route,
-# so that the nets leave the ECO as they came.
-proc clear_clock_rules {block} {
-  set ::clock_rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      dict set ::clock_rules [$net getName] [$rule getName]
-      $net setNonDefaultRule NULL
+# 956 M1 and M2 spacing violations between such nets' pin wires and the rails
+# and kept them through two iterations, where the full route had left none.
+# Sign-off judges the technology rules alone. The rules' M1 and M2 spacing is
+# therefore set to the layers' own for the route and put back after it. The
+# nets keep their rules, so the router writes their wires back as they were;
+# taking the rules off the nets instead made it write every segment without
+# its rule, and 296 unchanged clock nets then counted as rerouted.
+proc relax_clock_rules {block} {
+  set ::clock_spacing {}
+  set tech [[ord::get_db] getTech]
+  foreach rule [$block getNonDefaultRules] {
+    foreach name {M1 M2} {
+      set layer [$tech findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      lappend ::clock_spacing [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [$layer getSpacing]
     }
   }
-  puts "non-default rules taken off [dict size $::clock_rules] nets"
+  puts "non-default rules: M1 and M2 spacing relaxed on [llength $::clock_spacing] layer rules"
 }
 
 proc restore_clock_rules {block} {
-  dict for {name rule} $::clock_rules {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "net $name is gone" }
-    $net setNonDefaultRule [$block findNonDefaultRule $rule]
+  foreach entry $::clock_spacing {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
   }
-  puts "non-default rules put back on [dict size $::clock_rules] nets"
+  puts "non-default rules: spacing put back on [llength $::clock_spacing] layer rules"
 }
 
 proc count_violations {path} {

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 source eco/route.tcl
 set block [ord::get_db_block]
-clear_clock_rules $block
+relax_clock_rules $block
 
 # Data nets of the loop's report registers, 14 residual and 6 command flops
 set flops {}

@@ -63,6 +63,12 @@ the 20 nets whose wires were destroyed, which the router laid differently (the o
 exactly as they were). No other net's wiring moved. No DRT-1231 stop occurred, so the retry in
 ``route_missing`` was not exercised.
 
+Taking the rules off the nets turned out to have a cost that the proof did not show: the router
+writes every segment of a net without a rule as a default-rule segment, so the 296 clock nets
+then differ from the base in sign-off's comparison of wires, although their shapes do not. The
+ECO therefore keeps the rules on the nets and sets only their M1 and M2 spacing to the layers'
+own for the route (``release_1_1_eco.rst``). The proof was not run again with that change.
+
 Not checked on the proof's database: antennas, extraction and timing. It only shows that the
 incremental route of a few nets on the 1.0 database ends clean and leaves the rest of the wiring
 alone.

@@ -1,0 +1,123 @@
+Release 1.1 ECO run
+===================
+
+The dead-zone change (specification, Release 1.1) was made as a functional ECO on the 1.0
+release build of cababb2, in the same build folder: ``make eco-gds`` and then the whole sign-off
+of ``signoff/kootenay_srs_eco.toml`` and our own checks on the ECO's database. The 1.0 stages
+were not rebuilt, since their inputs had not changed by content. The figures below are those of
+the third ECO run, with the ECO scripts of COMMIT3. The two runs before it differed only in how
+the clock nets' non-default rules were handled during the route (see Earlier runs).
+
+Base and change
+---------------
+
+``make eco-base`` wrote the DEF of ``build/flow/eco.odb`` and compared it with the committed
+digest::
+
+    BASE MATCHES eco/base.digest
+    placement c9ab7d8f... 99664 lines
+    wiring 94d88471... 2137140 lines
+
+``eco/dead_zone.tcl`` then found its objects and made the change::
+
+    scan: u_regs/control[6] and [7] after u_regs/control\[4\]$_SDFFE_PN0P_, before u_regs/control\[1\]$_SDFFE_PN0P_
+    read-back: control[6] into u_regs/_12015_/A2 of response_data[6]
+    read-back: control[7] into u_regs/_11909_/A1 of response_data[7]
+    scan: u_estimator/report_residual[14] and [15] after u_estimator/report_residual\[13\]$_DFFE_PP_, before u_estimator/report_residual\[11\]$_DFFE_PP_
+    control[6]: 2 far loads behind a buffer at (182.7, 126.5)
+    control[7]: 2 far loads behind a buffer at (180.0, 126.5)
+    u_estimator/eco_dead_zone_update_y: 37 loads behind 5 buffers
+    eco: cells added 73, 1.0 nets rewired 69, nets without wires 142
+
+The legalizer moved the 73 new cells by 1.4 um at most with every 1.0 cell locked. The new
+``CONTROL`` flops stand beside bit 4 at about (104, 124) um in the register block, and the
+compare and hold selects beside the slope-angle and report flops at about (178 to 190, 125 to
+135) um in the estimator, so each ``d`` net runs about 78 um from the register block to a buffer
+at the estimator's end. Before routing, the change's netlist passed sign-off's equivalence check
+against the patched synthesis (6 of 6 items), on the first try.
+
+Route
+-----
+
+The M1 and M2 spacing of the clock nets' non-default rules was set to the layers' own for the
+route (``eco/route.tcl``), global route ended incrementally, and the detailed router routed the
+142 nets without wires on 12 threads:
+
+=========  ==========  =========
+iteration  violations  time, min
+=========  ==========  =========
+0          390         14.0
+1          39          13.6
+2          28          0.3
+3          6           0.2
+4          0           0.0
+=========  ==========  =========
+
+The route took 28.2 minutes (peak 38.0 GB), and the whole script, from reading the base to
+writing ``build/eco/flow/route.odb``, 1,883 s. The violations left by the first iterations were
+shorts and spacing around the new cells (after iteration 1 of an earlier run: 20 shorts, 5 metal
+spacing, 6 end-of-line keep-out, 7 rechecks and one end-of-line spacing), for example between
+``u_regs/control_n[6]`` and a neighbour. No DRT-1231 stop occurred, and ``check_antennas`` found
+0 net and 0 pin violations. The rules' spacing went back after the route. Comparing the DEFs of
+the base and of the routed ECO database net by net, 381 nets differ: the 73 new nets, the 69 nets
+of 1.0 whose pins changed, 89 neighbours that the router laid again, and 150 clock nets whose
+shapes are unchanged but whose pin segments the router now writes with the net's rule instead of
+the default rule (``TAPER`` in the DEF).
+
+The fallback (every signal wire removed, guides kept, a full route) was not needed.
+
+Timing ECO, fill and GDS
+------------------------
+
+The 1.0 timing ECO stage ran unchanged on the ECO's database in ``build/eco/work``::
+
+    before the ECO, on extracted parasitics
+      slow setup WNS    15.9 ps TNS      0.0 ps, hold WNS    24.6 ps TNS      0.0 ps
+      fast setup WNS   146.9 ps TNS      0.0 ps, hold WNS     8.0 ps TNS      0.0 ps
+    threshold-voltage swaps: clock slew 0, slew 0, setup 0, hold 2
+    the swaps leave no miss: no cell is added and no net routed again
+    scan shift mode, after the ECO
+      shift slow setup WNS  4034.0 ps TNS      0.0 ps, hold WNS    29.7 ps TNS      0.0 ps
+      shift fast setup WNS  4665.4 ps TNS      0.0 ps, hold WNS     8.1 ps TNS      0.0 ps
+
+It took 298 s. Fill and the GDS followed as in 1.0.
+
+Earlier runs
+------------
+
+The first run took the non-default rules off the clock nets for the route, as the route proof
+did. Its route took 13.1 minutes (380 / 39 / 28 / 6 / 0 violations), and its whole sign-off
+passed 28 checks and failed two:
+
+- ``goals``: ``nets_rerouted: 454 (at most 400)``. The count took in the 296 clock nets whose
+  rule had been taken off, although their shapes had not moved: the router writes every segment
+  of a net without a rule as a default-rule segment, and sign-off compares segments with their
+  rule.
+- ``record``: ``runs/signoff.csv has no row for kootenay_srs_eco``.
+
+Our own checks passed on that database. The second run (ab8581f) put the rules back after the
+route, which left the segments as the router had written them, and its sign-off with
+``--record`` (which wrote the row) again counted 454 rerouted nets, with every other check
+passing. The third run keeps the rules on the nets and relaxes only their M1 and M2 spacing for
+the route. Its router works the clock nets' regions again (14 minutes an iteration against 6)
+and writes 150 of them back with their pin segments on the rule, as described above.
+
+Sign-off
+--------
+
+SIGNOFF_LINES
+
+Our own checks on the ECO's database:
+
+OWN_CHECKS
+
+The scan-shift check traced 10,691 flops on 16 chains. Chain 5 grew from 704 to 706 flops with
+``CONTROL`` bits 6 and 7, and chain 12 from 705 to 707 with residual bits 14 and 15. Both keep
+their inversion.
+
+Not run
+-------
+
+- ``make signoff`` on a clean clone of release 1.1, which rebuilds the 1.0 base from an empty
+  build folder before the ECO (about 2 h 20 min for the base alone). This run used the 1.0
+  release build, whose base matched the committed digest.

@@ -11,90 +11,105 @@ over a byte-wide register ring on its own 100 MHz clock.
 
 ![release run, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/release_final_layout.png)
 
-The block is **signed off as release 1.0**. The release run (runs/release_run.rst) was one `make
-signoff` on a clean checkout of commit cababb2 with an empty build folder (RTL frozen at 0fb48f3,
-flow of 8229962): every stage rebuilt from committed files, detailed route clean after six
-iterations, the ECO stage's threshold-voltage swaps (100 cells; they left no miss, so no cell was
-added), fill, GDS, the whole sign-off in both modes and our own checks. The whole `signoff run`
-ended `SIGNOFF PASS kootenay_srs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, and `signoff run signoff/kootenay_srs.toml --release` on the same build gave the same
-verdict with nothing open; `signoff/pending` is empty. Our layout check and the three gate-level
-checks passed on the release database, and `make handoff` built all twelve views from it, which
-`make handoff-check` read back. Layout and sign-off figures below come from the release run;
-function figures come from 0fb48f3 and the testbench of 93f800d (5003d2e for the mutants), as the
-sign-off run repeated them.
+The block was **signed off as release 1.0** by one `make signoff` on a clean checkout of cababb2
+(runs/release_run.rst). **Release 1.1** adds a dead zone to the timing loop (`CONTROL` bits
+[7:6], d = 0 to 3 steps: where the measured slope angle is inside d steps the loop holds and
+reports TA 31), made as a functional ECO on the 1.0 database: the 1.0 sources stay as they are,
+the RTL, model and testbench change is the patch `eco/dead_zone.patch`, and `eco/dead_zone.tcl`
+changes the layout by query (specification, Release 1.1). The ECO run of 1.1 (runs/release_1_1_eco.rst)
+was made on the 1.0 release build, whose base matched the committed digest `eco/base.digest`.
+Its whole `signoff run signoff/kootenay_srs_eco.toml` ended `ECO_VERDICT`, and `ECO_RELEASE`.
+Our own layout, scan-shift, four-state and bank checks passed on its database, and `make
+eco-handoff` built the twelve views from it, which `make eco-handoff-check` read back. **Not yet
+run:** `make signoff` on a clean clone of 1.1, which rebuilds the 1.0 base from an empty folder
+before the ECO, so the 1.1 figures below rest on that incremental run, not on a clean release
+run.
 
 ## Targets and results
 
-| target | specification | measured | source |
+Figures of release 1.1 come from its ECO run on the 1.0 release build, with the ECO script of
+ab8581f, and from the sign-off run of ECO_COMMIT that recorded them; function figures come from
+the patched copy's testbench at the same commit. The 1.0 figures of runs/release_run.rst are
+given where they differ.
+
+| target | specification | measured, release 1.1 | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +15.9 ps at SS, +115.0 at TT, +147.5 at FF, TNS 0, on extracted parasitics | whole `signoff run`, release run 1.0, cababb2 |
-| hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.5 at SS, in both modes | whole `signoff run`, release run 1.0, cababb2 |
-| ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS (`ring_out_data[2]`), hold at the ring ports +19.0 ps at FF; insertion 78.4 ps at SS | whole `signoff run`, release run 1.0 |
-| signal slew | at most 320 ps | no pin over; worst 303.2 ps at SS | whole `signoff run`, release run 1.0 |
-| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws; LVS by tracing metal to the cells' pins (the kit has no LVS deck); 0 antenna violations in `check_antennas` (the kit has no antenna rules) | whole `signoff run`, release run 1.0, cababb2 |
-| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.0 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's flop skew 67.8 ps, port-register spread 22.5 ps, mean arrival 271.5 / 213.8 / 182.8 ps at SS / TT / FF | `make check-layout` and whole `signoff run`, release run 1.0 |
-| clock slew | at most 60 ps | 52.8 ps worst, at TT | whole `signoff run`, release run 1.0 |
-| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass; worst port slack +47.0 ps setup (`rpt_ready`), +8.4 ps hold (`s_axis_tuser[1]`) | whole `signoff run`, release run 1.0 |
-| outline | 1.5:1 at 46% | die 246.24 x 164.16 um, 47.4% utilization in the final database | `make check-layout`, release run 1.0 |
-| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9; detailed route clean after six iterations | `make check-layout`, release run 1.0 |
-| SLVT share | at most 28% of cells | 2.0% in the final database | `make check-layout`, release run 1.0 |
-| static IR drop | at most 3% per rail | 2.47% on VDD (17.3 mV, bank 2) and 2.57% on VSS (18.0 mV, bank 5) | whole `signoff run`, release run 1.0 |
-| power | from the workload | 95.8 mW | whole `signoff run`, release run 1.0 |
-| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on RTL and on the final netlist; every bank's reads per transform equal the schedule's (1,164 at L = 96) | `make gatelevel-latency` on the final netlist of release run 1.0 |
-| transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload`, 0fb48f3 |
-| slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload`, 0fb48f3 |
-| size | about 92,000 synthesized and 95,000 placed cells at 8 lanes (doc/specification.rst, Size), ceiling 104,000 placed | 91,857 synthesized beside the ten macros at the frozen RTL; 94,826 placed (99,652 with taps) in the final database | synthesis and `make check-layout`, release run 1.0 |
-| scan | 16 chains, clocks never mixed | 16 chains over 10,687 flops, the ring node's always chain 15; all 16 shift a pattern in gate-level simulation of the final netlist | `make check-floorplan` (second pass), `make gatelevel-scan` (release run 1.0) |
-| coverage | 90% of lines and branches | 98.3% of lines, 96.6% of branches, nothing excluded | `signoff run ... --only coverage`, 0fb48f3 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +15.9 ps at SS, +114.6 at TT (1.0: +115.0), +146.9 at FF (1.0: +147.5), TNS 0, on extracted parasitics | whole `signoff run` of the ECO configuration |
+| hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.6 at SS, in both modes | whole `signoff run` of the ECO configuration |
+| ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS (`ring_out_data[2]`); shift-mode setup +4,034 / +4,443 / +4,665 ps at SS / TT / FF | whole `signoff run` of the ECO configuration |
+| signal slew | at most 320 ps | no pin over; worst 303.2 ps at SS | whole `signoff run` of the ECO configuration |
+| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws; LVS by tracing metal to the cells' pins; routing 0 opens, 0 shorts, 0 rule violations; 0 antenna violations in `check_antennas` | whole `signoff run` of the ECO configuration; ECO run |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.1 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's port-register spread 22.5 / 20.6 / 19.5 ps and mean arrival 271.6 / 213.9 / 182.9 ps at SS / TT / FF | `make check-layout` and whole `signoff run` of the ECO configuration |
+| clock slew | at most 60 ps | 52.8 ps worst, at TT | whole `signoff run` of the ECO configuration |
+| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run` of the ECO configuration |
+| outline and frozen layout | 1.5:1 at 46%; no 1.0 cell moved or removed, pins and outline kept | die 246.24 x 164.16 um, 47.4% utilization; `frozen` passes placement, pins and outline with 0 changes | `make check-layout`, whole `signoff run` of the ECO configuration |
+| ECO size | at most 100 cells added, none moved, at most 400 nets rerouted (specification, Release 1.1) | 73 cells added, 0 moved or removed, 2 resized (hold swaps of the timing ECO); NETS_REROUTED nets rerouted | `goals` of the ECO configuration's sign-off |
+| ECO route | converges; a stated fallback | 380 / 39 / 28 / 6 / 0 violations over five iterations, 12.1 min on 12 threads; no fallback needed; the route was first proven on the 1.0 database (runs/eco_route_proof.rst) | ECO run |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9 | `make check-layout` |
+| SLVT share | at most 28% of cells | 2.0% | `make check-layout` |
+| static IR drop | at most 3% per rail | 2.47% on VDD (17.3 mV, bank 2) and 2.57% on VSS (18.0 mV, bank 5) | whole `signoff run` of the ECO configuration |
+| power | from the workload | 95.8 mW | whole `signoff run` of the ECO configuration |
+| bank read to write | at most 9 cycles | 8 cycles at the bank pins, on the patched RTL and on the final netlist; 1,164 reads per transform and bank | `make gatelevel-latency` on the ECO's final netlist |
+| transform | at most 1,370 cycles | 1,361 cycles | testbench run `workload` |
+| slot | at most 553,000 cycles | 364,077 cycles | testbench run `workload` |
+| size | ceiling 104,000 placed | 92,019 synthesized from the patched RTL; 94,899 placed (99,725 with taps) | synthesis of the patched copy, `make check-layout` |
+| scan | 16 chains, clocks never mixed | 16 chains over 10,691 flops; chain 5 grows from 704 to 706 and chain 12 from 705 to 707; all 16 shift a pattern in gate-level simulation | `make gatelevel-scan` on the ECO's final netlist |
+| equivalence | final netlist equal to the patched synthesis and RTL | `equiv` 6 of 6 items (10,691 registers), `rtl` 6 of 6 | whole `signoff run` of the ECO configuration |
+| dead zone | abs(θs) < d*8192 holds the loop, for d = 0 to 3 | bench run `r1_gain`: θs on both sides of each threshold for d = 1 to 3, and a `CONTROL` write while the estimator waits; every other run gives its 1.0 result at d = 0 | function sign-off of the ECO configuration |
+| coverage | 90% of lines and branches | COVERAGE | function sign-off of the ECO configuration |
+| mutants | 85% over all modules, 70% in control logic | MUTANTS | function sign-off of the ECO configuration |
 
 ## What is closed and what is open
 
 Closed:
-- Specification with the arithmetic to the bit and the planned size by unit, the interface with
-  every meeting of requests, the integration notes, the hand-off description, the design review
-  table and the testbench description (`doc/`).
-- The bit-accurate reference model, the proof of the bank schedule, and the generated test
-  vectors (`model/`, `tests/cases/`).
-- The full RTL at 8 lanes (`rtl/`), frozen at 0fb48f3, with our own models of the SRAM, register
-  file and clock gate cells (`models/`).
-- The self-checking testbench, twelve runs that pass under `signoff run ... --only
-  lock,design,bench,mutants,coverage`. The mutant draw catches 29 of 30 over all modules and 19 of
-  20 in control logic (testbench of 5003d2e on the RTL of 0fb48f3).
-- Constraints by mode (`constraints/`) and the flow from synthesis to GDS (`flow/`, `make cts grt
-  route eco final gds`), with the floorplan on the frozen outline, the power grid with a grid of
-  its own over the bank cluster, the scan chains, a designed clock tree (root buffer at the pin,
-  cloned gates, leaves split at 60 um) with the RAMs' clock pins on the register tree, repair at SS
-  and FF with margin, and the timing ECO stage on the extracted route.
-- Our own checks, each seen to fail on a bad input in `tests/cases/`: the layout check
-  (`make check-layout`), the scan-shift simulation, the four-state run on RTL and netlist, the
-  gate-level bank check (`make gatelevel`), the hand-off read-back (`make handoff-check`) and the
-  worst-path listing for run records (`flow/worst_paths.py`).
-- Sign-off: release run 1.0 on a clean checkout, whole `signoff run` and `signoff run --release`
-  both SIGNOFF PASS (runs/release_run.rst). Every class that the closure work set out to burn down
-  (clock insertion, skew and slew; static IR drop; setup; hold at the ring and scan ports; signal
-  slew; the route stage to its end) passes; the records of each pass are in `runs/`.
-- Hand-off views: `make handoff` builds all twelve from the release database in under five
-  minutes, and `make handoff-check` passes all 12 readers (doc/handoff.rst, with sizes and the
-  Liberty views against the block's own timing).
+- Release 1.0, signed off by its release run on a clean checkout (runs/release_run.rst), with
+  the specification, interface, integration notes, hand-off description, design review, model,
+  vectors, RTL, testbench, constraints, flow, own checks and hand-off views described there.
+- Release 1.1 as a functional ECO: the patch and its copy (`make eco-tree`), the patched
+  synthesis (`make eco-synth`), the base digest (`make eco-base`), the ECO script, the route proof
+  on the 1.0 database, the 1.0 timing ECO, fill and GDS on the ECO's database (`make eco-gds`),
+  its sign-off configuration (generated by `eco/signoff_config.py`) and the whole sign-off in
+  both modes, our own checks, and the hand-off views (`make eco-handoff`, `make
+  eco-handoff-check`). The design review's release 1.1 findings E1 to E5 each have a row in
+  doc/design_review.rst.
+- The picture captions now give each unit's colour as drawn (checked by query), the release
+  picture carries a legend, and the specification's Floorplan section describes the release
+  layout as built.
 
-Open (none of these keeps the block from sign-off):
+Open:
+- `make signoff` on a clean clone of release 1.1 (E5's run): the 1.0 base, its digest check, the
+  1.0 sign-off, the ECO and the 1.1 sign-off from an empty build folder. It takes about three and
+  a half hours and has not been run; the 1.1 figures come from the ECO run on the 1.0 release
+  build.
 - The DRC check draws 85 of the die's 425 windows; the others have not been checked.
-- The ECO stage's cell rounds: none has finished a detailed route (runs/eco_stage.rst). Neither release run
-  needed them.
-- Two mutant survivors remain (run on 0fb48f3 with the testbench of 5003d2e). Over all modules:
-  bit 12 of the CORDIC's valid chain without its reset. In control logic: bank 7's read enable
-  held at 1. We found no difference at the ports for either, by reasoning and by comparing every
-  port in every cycle against the unmutated RTL: the stray valid pulse after a reset meets an
-  idle estimator, and the extra bank reads are never captured. Only a count of reads at the bank
-  macro's pins shows the second, and the sign-off bench sees the ports alone; our gate-level
-  bank check makes that count and fails on a copy with bank 7's read enable tied to 1 (1,352
-  reads a transform against 1,164), though the sign-off draw still counts the mutant as a
-  survivor. The tool's equivalence proof did not finish on either within its time limit, so they
-  stay listed, with the reasoning in the testbench description.
+- The timing ECO stage's cell rounds have never had to run; neither release needed them.
+- Two mutant survivors remain, as in 1.0: bit 12 of the CORDIC's valid chain without its reset,
+  and bank 7's read enable held at 1 (testbench description). No mutant of the draw fell in the
+  dead-zone logic, so `r1_gain` was also run on three broken copies of the RTL (no dead zone, a
+  dead zone tested on v, a dead zone without the angle's sign), and it failed on each.
+- A `CONTROL` write that lands between a user's two loop cycles (old g_t, new d and g_f) is stated
+  in the interface but cannot be aimed at from the ports, so no run exercises it.
+
+## Release 1.1
+
+Commit RELEASE_COMMIT. Contents: everything of release 1.0, unchanged, plus the dead-zone patch
+(`eco/dead_zone.patch`: RTL, reference model, vector generator and testbench), the ECO scripts
+(`eco/`), the ECO's sign-off configuration (`signoff/kootenay_srs_eco.toml`), the documents
+marked "from release 1.1" and the run records `runs/eco_route_proof.rst` and
+`runs/release_1_1_eco.rst`. `make signoff` now signs off 1.0 and then builds and signs off the
+ECO.
+
+ECO figures: 73 cells added (4 flops, 69 gates and buffers), 0 moved or removed, 2 resized by the
+timing ECO's hold swaps, NETS_REROUTED nets rerouted, five route iterations in 12.1 minutes, and
+no cell round in the timing ECO.
+
+Known limitations: those of release 1.0 below, and that 1.1 has not yet had its clean release
+run. A dead zone of 2 or 3 holds nearly every real user, since a real window's slope angle stays
+within a quarter turn (specification, Loops).
 
 ## Release 1.0
 
+Commit 959350f (tagged `v1.0` in the project's own history; a clone of main carries no tags).
 Contents: the RTL of 0fb48f3 with its models, testbench, reference model and vectors; the
 constraints of both modes; the flow from synthesis through the ECO stage to GDS; the sign-off
 configuration with the locked limits; our own checks; the hand-off scripts, which build the GDS,
@@ -103,12 +118,13 @@ each mode from the final database; the specification, interface, integration not
 description; and the run records in `runs/`.
 
 Signed-off figures: release run 1.0, `make signoff` on a clean checkout of cababb2 (flow of
-8229962), with `signoff run --release` passing on that build. The commit tagged `v1.0` adds only run records, documents and the worst-path listing script with its two test
-cases to cababb2, so no flow stage's inputs
-differ (the stages are stamped by content), and `signoff run --release` passed again on a
-checkout of the tagged commit with the same build. The layout repeats exactly at a pinned thread
-count: an earlier clean run of adaf1e8, on another machine, gave the same violation count at every
-route iteration and byte-identical layout pictures.
+8229962), with `signoff run --release` passing on that build. Commit 959350f adds only run
+records, documents and the worst-path listing script with its two test cases to cababb2, so no
+flow stage's inputs differ (the stages are stamped by content), and `signoff run --release`
+passed again on a checkout of 959350f with the same build. The layout repeats exactly at a pinned
+thread count: an earlier clean run of adaf1e8, on another machine, gave the same violation count
+at every route iteration and the same layout pictures (the picture in `runs/` has since had a
+legend drawn in).
 
 Known limitations:
 - The SRAM macros have typical-only timing models and no layout in the kit: every slack through a
@@ -134,12 +150,15 @@ for them and runs the test command:
 
     make ci
 
-`make ci` runs eight steps in three groups side by side, on fixed core counts that add up to the
+`make ci` runs eleven steps in three groups side by side, on fixed core counts that add up to the
 machine's 15 cores:
 
-- the lock comparison, the schedule proof, the vector check and the four-state simulation, one
-  after another on one core,
-- `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8`,
+- the lock comparison, the schedule proof, the vector check, the four-state simulation and the
+  check that `signoff/kootenay_srs_eco.toml` is what `eco/signoff_config.py` writes, one after
+  another on one core,
+- `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8`, then
+  `make eco-tree` and the same run of `signoff/kootenay_srs_eco.toml` on the patched copy of
+  release 1.1,
 - the flow through placement on 7 threads (`make ci-place`), after which its three gates (`make
   ci-checks`, one core each) and `signoff run --early` on the placed database (`-j 4`) run
   together.
@@ -159,7 +178,11 @@ needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed 
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage each, saved as a database under `build/flow/` |
 | `make gds` | streams `build/flow/final.gds` from the final database |
 | `make final-without-eco` | fill, final database and GDS on the route database, skipping the timing ECO, to judge a pass at sign-off while its ECO is not done; the next `make final` builds from the ECO again |
-| `make signoff` | builds through GDS, then runs the whole `signoff run` and our own layout and gate-level checks (hours) |
+| `make signoff` | builds through GDS, then runs the whole `signoff run` and our own layout and gate-level checks, for release 1.0 and then for the release 1.1 ECO (hours) |
+| `make eco-tree`, `eco-synth` | the patched copy of release 1.1 under `build/eco/tree`, and its synthesis |
+| `make eco-base`, `eco-route-proof` | the digest check of the 1.0 base, and the route proof on it |
+| `make eco-route`, `eco-timing`, `eco-final`, `eco-gds` | the dead-zone ECO, the 1.0 timing ECO, fill and GDS on the ECO's database, under `build/eco/flow/` |
+| `make eco-signoff`, `eco-handoff`, `eco-handoff-check` | the whole sign-off of release 1.1 with our own checks, and its hand-off views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
 | `make gatelevel` | scan shift, four-state run, and bank read-to-write latency and read count on a netlist (`GATE_NETLIST`, default the final one) |
