@@ -199,3 +199,31 @@ Not covered
   the block's pins.
 - The physical netlist is not compared with the GDS by LVS here. The kit has no LVS deck, and
   sign-off's lvs check traces the final database.
+
+Release 1.1
+-----------
+
+``make -j 3 eco-handoff`` writes the same twelve views of release 1.1 into ``build/eco/handoff/``
+from the ECO's final database, its GDS and the extraction of its whole sign-off run
+(``build/signoff/kootenay_srs_eco``), in 3 min 50 s, and ``make eco-handoff-check`` reads them
+back (``HANDOFF CHECK PASS: 12 readers``, 94 s). Ports, pins, LEF and SDC are those of 1.0. The
+netlists hold the ECO's 73 new cells, and the GDS 249,234 instances of 194 masters.
+
+===========================  ==========
+file                         size
+===========================  ==========
+kootenay_srs.gds             152.4 MB
+kootenay_srs.lef             28.4 kB
+kootenay_srs.v               24.1 MB
+kootenay_srs_physical.v      37.1 MB
+kootenay_srs_SS.lib          143.6 kB
+kootenay_srs_TT.lib          143.4 kB
+kootenay_srs_FF.lib          143.3 kB
+kootenay_srs_SS.spef         157.0 MB
+kootenay_srs_TT.spef         157.0 MB
+kootenay_srs_FF.spef         157.0 MB
+kootenay_srs_func.sdc        75.6 kB
+kootenay_srs_shift.sdc       72.4 kB
+===========================  ==========
+
+The Liberty views of 1.1 are nominal like those of 1.0, and there is still no shift-mode view.

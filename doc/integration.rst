@@ -14,6 +14,13 @@ database and GDS (SIGNOFF PASS, and again with ``--release``), and from our own 
 gate-level checks on that database. The run record is Release run on a clean checkout (1.0).
 Figures of earlier passes are named as such.
 
+From release 1.1 the block carries the timing loop's dead zone, made as a functional ECO on the
+1.0 layout: 73 cells were added, and no 1.0 cell, pin or part of the outline moved (run record
+Release 1.1 ECO run). Pins, ports, clocks, constraints and port budgets are those of 1.0. The
+whole sign-off of the ECO's database gave the same figures as 1.0 within 0.4 ps for setup, hold,
+the ``core_clk`` arrivals and the port-register spread, and the same IR drop and power, so the
+tables on this page stand for both releases unless they say otherwise.
+
 Outline and pins
 ----------------
 

@@ -209,3 +209,13 @@ Release 1.0
 steps in 399 s: lock, schedule, vectors and four-state in 13 s, the flow to placement in 313 s,
 the function sign-off in 318 s, then the early sign-off (78 s) and the placement gates (86 s).
 The CI run that landed cababb2 took 476 s.
+
+Release 1.1
+-----------
+
+CI now also checks that the ECO's sign-off configuration is what its generator writes, builds
+the patched copy of release 1.1 and runs its function sign-off (lock, design, bench, mutants and
+coverage) on the same 8 cores once that of 1.0 has ended. ``.ci/run`` with an empty HOME on a
+clean clone of 69102e6 passed all eleven steps in 950 s (15.8 minutes), while the ECO's timing
+stage, fill, GDS and a whole sign-off run shared the machine: the function sign-off of 1.0 took
+403 s, the copy 11 s, its function sign-off 536 s, and the flow to placement 411 s.

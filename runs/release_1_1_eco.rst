@@ -5,7 +5,7 @@ The dead-zone change (specification, Release 1.1) was made as a functional ECO o
 release build of cababb2, in the same build folder: ``make eco-gds`` and then the whole sign-off
 of ``signoff/kootenay_srs_eco.toml`` and our own checks on the ECO's database. The 1.0 stages
 were not rebuilt, since their inputs had not changed by content. The figures below are those of
-the third ECO run, with the ECO scripts of COMMIT3. The two runs before it differed only in how
+the third ECO run, with the ECO scripts of 69102e6. The two runs before it differed only in how
 the clock nets' non-default rules were handled during the route (see Earlier runs).
 
 Base and change
@@ -72,15 +72,15 @@ Timing ECO, fill and GDS
 The 1.0 timing ECO stage ran unchanged on the ECO's database in ``build/eco/work``::
 
     before the ECO, on extracted parasitics
-      slow setup WNS    15.9 ps TNS      0.0 ps, hold WNS    24.6 ps TNS      0.0 ps
+      slow setup WNS    15.9 ps TNS      0.0 ps, hold WNS    24.5 ps TNS      0.0 ps
       fast setup WNS   146.9 ps TNS      0.0 ps, hold WNS     8.0 ps TNS      0.0 ps
-    threshold-voltage swaps: clock slew 0, slew 0, setup 0, hold 2
+    threshold-voltage swaps: clock slew 0, slew 0, setup 0, hold 0
     the swaps leave no miss: no cell is added and no net routed again
     scan shift mode, after the ECO
-      shift slow setup WNS  4034.0 ps TNS      0.0 ps, hold WNS    29.7 ps TNS      0.0 ps
-      shift fast setup WNS  4665.4 ps TNS      0.0 ps, hold WNS     8.1 ps TNS      0.0 ps
+      shift slow setup WNS  4034.0 ps TNS      0.0 ps, hold WNS    25.9 ps TNS      0.0 ps
+      shift fast setup WNS  4665.4 ps TNS      0.0 ps, hold WNS     7.9 ps TNS      0.0 ps
 
-It took 298 s. Fill and the GDS followed as in 1.0.
+It took 367 s. In the two earlier runs it swapped two cells for hold. Fill and the GDS followed as in 1.0.
 
 Earlier runs
 ------------
@@ -105,11 +105,48 @@ and writes 150 of them back with their pin segments on the rule, as described ab
 Sign-off
 --------
 
-SIGNOFF_LINES
+``signoff run signoff/kootenay_srs_eco.toml --release -j 10`` on the final database and GDS::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS kootenay_srs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report says release true. Its figures: cells added 73, removed 0, resized 0, moved 0, nets
+rerouted 372 (goals 100, 0 and 400). The record check compared the figures with the row that a
+``--record`` run on the second run's database wrote into ``runs/signoff.csv``.
+
+==========================  ===================  ===================  ===================
+figure                      SS                   TT                   FF
+==========================  ===================  ===================  ===================
+setup WNS, func             +15.9 ps             +114.8 ps            +146.9 ps
+hold WNS, func and shift    +24.5 ps             +12.9 ps             +8.0 ps
+setup WNS, shift            +4,076 ps            +4,475 ps            +4,692 ps
+``core_clk`` mean arrival   271.6 ps             213.8 ps             182.9 ps
+port-register spread        22.5 ps              20.7 ps              19.5 ps
+==========================  ===================  ===================  ===================
+
+Clock slew 52.8 ps at TT (limit 60); no signal pin over 320 ps (worst 303.2 ps at SS); IR drop
+2.47% on VDD and 2.57% on VSS; power 95.8 mW; wire 607,841 um; routing 0 opens, 0 shorts, 0 rule
+violations; drc passes on the windows it draws; ``equiv`` proved all 10,691 registers against
+the patched synthesis and ``rtl`` against the patched RTL. The function checks ran the patched
+copy's testbench: bench 16 of 16 items, coverage 98.3% of lines and 96.7% of branches, mutants
+29 of 30 (all modules) and 19 of 20 (control logic), gate simulation 24 of 24 runs.
 
 Our own checks on the ECO's database:
 
-OWN_CHECKS
+=====================  ======  ====================================================
+check                  result  figures
+=====================  ======  ====================================================
+layout                 PASS    14 items; insertion 324.0 ps and skew 72.6 ps at SS,
+                               222.0 ps and 54.7 ps at FF; 94,899 placed cells
+                               (99,725 with taps); 47.4%; SLVT 2.0%
+scan shift             PASS    16 chains, 10,691 flops
+four-state, RTL        PASS    patched RTL
+four-state, netlist    PASS    final netlist
+bank latency           PASS    8 cycles; 1,164 reads per transform and bank
+=====================  ======  ====================================================
 
 The scan-shift check traced 10,691 flops on 16 chains. Chain 5 grew from 704 to 706 flops with
 ``CONTROL`` bits 6 and 7, and chain 12 from 705 to 707 with residual bits 14 and 15. Both keep

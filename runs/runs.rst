@@ -273,3 +273,25 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 94,826 placed (99,652 with taps)
      - 13,139 placed
      - release_run.rst
+   * - ECO route proof on the 1.0 base: 20 data nets routed again
+     - 0fb48f3 (1.0 base)
+     - incremental detailed route, 0 after iteration 1 (first attempt stopped at 956 with the clock rules on)
+     - not timed
+     -
+     -
+     - 0
+     - 0 after iteration 1
+     - 94,826 placed
+     -
+     - eco_route_proof.rst
+   * - release 1.1 ECO run on the 1.0 release build: SIGNOFF PASS with ``--release``
+     - 1.0 RTL with eco/dead_zone.patch (69102e6)
+     - ECO, timing ECO, fill, GDS, whole sign-off of the ECO configuration
+     - +15.9
+     - 0.0
+     - +8.0
+     - 0
+     - 0 after iteration 4; sign-off drc pass
+     - 94,899 placed (99,725 with taps); 73 added
+     -
+     - release_1_1_eco.rst

@@ -14,3 +14,18 @@ kootenay_srs,setup_slack_ns,0.011797
 kootenay_srs,synth_cells,91857
 kootenay_srs,timed_endpoints,45844
 kootenay_srs,wire_length_um,607781
+kootenay_srs_eco,bench_slot_cycles,364077
+kootenay_srs_eco,bench_transform_cycles,1361
+kootenay_srs_eco,cell_area_um2,13147.3
+kootenay_srs_eco,core_area_um2,38668.5
+kootenay_srs_eco,die_area_um2,40422.8
+kootenay_srs_eco,excepted_endpoints,5108
+kootenay_srs_eco,exceptions,14
+kootenay_srs_eco,hold_slack_ns,0.00803
+kootenay_srs_eco,max_delays_ns,10.904
+kootenay_srs_eco,period_ns,0.904
+kootenay_srs_eco,power_mw,95.7841
+kootenay_srs_eco,setup_slack_ns,0.015868
+kootenay_srs_eco,synth_cells,92019
+kootenay_srs_eco,timed_endpoints,45892
+kootenay_srs_eco,wire_length_um,607841

@@ -18,7 +18,8 @@ reports TA 31), made as a functional ECO on the 1.0 database: the 1.0 sources st
 the RTL, model and testbench change is the patch `eco/dead_zone.patch`, and `eco/dead_zone.tcl`
 changes the layout by query (specification, Release 1.1). The ECO run of 1.1 (runs/release_1_1_eco.rst)
 was made on the 1.0 release build, whose base matched the committed digest `eco/base.digest`.
-Its whole `signoff run signoff/kootenay_srs_eco.toml` ended `ECO_VERDICT`, and `ECO_RELEASE`.
+Its whole `signoff run signoff/kootenay_srs_eco.toml` ended `SIGNOFF PASS kootenay_srs_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`, run with `--release` (release true, nothing open; `signoff/pending` is empty).
 Our own layout, scan-shift, four-state and bank checks passed on its database, and `make
 eco-handoff` built the twelve views from it, which `make eco-handoff-check` read back. **Not yet
 run:** `make signoff` on a clean clone of 1.1, which rebuilds the 1.0 base from an empty folder
@@ -27,24 +28,24 @@ run.
 
 ## Targets and results
 
-Figures of release 1.1 come from its ECO run on the 1.0 release build, with the ECO script of
-ab8581f, and from the sign-off run of ECO_COMMIT that recorded them; function figures come from
+Figures of release 1.1 come from its ECO run on the 1.0 release build, with the ECO scripts of
+69102e6 and its whole sign-off run with `--release`; function figures come from
 the patched copy's testbench at the same commit. The 1.0 figures of runs/release_run.rst are
 given where they differ.
 
 | target | specification | measured, release 1.1 | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +15.9 ps at SS, +114.6 at TT (1.0: +115.0), +146.9 at FF (1.0: +147.5), TNS 0, on extracted parasitics | whole `signoff run` of the ECO configuration |
-| hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.6 at SS, in both modes | whole `signoff run` of the ECO configuration |
-| ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS (`ring_out_data[2]`); shift-mode setup +4,034 / +4,443 / +4,665 ps at SS / TT / FF | whole `signoff run` of the ECO configuration |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +15.9 ps at SS, +114.8 at TT (1.0: +115.0), +146.9 at FF (1.0: +147.5), TNS 0, on extracted parasitics | whole `signoff run` of the ECO configuration |
+| hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.5 at SS, in both modes | whole `signoff run` of the ECO configuration |
+| ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS at the ring output (`ring_out_data[2]`); every setup slack of the shift mode +4,034 ps or more | whole `signoff run` of the ECO configuration |
 | signal slew | at most 320 ps | no pin over; worst 303.2 ps at SS | whole `signoff run` of the ECO configuration |
 | layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws; LVS by tracing metal to the cells' pins; routing 0 opens, 0 shorts, 0 rule violations; 0 antenna violations in `check_antennas` | whole `signoff run` of the ECO configuration; ECO run |
-| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.1 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's port-register spread 22.5 / 20.6 / 19.5 ps and mean arrival 271.6 / 213.9 / 182.9 ps at SS / TT / FF | `make check-layout` and whole `signoff run` of the ECO configuration |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.0 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's port-register spread 22.5 / 20.7 / 19.5 ps and mean arrival 271.6 / 213.8 / 182.9 ps at SS / TT / FF | `make check-layout` and whole `signoff run` of the ECO configuration |
 | clock slew | at most 60 ps | 52.8 ps worst, at TT | whole `signoff run` of the ECO configuration |
 | port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run` of the ECO configuration |
 | outline and frozen layout | 1.5:1 at 46%; no 1.0 cell moved or removed, pins and outline kept | die 246.24 x 164.16 um, 47.4% utilization; `frozen` passes placement, pins and outline with 0 changes | `make check-layout`, whole `signoff run` of the ECO configuration |
-| ECO size | at most 100 cells added, none moved, at most 400 nets rerouted (specification, Release 1.1) | 73 cells added, 0 moved or removed, 2 resized (hold swaps of the timing ECO); NETS_REROUTED nets rerouted | `goals` of the ECO configuration's sign-off |
-| ECO route | converges; a stated fallback | 380 / 39 / 28 / 6 / 0 violations over five iterations, 12.1 min on 12 threads; no fallback needed; the route was first proven on the 1.0 database (runs/eco_route_proof.rst) | ECO run |
+| ECO size | at most 100 cells added, none moved, at most 400 nets rerouted (specification, Release 1.1) | 73 cells added, 0 moved, removed or resized; 372 nets rerouted | `goals` of the ECO configuration's sign-off |
+| ECO route | converges; a stated fallback | 390 / 39 / 28 / 6 / 0 violations over five iterations, 28.2 min on 12 threads; no fallback needed; the route was first proven on the 1.0 database (runs/eco_route_proof.rst) | ECO run |
 | routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9 | `make check-layout` |
 | SLVT share | at most 28% of cells | 2.0% | `make check-layout` |
 | static IR drop | at most 3% per rail | 2.47% on VDD (17.3 mV, bank 2) and 2.57% on VSS (18.0 mV, bank 5) | whole `signoff run` of the ECO configuration |
@@ -56,8 +57,8 @@ given where they differ.
 | scan | 16 chains, clocks never mixed | 16 chains over 10,691 flops; chain 5 grows from 704 to 706 and chain 12 from 705 to 707; all 16 shift a pattern in gate-level simulation | `make gatelevel-scan` on the ECO's final netlist |
 | equivalence | final netlist equal to the patched synthesis and RTL | `equiv` 6 of 6 items (10,691 registers), `rtl` 6 of 6 | whole `signoff run` of the ECO configuration |
 | dead zone | abs(θs) < d*8192 holds the loop, for d = 0 to 3 | bench run `r1_gain`: θs on both sides of each threshold for d = 1 to 3, and a `CONTROL` write while the estimator waits; every other run gives its 1.0 result at d = 0 | function sign-off of the ECO configuration |
-| coverage | 90% of lines and branches | COVERAGE | function sign-off of the ECO configuration |
-| mutants | 85% over all modules, 70% in control logic | MUTANTS | function sign-off of the ECO configuration |
+| coverage | 90% of lines and branches | 98.3% of lines, 96.7% of branches, nothing excluded | function sign-off of the ECO configuration |
+| mutants | 85% over all modules, 70% in control logic | 29 of 30 caught over all modules, 19 of 20 in control logic | function sign-off of the ECO configuration |
 
 ## What is closed and what is open
 
@@ -92,16 +93,17 @@ Open:
 
 ## Release 1.1
 
-Commit RELEASE_COMMIT. Contents: everything of release 1.0, unchanged, plus the dead-zone patch
+Commit 69102e6 holds the scripts and sources that made the figures; the commit that carries this
+note adds only run records, documents and the sign-off record row. Contents: everything of release 1.0, unchanged, plus the dead-zone patch
 (`eco/dead_zone.patch`: RTL, reference model, vector generator and testbench), the ECO scripts
 (`eco/`), the ECO's sign-off configuration (`signoff/kootenay_srs_eco.toml`), the documents
 marked "from release 1.1" and the run records `runs/eco_route_proof.rst` and
 `runs/release_1_1_eco.rst`. `make signoff` now signs off 1.0 and then builds and signs off the
 ECO.
 
-ECO figures: 73 cells added (4 flops, 69 gates and buffers), 0 moved or removed, 2 resized by the
-timing ECO's hold swaps, NETS_REROUTED nets rerouted, five route iterations in 12.1 minutes, and
-no cell round in the timing ECO.
+ECO figures: 73 cells added (4 flops, 69 gates and buffers), none moved, removed or resized, 372
+nets rerouted, five route iterations in 28.2 minutes on 12 threads, and neither a swap nor a cell
+round in the timing ECO.
 
 Known limitations: those of release 1.0 below, and that 1.1 has not yet had its clean release
 run. A dead zone of 2 or 3 holds nearly every real user, since a real window's slope angle stays
@@ -171,7 +173,9 @@ the 15 cores, against 45 minutes at a load of 14 when every step ran one after a
 needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed all eight steps in
 966 s (16.1 minutes), under the aim of 20 (runs/ci_time.rst); the CI run that landed cababb2 took
 476 s, and `.ci/run` with an empty HOME on a clean clone of 511a0ba passed all eight steps in
-399 s (6.7 minutes). Other targets:
+399 s (6.7 minutes). With the release 1.1 steps, `.ci/run` on a clean clone of 69102e6 passed
+all eleven steps in 950 s (15.8 minutes) on a machine shared with a whole sign-off run
+(runs/ci_time.rst). Other targets:
 
 | target | what it does |
 |---|---|
