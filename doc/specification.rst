@@ -684,7 +684,7 @@ Goals
 
 The plan above adds 73 cells. The sign-off configuration of release 1.1 allows 100, which leaves
 27 for the timing ECO stage, no moved cell, and 400 rerouted nets: the 69 nets of 1.0 whose pins
-change, the 142 new ones and room for the router's repairs around them.
+change, the 73 new ones and room for the router's repairs around them.
 
 Route and sign-off
 ~~~~~~~~~~~~~~~~~~
