@@ -183,7 +183,8 @@ project, across ordinary operation, limits and mode changes, and budgets.
      - The 1.0 sources stay as they are and the change is a patch applied to a copy; a committed
        digest of the base's placement and wiring stops the ECO build on a difference; the release
        commits are named by hash.
-     - ``make signoff`` on a clean clone of release 1.1
+     - ``make signoff`` on a clean clone of release 1.1 (3c56a00): ``BASE MATCHES eco/base.digest``
+       before the ECO, and both sign-offs passed (Release run on a clean checkout (1.1))
 
 Budgets rechecked
 -----------------

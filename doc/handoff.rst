@@ -207,7 +207,10 @@ Release 1.1
 from the ECO's final database, its GDS and the extraction of its whole sign-off run
 (``build/signoff/kootenay_srs_eco``), in 3 min 50 s, and ``make eco-handoff-check`` reads them
 back (``HANDOFF CHECK PASS: 12 readers``, 94 s). Ports, pins, LEF and SDC are those of 1.0. The
-netlists hold the ECO's 73 new cells, and the GDS 249,234 instances of 194 masters.
+netlists hold the ECO's 73 new cells, and the GDS 249,234 instances of 194 masters. The release run of
+1.1, on a clean clone of 3c56a00, built them again from its own build and read them back with the
+same result; its Liberty views, LEF, SDC files and netlists equal those above byte for byte
+(runs/release_1_1_run.rst).
 
 ===========================  ==========
 file                         size

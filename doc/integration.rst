@@ -15,8 +15,9 @@ gate-level checks on that database. The run record is Release run on a clean che
 Figures of earlier passes are named as such.
 
 From release 1.1 the block carries the timing loop's dead zone, made as a functional ECO on the
-1.0 layout: 73 cells were added, and no 1.0 cell, pin or part of the outline moved (run record
-Release 1.1 ECO run). Pins, ports, clocks, constraints and port budgets are those of 1.0. The
+1.0 layout: 73 cells were added, and no 1.0 cell, pin or part of the outline moved (run records
+Release 1.1 ECO run, and Release run on a clean checkout (1.1), which gave the same layout and
+figures from an empty build folder). Pins, ports, clocks, constraints and port budgets are those of 1.0. The
 whole sign-off of the ECO's database gave the same figures as 1.0 within 0.4 ps for setup, hold,
 the ``core_clk`` arrivals and the port-register spread, and the same IR drop and power, so the
 tables on this page stand for both releases unless they say otherwise.
@@ -419,7 +420,8 @@ chains                   clock         flops   output inverted
 From release 1.1 the ECO adds four scan flops (10,691 in all). ``CONTROL`` bits 6 and 7 follow
 bit 4 in chain 5, which grows to 706 flops, and report residual bits 14 and 15 follow bit 13 in
 chain 12, which grows to 707. Both chains keep their inversion, and every other chain is as in 1.0
-(scan-shift check on the final netlist of the release 1.1 ECO run).
+(scan-shift check on the final netlist of the release 1.1 ECO run, and again in the release run
+of 1.1).
 
 All 16 chains shift a pattern through in a gate-level simulation of the release run's final
 netlist (``make gatelevel-scan``).

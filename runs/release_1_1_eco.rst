@@ -155,6 +155,7 @@ their inversion.
 Not run
 -------
 
-- ``make signoff`` on a clean clone of release 1.1, which rebuilds the 1.0 base from an empty
-  build folder before the ECO (about 2 h 20 min for the base alone). This run used the 1.0
-  release build, whose base matched the committed digest.
+- ``make signoff`` on a clean clone of release 1.1 was not part of this run. It ran afterwards
+  on a clean clone of 3c56a00 (runs/release_1_1_run.rst), rebuilt the 1.0 base from an empty
+  build folder, and gave the same figures and the same final placement and wiring digest as this
+  run.

@@ -295,3 +295,14 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 94,899 placed (99,725 with taps); 73 added
      -
      - release_1_1_eco.rst
+   * - release run 1.1 on a clean clone: ``make signoff`` SIGNOFF PASS for 1.0 and for the ECO, ``--release`` PASS on the ECO
+     - 1.0 RTL with eco/dead_zone.patch (3c56a00; scripts of 69102e6)
+     - 1.0 base from an empty folder, digest match, ECO, timing ECO, fill, GDS, both whole sign-offs
+     - +15.9
+     - 0.0
+     - +8.0
+     - 0
+     - 0 after iteration 4 of the ECO route; sign-off drc pass
+     - 94,899 placed (99,725 with taps); 73 added
+     - 13,147 placed
+     - release_1_1_run.rst

@@ -16,36 +16,39 @@ The block was **signed off as release 1.0** by one `make signoff` on a clean che
 [7:6], d = 0 to 3 steps: where the measured slope angle is inside d steps the loop holds and
 reports TA 31), made as a functional ECO on the 1.0 database: the 1.0 sources stay as they are,
 the RTL, model and testbench change is the patch `eco/dead_zone.patch`, and `eco/dead_zone.tcl`
-changes the layout by query (specification, Release 1.1). The ECO run of 1.1 (runs/release_1_1_eco.rst)
-was made on the 1.0 release build, whose base matched the committed digest `eco/base.digest`.
-Its whole `signoff run signoff/kootenay_srs_eco.toml` ended `SIGNOFF PASS kootenay_srs_eco: 30 passed; not applicable: antenna, rebuilt, levels,
-faults`, run with `--release` (release true, nothing open; `signoff/pending` is empty).
-Our own layout, scan-shift, four-state and bank checks passed on its database, and `make
-eco-handoff` built the twelve views from it, which `make eco-handoff-check` read back. **Not yet
-run:** `make signoff` on a clean clone of 1.1, which rebuilds the 1.0 base from an empty folder
-before the ECO, so the 1.1 figures below rest on that incremental run, not on a clean release
-run.
+changes the layout by query (specification, Release 1.1). **Release 1.1 is signed off** by one
+`make signoff` on a clean clone of 3c56a00 (runs/release_1_1_run.rst): from an empty build folder
+it rebuilt the 1.0 base, whose placement and wiring matched the committed digest
+`eco/base.digest`, ended `SIGNOFF PASS kootenay_srs: 29 passed` for 1.0, made the ECO and ended
+`SIGNOFF PASS kootenay_srs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for
+1.1, and our own layout, scan-shift, four-state and bank checks passed on both databases.
+`signoff run signoff/kootenay_srs_eco.toml --release` then passed on the same build (release
+true, nothing open; `signoff/pending` is empty), and `make eco-handoff` rebuilt the twelve views
+from it, which `make eco-handoff-check` read back.
 
 ## Targets and results
 
-Figures of release 1.1 come from its ECO run on the 1.0 release build, with the ECO scripts of
-69102e6 and its whole sign-off run with `--release`; function figures come from
-the patched copy's testbench at the same commit. The 1.0 figures of runs/release_run.rst are
-given where they differ.
+Figures of release 1.1 come from its release run (runs/release_1_1_run.rst): `make signoff` on a
+clean clone of 3c56a00, whose flow, 1.0 RTL and ECO scripts are those of 69102e6. "Whole `signoff
+run` of the ECO configuration" is that run's sign-off of `signoff/kootenay_srs_eco.toml`, and
+`make check-layout` and the gate-level checks are its own checks on the ECO's database. Function
+figures come from the patched copy's testbench in the same sign-off. The earlier ECO run on the
+1.0 release build (runs/release_1_1_eco.rst) gave the same figures and the same final placement
+and wiring digest. The 1.0 figures of runs/release_run.rst are given where they differ.
 
 | target | specification | measured, release 1.1 | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 904 ps, no negative slack | WNS +15.9 ps at SS, +114.8 at TT (1.0: +115.0), +146.9 at FF (1.0: +147.5), TNS 0, on extracted parasitics | whole `signoff run` of the ECO configuration |
 | hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.5 at SS, in both modes | whole `signoff run` of the ECO configuration |
-| ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS at the ring output (`ring_out_data[2]`); every setup slack of the shift mode +4,034 ps or more | whole `signoff run` of the ECO configuration |
+| ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS at the ring output (`ring_out_data[2]`) and +4,076 ps at registers; every setup slack of the shift mode +4,034 ps or more | whole `signoff run` of the ECO configuration |
 | signal slew | at most 320 ps | no pin over; worst 303.2 ps at SS | whole `signoff run` of the ECO configuration |
-| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws; LVS by tracing metal to the cells' pins; routing 0 opens, 0 shorts, 0 rule violations; 0 antenna violations in `check_antennas` | whole `signoff run` of the ECO configuration; ECO run |
+| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws; LVS by tracing metal to the cells' pins; routing 0 opens, 0 shorts, 0 rule violations; 0 antenna violations in `check_antennas` | whole `signoff run` of the ECO configuration; ECO route of the release run |
 | clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.0 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's port-register spread 22.5 / 20.7 / 19.5 ps and mean arrival 271.6 / 213.8 / 182.9 ps at SS / TT / FF | `make check-layout` and whole `signoff run` of the ECO configuration |
 | clock slew | at most 60 ps | 52.8 ps worst, at TT | whole `signoff run` of the ECO configuration |
 | port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run` of the ECO configuration |
 | outline and frozen layout | 1.5:1 at 46%; no 1.0 cell moved or removed, pins and outline kept | die 246.24 x 164.16 um, 47.4% utilization; `frozen` passes placement, pins and outline with 0 changes | `make check-layout`, whole `signoff run` of the ECO configuration |
 | ECO size | at most 100 cells added, none moved, at most 400 nets rerouted (specification, Release 1.1) | 73 cells added, 0 moved, removed or resized; 372 nets rerouted | `goals` of the ECO configuration's sign-off |
-| ECO route | converges; a stated fallback | 390 / 39 / 28 / 6 / 0 violations over five iterations, 28.2 min on 12 threads; no fallback needed; the route was first proven on the 1.0 database (runs/eco_route_proof.rst) | ECO run |
+| ECO route | converges; a stated fallback | 390 / 39 / 28 / 6 / 0 violations over five iterations, 27.4 min on 12 threads (28.2 in the ECO run); no fallback needed; the route was first proven on the 1.0 database (runs/eco_route_proof.rst) | release run of 1.1 |
 | routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 and M9 | `make check-layout` |
 | SLVT share | at most 28% of cells | 2.0% | `make check-layout` |
 | static IR drop | at most 3% per rail | 2.47% on VDD (17.3 mV, bank 2) and 2.57% on VSS (18.0 mV, bank 5) | whole `signoff run` of the ECO configuration |
@@ -66,22 +69,19 @@ Closed:
 - Release 1.0, signed off by its release run on a clean checkout (runs/release_run.rst), with
   the specification, interface, integration notes, hand-off description, design review, model,
   vectors, RTL, testbench, constraints, flow, own checks and hand-off views described there.
-- Release 1.1 as a functional ECO: the patch and its copy (`make eco-tree`), the patched
-  synthesis (`make eco-synth`), the base digest (`make eco-base`), the ECO script, the route proof
-  on the 1.0 database, the 1.0 timing ECO, fill and GDS on the ECO's database (`make eco-gds`),
-  its sign-off configuration (generated by `eco/signoff_config.py`) and the whole sign-off in
-  both modes, our own checks, and the hand-off views (`make eco-handoff`, `make
-  eco-handoff-check`). The design review's release 1.1 findings E1 to E5 each have a row in
-  doc/design_review.rst.
+- Release 1.1 as a functional ECO, signed off by its release run on a clean clone of 3c56a00
+  (runs/release_1_1_run.rst): the patch and its copy (`make eco-tree`), the patched synthesis
+  (`make eco-synth`), the base digest (`make eco-base`), the ECO script, the route proof on the
+  1.0 database, the 1.0 timing ECO, fill and GDS on the ECO's database (`make eco-gds`), its
+  sign-off configuration (generated by `eco/signoff_config.py`) and the whole sign-off in both
+  modes with the release bars, our own checks, and the hand-off views (`make eco-handoff`,
+  `make eco-handoff-check`). The design review's release 1.1 findings E1 to E5 each have a row
+  in doc/design_review.rst.
 - The picture captions now give each unit's colour as drawn (checked by query), the release
   picture carries a legend, and the specification's Floorplan section describes the release
   layout as built.
 
 Open:
-- `make signoff` on a clean clone of release 1.1 (E5's run): the 1.0 base, its digest check, the
-  1.0 sign-off, the ECO and the 1.1 sign-off from an empty build folder. It takes about three and
-  a half hours and has not been run; the 1.1 figures come from the ECO run on the 1.0 release
-  build.
 - The DRC check draws 85 of the die's 425 windows; the others have not been checked.
 - The timing ECO stage's cell rounds have never had to run; neither release needed them.
 - Two mutant survivors remain, as in 1.0: bit 12 of the CORDIC's valid chain without its reset,
@@ -93,21 +93,21 @@ Open:
 
 ## Release 1.1
 
-Commit 69102e6 holds the scripts and sources that made the figures; the commit that carries this
-note adds only run records, documents and the sign-off record row. Contents: everything of release 1.0, unchanged, plus the dead-zone patch
-(`eco/dead_zone.patch`: RTL, reference model, vector generator and testbench), the ECO scripts
-(`eco/`), the ECO's sign-off configuration (`signoff/kootenay_srs_eco.toml`), the documents
-marked "from release 1.1" and the run records `runs/eco_route_proof.rst` and
-`runs/release_1_1_eco.rst`. `make signoff` now signs off 1.0 and then builds and signs off the
-ECO.
+Commit 3c56a00 is release 1.1: its clean clone made every figure above by one `make signoff`
+(runs/release_1_1_run.rst). Its flow, 1.0 RTL and ECO scripts are those of 69102e6; the commits
+after it add only run records and documents. Contents: everything of release 1.0, unchanged, plus
+the dead-zone patch (`eco/dead_zone.patch`: RTL, reference model, vector generator and testbench),
+the ECO scripts (`eco/`), the ECO's sign-off configuration (`signoff/kootenay_srs_eco.toml`), the
+documents marked "from release 1.1" and the run records `runs/eco_route_proof.rst` and
+`runs/release_1_1_eco.rst`; the record of the release run, `runs/release_1_1_run.rst`, came
+after it. `make signoff` signs off 1.0 and then builds and signs off the ECO.
 
 ECO figures: 73 cells added (4 flops, 69 gates and buffers), none moved, removed or resized, 372
-nets rerouted, five route iterations in 28.2 minutes on 12 threads, and neither a swap nor a cell
-round in the timing ECO.
+nets rerouted, five route iterations (390 / 39 / 28 / 6 / 0 violations) in 27.4 minutes on 12
+threads, and neither a swap nor a cell round in the timing ECO.
 
-Known limitations: those of release 1.0 below, and that 1.1 has not yet had its clean release
-run. A dead zone of 2 or 3 holds nearly every real user, since a real window's slope angle stays
-within a quarter turn (specification, Loops).
+Known limitations: those of release 1.0 below. A dead zone of 2 or 3 holds nearly every real
+user, since a real window's slope angle stays within a quarter turn (specification, Loops).
 
 ## Release 1.0
 
@@ -174,8 +174,8 @@ needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed 
 966 s (16.1 minutes), under the aim of 20 (runs/ci_time.rst); the CI run that landed cababb2 took
 476 s, and `.ci/run` with an empty HOME on a clean clone of 511a0ba passed all eight steps in
 399 s (6.7 minutes). With the release 1.1 steps, `.ci/run` on a clean clone of 69102e6 passed
-all eleven steps in 950 s (15.8 minutes) on a machine shared with a whole sign-off run
-(runs/ci_time.rst). Other targets:
+all eleven steps in 950 s (15.8 minutes) on a machine shared with a whole sign-off run, and
+the CI run that landed 3c56a00 took 844 s (runs/ci_time.rst). Other targets:
 
 | target | what it does |
 |---|---|
