@@ -165,9 +165,35 @@ machine), and ``make eco-handoff-check`` read them back::
 The Liberty views, LEF, SDC files and both netlists are byte for byte those that the ECO run
 built (compared by checksum); the GDS and SPEF files have the same sizes, 152.4 MB and 157.0 MB.
 
+More DRC draws
+--------------
+
+The sign-off's drc check runs the deck on 85 of the die's 425 windows. On the same build,
+``signoff run signoff/kootenay_srs_eco.toml --only drc --seed N -j 14 --out
+build/signoff/drc_seedN`` ran for N = 1 to 6, one after another (257 to 291 s each):
+
+====  ======  ===============================================
+seed  result  markers in rules that stock blocks also break,
+              not judged
+====  ======  ===============================================
+1     PASS    50,873 in 18 rules
+2     PASS    49,728 in 17 rules
+3     PASS    51,911 in 17 rules
+4     PASS    46,849 in 17 rules
+5     PASS    49,832 in 18 rules
+6     PASS    51,619 in 17 rules
+====  ======  ===============================================
+
+Each ended ``SIGNOFF PARTIAL``, as ``--only`` runs do, with the drc check's three items passed
+(GDS wires, GDS cells, deck) and no judged marker. To count the windows, each draw's window GDS
+files were read with klayout's Python module by hand, and each window was placed by the centre of
+its shapes smaller than 2 um: the seven draws (the sign-off's and these six) held 304 distinct
+windows of the 425. The other 121 were not checked.
+
 Not run
 -------
 
 - The 1.0 release bars (``--release`` on ``signoff/kootenay_srs.toml``) were not run again on
   this build; they passed on the release run of 1.0, whose figures this run repeated.
 - The hand-off views of 1.0 were not rebuilt.
+- DRC on 121 of the 425 windows, which none of the seven draws held.
