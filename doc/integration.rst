@@ -461,9 +461,9 @@ These were not checked in the release run:
 
 * The DRC deck ran on 85 of the die's 425 windows, drawn by the sign-off tool, and found nothing
   in them. The other 340 windows were not checked, and 47,588 markers in 18 rules that stock
-  blocks also break were not judged. From release 1.1, six more draws of the deck on the 1.1 GDS
-  (``--seed 1`` to ``6``) also found nothing; with the sign-off's own draw they held 304 distinct
-  windows, and the other 121 were not checked (run record Release run on a clean checkout (1.1)).
+  blocks also break were not judged. From release 1.1, twelve more draws of the deck on the 1.1 GDS
+  (``--seed 1`` to ``12``) also found nothing; with the sign-off's own draw they held 340 distinct
+  windows, and the other 85 were not checked (run record Release run on a clean checkout (1.1)).
 * The kit has no antenna rules, so the sign-off's antenna check had nothing to judge. The route
   stage's own ``check_antennas`` ran to its end and reported 0 net and 0 pin violations, which
   without antenna rules in the kit says little, and the platform has no diode cell for repair.

@@ -219,4 +219,7 @@ coverage) on the same 8 cores once that of 1.0 has ended. ``.ci/run`` with an em
 clean clone of 69102e6 passed all eleven steps in 950 s (15.8 minutes), while the ECO's timing
 stage, fill, GDS and a whole sign-off run shared the machine: the function sign-off of 1.0 took
 403 s, the copy 11 s, its function sign-off 536 s, and the flow to placement 411 s. The CI run that landed 3c56a00
-took 844 s.
+took 844 s. ``.ci/run`` with an empty HOME on a
+clean clone of 194ee3b, on an otherwise idle machine, passed all eleven steps in 791 s (13.2
+minutes): the flow to placement took 285 s, the function sign-off of 1.0 300 s, the copy 9 s and
+its function sign-off 482 s.

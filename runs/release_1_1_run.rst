@@ -170,7 +170,7 @@ More DRC draws
 
 The sign-off's drc check runs the deck on 85 of the die's 425 windows. On the same build,
 ``signoff run signoff/kootenay_srs_eco.toml --only drc --seed N -j 14 --out
-build/signoff/drc_seedN`` ran for N = 1 to 6, one after another (257 to 291 s each):
+build/signoff/drc_seedN`` ran for N = 1 to 12, one after another (257 to 313 s each):
 
 ====  ======  ===============================================
 seed  result  markers in rules that stock blocks also break,
@@ -182,13 +182,20 @@ seed  result  markers in rules that stock blocks also break,
 4     PASS    46,849 in 17 rules
 5     PASS    49,832 in 18 rules
 6     PASS    51,619 in 17 rules
+7     PASS    50,956 in 18 rules
+8     PASS    51,000 in 18 rules
+9     PASS    50,385 in 17 rules
+10    PASS    51,514 in 18 rules
+11    PASS    48,883 in 17 rules
+12    PASS    48,331 in 18 rules
 ====  ======  ===============================================
 
 Each ended ``SIGNOFF PARTIAL``, as ``--only`` runs do, with the drc check's three items passed
 (GDS wires, GDS cells, deck) and no judged marker. To count the windows, each draw's window GDS
 files were read with klayout's Python module by hand, and each window was placed by the centre of
-its shapes smaller than 2 um: the seven draws (the sign-off's and these six) held 304 distinct
-windows of the 425. The other 121 were not checked.
+its shapes smaller than 2 um: the thirteen draws (the sign-off's and these twelve) held 340
+distinct windows of the 425, 304 after the first seven and 36 more from the last six; draws of 85
+windows uniform over all 425 would have held about 400. The other 85 were not checked.
 
 Not run
 -------
@@ -196,4 +203,4 @@ Not run
 - The 1.0 release bars (``--release`` on ``signoff/kootenay_srs.toml``) were not run again on
   this build; they passed on the release run of 1.0, whose figures this run repeated.
 - The hand-off views of 1.0 were not rebuilt.
-- DRC on 121 of the 425 windows, which none of the seven draws held.
+- DRC on 85 of the 425 windows, which none of the thirteen draws held.

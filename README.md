@@ -42,7 +42,7 @@ and wiring digest. The 1.0 figures of runs/release_run.rst are given where they 
 | hold at FF, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +12.9 at TT, +24.5 at SS, in both modes | whole `signoff run` of the ECO configuration |
 | ring clock | 100 MHz, uncertainty 300 ps | setup +4,034 ps at SS at the ring output (`ring_out_data[2]`) and +4,076 ps at registers; every setup slack of the shift mode +4,034 ps or more | whole `signoff run` of the ECO configuration |
 | signal slew | at most 320 ps | no pin over; worst 303.2 ps at SS | whole `signoff run` of the ECO configuration |
-| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws, and on six more draws (`--seed 1` to `6`), 304 distinct windows in all; LVS by tracing metal to the cells' pins; routing 0 opens, 0 shorts, 0 rule violations; 0 antenna violations in `check_antennas` | whole `signoff run` of the ECO configuration; ECO route of the release run |
+| layout rules | no DRC or LVS error | sign-off's drc passes on the 85 of 425 windows it draws, and on twelve more draws (`--seed 1` to `12`), 340 distinct windows in all; LVS by tracing metal to the cells' pins; routing 0 opens, 0 shorts, 0 rule violations; 0 antenna violations in `check_antennas` | whole `signoff run` of the ECO configuration; ECO route of the release run |
 | clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 324.0 ps and 72.6 ps at SS, 222.0 ps and 54.7 ps at FF, on extracted wires; sign-off's port-register spread 22.5 / 20.7 / 19.5 ps and mean arrival 271.6 / 213.8 / 182.9 ps at SS / TT / FF | `make check-layout` and whole `signoff run` of the ECO configuration |
 | clock slew | at most 60 ps | 52.8 ps worst, at TT | whole `signoff run` of the ECO configuration |
 | port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run` of the ECO configuration |
@@ -82,10 +82,10 @@ Closed:
   layout as built.
 
 Open:
-- The DRC check draws 85 of the die's 425 windows. On the 1.1 GDS, the sign-off's draw and six
-  more (`signoff run --only drc --seed 1` to `6`) passed and together held 304 distinct windows;
-  the other 121 have not been checked, and the markers in rules that stock blocks also break were
-  not judged (46,849 to 51,911 a draw).
+- The DRC check draws 85 of the die's 425 windows. On the 1.1 GDS, the sign-off's draw and twelve
+  more (`signoff run --only drc --seed 1` to `12`) passed and together held 340 distinct windows
+  (the last six draws added 36); the other 85 have not been checked, and the markers in rules
+  that stock blocks also break were not judged (46,849 to 51,911 a draw).
 - The timing ECO stage's cell rounds have never had to run; neither release needed them.
 - Two mutant survivors remain, as in 1.0: bit 12 of the CORDIC's valid chain without its reset,
   and bank 7's read enable held at 1 (testbench description). No mutant of the draw fell in the
@@ -178,7 +178,8 @@ needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed 
 476 s, and `.ci/run` with an empty HOME on a clean clone of 511a0ba passed all eight steps in
 399 s (6.7 minutes). With the release 1.1 steps, `.ci/run` on a clean clone of 69102e6 passed
 all eleven steps in 950 s (15.8 minutes) on a machine shared with a whole sign-off run, and
-the CI run that landed 3c56a00 took 844 s (runs/ci_time.rst). Other targets:
+the CI run that landed 3c56a00 took 844 s, and `.ci/run` on a clean clone of 194ee3b on an
+idle machine 791 s (13.2 minutes; runs/ci_time.rst). Other targets:
 
 | target | what it does |
 |---|---|
