@@ -45,7 +45,7 @@ endef
 
 # Synthesis
 $(STAGES)/synth.stamp: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS))
+	$(call content_stamp,design.json $(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS)$(GRADE_SYNTH_STAMP))
 
 $(STAGES)/1_synth.v: $(STAGES)/synth.stamp
 	rm -rf $(ORFS_WORK)
@@ -58,25 +58,25 @@ synth: $(STAGES)/1_synth.v
 
 # Floorplan, power grid, scan and placement
 $(STAGES)/floorplan.stamp: $(STAGES)/1_synth.v FORCE
-	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl)
+	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tcl flow/setup.tcl,$(GRADE_STAMP))
 
 $(STAGES)/floorplan.odb: $(STAGES)/floorplan.stamp
 	$(call openroad_stage,floorplan)
 
 $(STAGES)/pdn.stamp: $(STAGES)/floorplan.odb FORCE
-	$(call content_stamp,$< flow/pdn.tcl)
+	$(call content_stamp,$< flow/pdn.tcl,$(GRADE_STAMP))
 
 $(STAGES)/pdn.odb: $(STAGES)/pdn.stamp
 	$(call openroad_stage,pdn)
 
 $(STAGES)/scan.stamp: $(STAGES)/pdn.odb FORCE
-	$(call content_stamp,$< flow/scan.tcl)
+	$(call content_stamp,$< flow/scan.tcl,$(GRADE_STAMP))
 
 $(STAGES)/scan.odb: $(STAGES)/scan.stamp
 	$(call openroad_stage,scan)
 
 $(STAGES)/place.stamp: $(STAGES)/scan.odb FORCE
-	$(call content_stamp,$< flow/place.tcl flow/pins.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,timing driven $(PLACE_TIMING_DRIVEN))
+	$(call content_stamp,$< flow/place.tcl flow/pins.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,timing driven $(PLACE_TIMING_DRIVEN)$(GRADE_STAMP))
 
 $(STAGES)/place.odb: $(STAGES)/place.stamp
 	$(call openroad_stage,place)
@@ -89,32 +89,32 @@ place: $(STAGES)/place.odb
 # Clock tree and repair at both corners, global route, detailed route, timing
 # ECO, fill and GDS
 $(STAGES)/cts.stamp: $(STAGES)/place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc)
+	$(call content_stamp,$< flow/cts.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,$(GRADE_STAMP))
 
 $(STAGES)/cts.odb: $(STAGES)/cts.stamp
 	$(call openroad_stage,cts)
 
 $(STAGES)/grt.stamp: $(STAGES)/cts.odb FORCE
-	$(call content_stamp,$< flow/grt.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc)
+	$(call content_stamp,$< flow/grt.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,$(GRADE_STAMP))
 
 $(STAGES)/grt.odb: $(STAGES)/grt.stamp
 	$(call openroad_stage,grt)
 
 $(STAGES)/route.stamp: $(STAGES)/grt.odb FORCE
-	$(call content_stamp,$< flow/route.tcl flow/corners.tcl flow/setup.tcl)
+	$(call content_stamp,$< flow/route.tcl flow/corners.tcl flow/setup.tcl,$(GRADE_STAMP))
 
 $(STAGES)/route.odb: $(STAGES)/route.stamp
 	$(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit -log $(STAGES)/route.log flow/route.tcl
 
 # Timing ECO on the extracted routing, whose detailed route runs alone too
 $(STAGES)/eco.stamp: $(STAGES)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS))
+	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS)$(GRADE_STAMP))
 
 $(STAGES)/eco.odb: $(STAGES)/eco.stamp
 	ECO_CELLS=$(ECO_CELLS) OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
 
 $(STAGES)/final.stamp: $(STAGES)/eco.odb FORCE
-	$(call content_stamp,$< flow/final.tcl)
+	$(call content_stamp,$< flow/final.tcl,$(GRADE_STAMP))
 
 $(STAGES)/final.odb: $(STAGES)/final.stamp
 	$(call openroad_stage,final)
@@ -306,9 +306,72 @@ eco-handoff:
 eco-handoff-check:
 	$(MAKE) handoff-check STAGES=$(ECO_STAGES) HANDOFF_CHECK=$(ECO)/handoff
 
+# The final database of release 1.1 (after fill) must equal the committed
+# digest of the released one, or its sign-off stops here.
+$(ECO_STAGES)/final.check.stamp: $(ECO_STAGES)/final.odb FORCE
+	$(call content_stamp,$< eco/final.digest eco/base_digest.py eco/base_digest.tcl)
+
+$(ECO_STAGES)/final.check: $(ECO_STAGES)/final.check.stamp
+	DIGEST_DB=$(ECO_STAGES)/final.odb DIGEST_DEF=$(ECO_STAGES)/final_digest.def $(OPENROAD) -threads 1 -no_init -exit \
+	  -log $(ECO_STAGES)/final_digest.log eco/base_digest.tcl
+	python3 eco/base_digest.py $(ECO_STAGES)/final_digest.def --check eco/final.digest | sed 's/^BASE MATCHES/FINAL MATCHES/' > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	rm -f $(ECO_STAGES)/final_digest.def
+	mv $@.new $@
+
+.PHONY: eco-final-check
+eco-final-check: $(ECO_STAGES)/final.check
+
 # The whole sign-off of release 1.1 and our own checks on its database
-eco-signoff: $(ECO_STAGES)/final.gds $(ECO_STAGES)/1_synth.v
+eco-signoff: $(ECO_STAGES)/final.gds $(ECO_STAGES)/1_synth.v $(ECO_STAGES)/final.check
 	checks/signoff.sh eco
+
+# Release 1.2: the 1,228.8 MHz grade of the block
+# The grade is release 1.1's function, the patched copy under build/eco/tree,
+# implemented anew at 813 ps. It builds under build/g1229 by the same stage
+# rules, run by make in a work folder where build/flow is the grade's own,
+# constraints/func.sdc is the grade's (constraints/func_1229.sdc) and
+# design.json is the grade's generated description. The work folder's flow/
+# holds the shared stage scripts, except where grade/flow has a script of the
+# same name: that one runs the shared stage (flow_shared/) and then the
+# grade's own steps. No 1.0 or 1.1 input changes. Synthesis gets the period on
+# the command line, which overrides flow/config.mk; the grade's stamps carry
+# GRADE_STAMP, with a digest of the shared scripts that the overrides source
+# (empty in the 1.0 build, whose stamps are unchanged by it).
+# The timing ECO stage swaps threshold voltages only (ECO_CELLS=0).
+GRADE := build/g1229
+GRADE_WORK := $(GRADE)/work
+GRADE_STAGES := $(GRADE)/flow
+GRADE_PERIOD_PS := 813
+GRADE_SHARED = $(shell cat flow/*.tcl flow/*.py | sha256sum | cut -c1-16)
+GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) \
+  ECO_CELLS=0 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
+  'GRADE_STAMP= grade $(GRADE_PERIOD_PS) ps, shared flow $(GRADE_SHARED)'
+
+$(GRADE)/design.stamp: $(ECO_TREE)/design.json FORCE
+	$(call content_stamp,$< grade/design.py)
+
+$(GRADE)/design.json: $(GRADE)/design.stamp
+	python3 grade/design.py $(ECO_TREE)/design.json > $@.new
+	mv $@.new $@
+
+.PHONY: grade-work grade-synth grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds
+grade-work: $(GRADE)/design.json
+	python3 grade/sdc.py --check
+	mkdir -p $(GRADE_WORK)/build $(GRADE_WORK)/constraints $(GRADE_STAGES)
+	for d in checks models eco grade tests; do ln -sfn $(CURDIR)/$$d $(GRADE_WORK)/$$d; done
+	rm -rf $(GRADE_WORK)/flow
+	mkdir -p $(GRADE_WORK)/flow
+	ln -sfn $(CURDIR)/flow/* $(CURDIR)/grade/flow/* $(GRADE_WORK)/flow/
+	ln -sfn $(CURDIR)/flow $(GRADE_WORK)/flow_shared
+	ln -sfn $(CURDIR)/constraints/func_1229.sdc $(GRADE_WORK)/constraints/func.sdc
+	ln -sfn $(CURDIR)/constraints/shift.sdc $(GRADE_WORK)/constraints/shift.sdc
+	ln -sfn $(CURDIR)/$(GRADE_STAGES) $(GRADE_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(ECO) $(GRADE_WORK)/build/eco
+	ln -sfn $(CURDIR)/$(GRADE)/design.json $(GRADE_WORK)/design.json
+
+grade-synth grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds: grade-%: grade-work
+	$(GRADE_MAKE) $*
 
 # Verification and sign-off
 .PHONY: model-check vectors fourstate bench early signoff-function ci signoff
