@@ -343,7 +343,8 @@ GRADE := build/g1229
 GRADE_WORK := $(GRADE)/work
 GRADE_STAGES := $(GRADE)/flow
 GRADE_PERIOD_PS := 813
-GRADE_SHARED = $(shell cat flow/*.tcl flow/*.py | sha256sum | cut -c1-16)
+# Shared scripts that a grade override sources (flow_shared/NAME), by content
+GRADE_SHARED = $(shell cat $(patsubst grade/flow/%,flow/%,$(wildcard grade/flow/*.tcl)) | sha256sum | cut -c1-16)
 GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) \
   ECO_CELLS=0 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
   'GRADE_STAMP= grade $(GRADE_PERIOD_PS) ps, shared flow $(GRADE_SHARED)'
@@ -359,7 +360,7 @@ $(GRADE)/design.json: $(GRADE)/design.stamp
 grade-work: $(GRADE)/design.json
 	python3 grade/sdc.py --check
 	mkdir -p $(GRADE_WORK)/build $(GRADE_WORK)/constraints $(GRADE_STAGES)
-	for d in checks models eco grade tests; do ln -sfn $(CURDIR)/$$d $(GRADE_WORK)/$$d; done
+	for d in checks models eco grade signoff tests; do ln -sfn $(CURDIR)/$$d $(GRADE_WORK)/$$d; done
 	rm -rf $(GRADE_WORK)/flow
 	mkdir -p $(GRADE_WORK)/flow
 	ln -sfn $(CURDIR)/flow/* $(CURDIR)/grade/flow/* $(GRADE_WORK)/flow/
@@ -372,6 +373,44 @@ grade-work: $(GRADE)/design.json
 
 grade-synth grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds: grade-%: grade-work
 	$(GRADE_MAKE) $*
+
+# The grade's estimate (the worst endpoints at SS by class) and its cells
+# against the ceiling, stage by stage, on whichever databases exist; and the
+# layout check on one of its databases (GRADE_CHECK_DB: cts, say, on
+# placement parasitics with GRADE_CHECK_PARASITICS=placement). None of them
+# starts a stage.
+GRADE_CHECK_DB ?= final
+GRADE_CHECK_PARASITICS ?= extracted
+.PHONY: grade-estimate grade-budget grade-check-layout
+grade-estimate: grade-work
+	cd $(GRADE_WORK) && $(OPENROAD) -threads 4 -no_init -exit -log build/flow/estimate.log grade/estimate.tcl
+
+grade-budget: grade-work
+	cd $(GRADE_WORK) && $(OPENROAD) -threads 1 -no_init -exit -log build/flow/budget.log grade/cell_budget.tcl
+
+grade-check-layout: grade-work
+	$(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile check-layout CHECK_DB=build/flow/$(GRADE_CHECK_DB).odb \
+	  CHECK_PARASITICS=$(GRADE_CHECK_PARASITICS) CHECK_LIMITS=signoff/kootenay_srs_1229.limits.toml
+
+# Hand-off views of the grade, from its final database and sign-off run, with
+# its functional constraints at 813 ps
+.PHONY: grade-handoff grade-handoff-check
+grade-handoff:
+	$(MAKE) handoff STAGES=$(GRADE_STAGES) HANDOFF=$(GRADE)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_1229 \
+	  HANDOFF_SDC_func=constraints/func_1229.sdc
+
+grade-handoff-check:
+	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff
+
+# The whole sign-off of the grade and our own checks on its database
+.PHONY: grade-signoff signoff-1229
+grade-signoff: grade-gds
+	python3 grade/signoff_config.py --check
+	checks/signoff.sh grade
+
+# Release 1.2 from a clean checkout: the patched copy, its synthesis at 813 ps,
+# the whole flow, the sign-off and our own checks
+signoff-1229: grade-signoff
 
 # Verification and sign-off
 .PHONY: model-check vectors fourstate bench early signoff-function ci signoff
@@ -433,7 +472,10 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kootenay_srs,.gds .lef .v _physical.v \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_SIGNOFF ?= build/signoff/kootenay_srs
-HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STAGES=$(STAGES) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+# The functional mode's constraints, constraints/func.sdc unless the grade's
+HANDOFF_SDC_func ?= constraints/func.sdc
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STAGES=$(STAGES) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+  HANDOFF_SDC_func=$(HANDOFF_SDC_func)
 HANDOFF_SESSION = $(HANDOFF_ENV) $(OPENROAD) -threads 1 -no_init -exit
 .PHONY: handoff handoff-inputs handoff-check
 

@@ -11,13 +11,14 @@ rm -f build/ci/*.result build/ci/*.log
 # sign-offs of release 1.0 and of the release 1.1 patch keep 8 from start to
 # end, one after the other, and the flow gets 7. The short checks share the
 # flow's cores while synthesis runs on one. After placement the three gates
-# take one core each and the early sign-off the other 4.
+# take one core each and the early sign-off the other 4. The 1,228.8 MHz
+# grade's bench then takes the flow's cores, once the patched copy exists.
 function_cores=8
 flow_cores=7
 early_cores=4
 
-steps=(lock schedule vectors fourstate eco_config signoff_function eco_tree signoff_function_eco flow_to_placement
-  placement_gates signoff_early)
+steps=(lock schedule vectors fourstate eco_config grade_config signoff_function eco_tree signoff_function_eco
+  flow_to_placement placement_gates signoff_early grade_design grade_bench)
 
 step() {
   local name="$1"
@@ -38,6 +39,7 @@ step() {
   step vectors python3 model/gen_cases.py --check
   step fourstate checks/fourstate.sh
   step eco_config python3 eco/signoff_config.py --check
+  step grade_config bash -c 'python3 grade/sdc.py --check && python3 grade/signoff_config.py --check'
 ) &
 
 # Function sign-offs, 1.0 and then the patched copy of 1.1
@@ -62,6 +64,18 @@ step() {
   else
     for name in placement_gates signoff_early; do
       echo "FAIL $name (not run, flow_to_placement failed)" | tee "build/ci/$name.result"
+    done
+  fi
+  # The 1,228.8 MHz grade: its design description from the patched copy, once
+  # the function group has built that, then lock, design and the bench at
+  # 813 ps on the flow's cores (its mutants and coverage run in its sign-off)
+  while [ ! -f build/ci/eco_tree.result ]; do sleep 5; done
+  if grep -q '^PASS' build/ci/eco_tree.result && step grade_design make build/g1229/design.json; then
+    step grade_bench signoff run signoff/kootenay_srs_1229.toml --only lock,design,bench \
+      -j "$flow_cores" --out build/ci/grade_bench
+  else
+    for name in grade_design grade_bench; do
+      [ -f "build/ci/$name.result" ] || echo "FAIL $name (not run, the patched copy or its description failed)" | tee "build/ci/$name.result"
     done
   fi
 ) &

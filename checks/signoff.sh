@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Whole sign-off of the routed design, the sign-off command, then our own layout and gate-level
-# checks: release 1.0, or with the argument eco the release 1.1 ECO on its own database
+# checks: release 1.0, with the argument eco the release 1.1 ECO on its own database, or with
+# the argument grade the 1,228.8 MHz grade (release 1.2), whose layout check runs in the grade's
+# work folder, so that it reads the grade's constraints and limits
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -25,6 +27,14 @@ case "$release" in
     design=build/eco/tree/design.json
     rtl=build/eco/tree/rtl
     ;;
+  grade)
+    config=signoff/kootenay_srs_1229.toml
+    name=kootenay_srs_1229
+    prefix=g1229_
+    stages=build/g1229/flow
+    design=build/g1229/design.json
+    rtl=build/eco/tree/rtl
+    ;;
   *)
     echo "unknown release $release"
     exit 2
@@ -46,7 +56,12 @@ step() {
 }
 
 step signoff signoff run "$config" -j "${SIGNOFF_JOBS:-8}" --out "build/signoff/$name"
-step layout env CHECK_DB="$stages/final.odb" make check-layout STAGES="$stages"
+if [ "$release" = grade ]; then
+  step layout make -C build/g1229/work -f "$PWD/Makefile" check-layout CHECK_DB=build/flow/final.odb \
+    CHECK_LIMITS=signoff/kootenay_srs_1229.limits.toml
+else
+  step layout env CHECK_DB="$stages/final.odb" make check-layout STAGES="$stages"
+fi
 step scan_shift make gatelevel-scan GATE_NETLIST="$stages/final.v"
 step fourstate_rtl env FOURSTATE_DESIGN="$design" make fourstate
 step fourstate_netlist make gatelevel-fourstate GATE_NETLIST="$stages/final.v"

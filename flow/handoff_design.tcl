@@ -6,6 +6,14 @@ set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/hando
 set stages [expr {[info exists ::env(HANDOFF_STAGES)] ? $::env(HANDOFF_STAGES) : "build/flow"}]
 set extraction [expr {[info exists ::env(HANDOFF_SIGNOFF)] ? $::env(HANDOFF_SIGNOFF) : "build/signoff/kootenay_srs"}]/parasitics
 
+# A mode's constraints: HANDOFF_SDC_func or HANDOFF_SDC_shift names another
+# file than constraints/MODE.sdc (the 1,228.8 MHz grade's functional mode).
+proc mode_sdc {mode} {
+  set name HANDOFF_SDC_$mode
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return constraints/$mode.sdc
+}
+
 # One corner's libraries, into a named corner when several are loaded
 proc read_corner {tag {corner ""}} {
   set liberty $::platform/lib/NLDM

@@ -9,7 +9,10 @@ SIGNOFF = Path(os.environ.get("HANDOFF_SIGNOFF", "build/signoff/kootenay_srs"))
 FLOW = Path(os.environ.get("HANDOFF_STAGES", "build/flow"))
 # Files whose content the sign-off run recorded; the views are written from
 # them and must be the ones it judged.
-JUDGED = [str(FLOW / "final.odb"), str(FLOW / "final.gds"), "constraints/func.sdc", "constraints/shift.sdc"]
+# HANDOFF_SDC_func and HANDOFF_SDC_shift name a mode's constraints where they are not
+# constraints/MODE.sdc (the 1,228.8 MHz grade's functional mode).
+SDC = [os.environ.get(f"HANDOFF_SDC_{mode}") or f"constraints/{mode}.sdc" for mode in ("func", "shift")]
+JUDGED = [str(FLOW / "final.odb"), str(FLOW / "final.gds")] + SDC
 
 
 def digest(path):

@@ -11,7 +11,7 @@ read_extraction $tag
 # Port drivers and loads are left out of the constraints. write_timing_model
 # counts the clock port's driver into every arc, and its output tables add
 # the load at the top to an arrival that already holds the SDC's 10 fF.
-set source [open constraints/func.sdc]
+set source [open [mode_sdc func]]
 set constraints [read $source]
 close $source
 set dropped [regsub -all -line {^(set_driving_cell|set_load) .*$} $constraints {} constraints]

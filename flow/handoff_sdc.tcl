@@ -13,7 +13,7 @@ foreach tag $tags { read_extraction $tag $tag }
 
 # Clock tree built
 set clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [mode_sdc $mode]
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp -digits 4 $handoff/kootenay_srs_$mode.sdc

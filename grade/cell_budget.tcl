@@ -10,6 +10,7 @@
 #          load_slew* (slew, capacitance and long wires), input*/output*
 #          (port buffers)
 #   tie    tie cells
+#   crossing copies  the grade's private copies of crossing gates (*_crossing*)
 #   other  anything else, by its name's first word
 # Removed cells are counted too. Fillers and decaps are not placed cells.
 set stages [expr {[info exists ::env(BUDGET_STAGES)] ? $::env(BUDGET_STAGES) : "place cts grt route eco"}]
@@ -42,7 +43,8 @@ proc cause {name master clock} {
   if {[regexp {^(wire|max_|load_slew)} $leaf]} { return slew }
   if {[regexp {^(input|output)\d} $leaf]} { return ports }
   if {[string match TIE* $master]} { return tie }
-  regexp {^([A-Za-z]+)} $leaf -> word
+  if {[string match {*_crossing*} $leaf]} { return "crossing copies" }
+  if {![regexp {^([A-Za-z]+)} $leaf -> word]} { set word "synthesis gate" }
   return "other ($word)"
 }
 
