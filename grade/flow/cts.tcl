@@ -14,8 +14,10 @@ source flow_shared/cts.tcl
 # to 7 launch only into the next entry and take the estimator's writes, which
 # had 185 ps to spare; entry 0 drives rpt_data and keeps its clock. Each of
 # the seven clock gates gets clock buffers in front of its CLK pin, one a
-# round, until its arrival at SS is 40 ps later than the tree left it.
-set fifo_skew_target 40.0
+# round, until its arrival at SS is 50 ps later than the tree left it. With
+# 40 ps the second attempt ended global-route repair at -1.3 ps on entry 1's
+# clock gate.
+set fifo_skew_target 50.0
 set fifo_skew_buffer BUFx4_ASAP7_75t_SL
 proc fifo_gate_clock_pin {k} {
   set pins [get_pins -hierarchical "u_estimator/u_fifo/gen_entry?$k?.u_gate/u_cell/CLK"]

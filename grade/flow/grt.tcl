@@ -10,10 +10,11 @@ source flow_shared/grt.tcl
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "route gate: functional mode, scan_en and test_mode at 0, global-route parasitics"
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_worst_slack -corner $corner -max -digits 1
-  report_worst_slack -corner $corner -min -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
-report_checks -corner slow -path_delay max -format end -group_path_count 10 -endpoint_path_count 1
+foreach corner {slow fast} {
+  puts "route gate, corner $corner"
+  report_checks -corner $corner -path_delay max -format end -group_path_count 10 -endpoint_path_count 1
+  report_checks -corner $corner -path_delay min -format end -group_path_count 5 -endpoint_path_count 1
+}

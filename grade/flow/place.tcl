@@ -97,6 +97,32 @@ proc split_crossing_loads {} {
 }
 
 split_crossing_loads
+
+# rpt_ready's port buffer at its pin
+# The timing-driven placement put the port buffer of rpt_ready 75 um from its
+# pin, beside the FIFO's control logic, so that the port's external driver
+# drove that wire: 40 ps at SS before the buffer, on paths with 343 ps from
+# the mean clock arrival. The buffer goes beside the pin, on the core's east
+# edge, and drives the wire itself; the clock tree's and global route's repair
+# then size and buffer that net.
+proc grade_port_buffer_to_pin {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { utl::error FLW 221 "no port $port" }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} { utl::error FLW 222 "$port: [llength $loads] loads, expected its port buffer alone" }
+  set buffer [[lindex $loads 0] getInst]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {min([$core xMax] - $width, max([$core xMin], [$pin xMin] - $width))}]
+  set y [expr {min([$core yMax] - [[$buffer getMaster] getHeight], max([$core yMin], ([$pin yMin] + [$pin yMax]) / 2))}]
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $x $y
+  puts [format "port buffer %s of %s: (%.1f, %.1f) -> (%.1f, %.1f) um" [$buffer getName] $port \
+    [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+grade_port_buffer_to_pin rpt_ready
 detailed_placement
 check_placement -verbose
 global_connect
