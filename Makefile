@@ -402,6 +402,14 @@ grade-handoff:
 grade-handoff-check:
 	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff
 
+# Pictures of the grade's final database (or IMAGE_STAGE's) for runs/, drawn
+# in the work folder and copied under the grade's names
+.PHONY: grade-images
+grade-images: grade-work
+	mkdir -p $(GRADE_WORK)/runs
+	cd $(GRADE_WORK) && QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -gui -no_init -log build/flow/images_final.log flow/images_final.tcl
+	for kind in layout clock; do cp $(GRADE_WORK)/runs/$${IMAGE_STAGE:-final}_$$kind.png runs/grade_$${IMAGE_STAGE:-final}_$$kind.png; done
+
 # The whole sign-off of the grade and our own checks on its database
 .PHONY: grade-signoff signoff-1229
 grade-signoff: grade-gds

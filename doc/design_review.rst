@@ -194,3 +194,64 @@ last write of a pass lands one edge before the next pass's first read at the lat
 fits at 8 lanes (about 347,000 cycles) and at 4 (about 510,000) of the 553,000 available. A pass
 is 136 cycles at 8 lanes, so a transform is 1,361 cycles against the bound of 1,370. The reference
 model proves the schedule (``model/check_schedule.py``).
+
+Release 1.2
+-----------
+
+The release 1.2 plan (a 1,228.8 MHz grade of the block, see the specification's Release 1.2
+section) had the same kind of review against the requirements and the released project, across
+ordinary operation, limits and mode changes, and budgets. Where the covering run has not been made
+yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The description gives ``core_clk`` 0.904 ns, and sign-off runs the bench and the power
+       workload at the description's period, so the grade's bench would run at 904 ps and its
+       power and IR checks would fail against an 813 ps SDC.
+     - high
+     - A generated description for the grade (``grade/design.py``), differing from 1.1's only in
+       the clock and the flow's SDC; every bench run, the mutants and coverage at 813 ps.
+     - ``signoff run`` of the grade's configuration with lock, design, bench, mutants and
+       coverage (bench 16 of 16 at 813 ps, runs/release_1_2_grade.rst); CI's ``grade_bench``;
+       power and ir in the grade's whole sign-off (not run yet)
+   * - G2
+     - The grade and the released builds share every flow input by fixed paths, so a grade built
+       in place would change the 1.0 base or hand off 904 ps views; the 1.1 final digest was
+       compared by hand.
+     - high
+     - The grade's own SDC, description and build folder; a work folder in which the grade's
+       overrides run the shared stages, so no 1.0 or 1.1 input changes; hand-off scripts take the
+       functional SDC from a variable whose default is 1.0's; ``eco/final.digest`` checked by
+       ``make eco-final-check``.
+     - 1.0 stage stamps byte-identical with the grade in place, and ``FINAL MATCHES
+       eco/final.digest`` on the 1.1 release build (runs/release_1_2_grade.rst); ``make signoff``
+       on a clean clone and the grade's views read back with 813 ps (not run yet)
+   * - G3
+     - The ceiling leaves about 4,300 cells over 1.1's 99,725 with taps, and repair grows at 813 ps.
+     - high
+     - Cells with taps counted at every stage with the added cells by cause
+       (``grade/cell_budget.tcl``); threshold swaps and sizing before buffers; the timing ECO
+       swaps only.
+     - The cell table of runs/release_1_2_grade.rst (placement, clock tree, global route) and the
+       layout check on the final database
+   * - G4
+     - The route gate of 5% relied on recovery after routing that was never shown.
+     - medium
+     - Route only with no overflow and SS setup not negative after global-route repair; the
+       timing ECO swaps only.
+     - The attempts table of runs/release_1_2_grade.rst, with setup after global-route repair
+       and after the route for each attempt
+   * - G5
+     - The tree has no threshold lever left and small margins, and moving banks lengthens it.
+     - medium
+     - No macro or region move (the estimate shows cell-bound paths); the tree and grid of 1.0.
+     - The layout check on the grade's clock-tree and final databases at SS and FF (not run yet
+       on the final database)

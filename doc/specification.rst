@@ -700,3 +700,58 @@ unchanged on the ECO's database, in a work folder whose ``build/flow`` is ``buil
 ``signoff/kootenay_srs_eco.toml`` is the 1.0 configuration with the copy's design, the ECO's files,
 a ``[frozen]`` table and the goals above. ``eco/signoff_config.py`` writes it, and CI checks that
 it is current.
+
+Release 1.2: the 1,228.8 MHz grade
+----------------------------------
+
+From release 1.2 the block has a second grade, for a chip variant that clocks its baseband at ten
+times the 122.88 MHz sample clock. The grade has the function of release 1.1, unchanged, and is
+implemented anew at an 813 ps ``core_clk`` (1/1,228.8 MHz = 813.8 ps, rounded down as 904 was)
+as a drop-in for the same place on the chip. The 1,105.92 MHz releases stay as they are and stay
+buildable: ``make signoff`` still builds and signs off 1.0 and 1.1.
+
+Where the grade differs:
+
+- ``core_clk`` is 813 ps in the functional mode, with the same corner, OCV and uncertainties;
+  the three bounds of one core period (the reset pins and both crossing directions) are 813 ps.
+  Its functional constraints are ``constraints/func_1229.sdc``, written from
+  ``constraints/func.sdc`` by ``grade/sdc.py``; the shift mode is 1.0's.
+- The static IR analysis takes the SRAMs at 2.8 mW a data bank and 3.4 mW a 256x128 RAM (2.5 and
+  3 mW times 10/9, rounded up); the limit is 3% per rail as before.
+- The throughput bounds stay in cycles: 1,370 a transform and 553,000 a slot, which is 0.45 ms
+  at 813 ps; the bank read to write bound stays 9 cycles. The ring clock, scan shift, port
+  budgets (absolute, from the mean clock arrival), insertion and skew limits, layers, SLVT share,
+  cell ceiling and outline are 1.0's.
+
+The grade keeps 1.1's outline, pin positions and layers, and the M8 and M9 straps at the same
+pitch and offsets, so that the chip's bumps and routes to the block serve either grade; the 1.0
+floorplan and grid are kept whole (the grade's worst paths are bound by cell delay, not wire).
+
+Build
+~~~~~
+
+The grade's RTL is the patched copy of release 1.1 (``build/eco/tree``). Its design description
+``build/g1229/design.json`` is written by ``grade/design.py`` from the copy's and differs only in
+``core_clk`` (0.813 ns) and the flow's SDC. It builds under ``build/g1229`` by the same stage
+rules as 1.0, run in a work folder (``build/g1229/work``) whose ``build/flow`` is the grade's,
+whose ``constraints/func.sdc`` is the grade's SDC and whose ``design.json`` is the grade's. Where
+``grade/flow`` has a script of a stage's name, that script runs the shared stage and then the
+grade's own step:
+
+- placement: a private fan-in for each register that the ring node's crossing reaches (copies of
+  the ring node's shared gates), so that hold repair on the ring clock's paths puts no delay cells
+  on the crossing; and ``rpt_ready``'s port buffer beside its pin;
+- clock tree: the report FIFO's entries 1 to 7 clocked about 50 ps later, through clock buffers
+  ahead of their clock gates, since ``rpt_ready`` reaches them with 343 ps from the mean arrival;
+- global route: the route gate's figures in the functional mode, with the test controls held at
+  0 as sign-off holds them.
+
+Synthesis at 813 ps gives the same netlist as at 904 ps, and the timing ECO stage of the grade
+swaps threshold voltages only (``ECO_CELLS=0``). ``make signoff-1229`` builds all of this from a
+clean checkout and signs off ``signoff/kootenay_srs_1229.toml``, which ``grade/signoff_config.py``
+writes from the 1.0 configuration with the grade's locked limits, description, files and SDC.
+``make grade-handoff`` writes the grade's views with its 813 ps constraints.
+
+The 1.1 final database's placement and wiring digest is committed (``eco/final.digest``) and
+``make eco-final-check`` compares it before 1.1's sign-off, as ``make eco-base`` does for the 1.0
+base.

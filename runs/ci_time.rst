@@ -223,3 +223,13 @@ took 844 s. ``.ci/run`` with an empty HOME on a
 clean clone of 194ee3b, on an otherwise idle machine, passed all eleven steps in 791 s (13.2
 minutes): the flow to placement took 285 s, the function sign-off of 1.0 300 s, the copy 9 s and
 its function sign-off 482 s.
+
+CI also checks the 1,228.8 MHz grade: that ``constraints/func_1229.sdc`` and
+``signoff/kootenay_srs_1229.toml`` are what ``grade/sdc.py`` and ``grade/signoff_config.py`` write
+(one short step), and, in the flow's group once the patched copy exists, the grade's description
+and ``signoff run signoff/kootenay_srs_1229.toml --only lock,design,bench`` at 813 ps on the
+flow's 7 cores. ``.ci/run`` with an empty HOME on a clean clone of 57bfb50, started at the lowest
+priority (``nice -n 19``) while the grade's clock-tree stage ran on 8 threads, passed all
+fourteen steps in 969 s (16.2 minutes): the function sign-off of 1.0 took 390 s, the flow to
+placement 396 s, the copy 9 s, its function sign-off 569 s, the grade's description 0 s and its
+bench 112 s.

@@ -1,0 +1,151 @@
+Release 1.2: the 1,228.8 MHz grade, estimate and attempts
+=========================================================
+
+The grade is release 1.1's function (the patched copy under ``build/eco/tree``) implemented anew
+at an 813 ps ``core_clk`` (specification, Release 1.2). It builds under ``build/g1229`` by the
+shared stage rules, run in a work folder whose ``build/flow`` is the grade's own, whose
+``constraints/func.sdc`` is ``constraints/func_1229.sdc`` (written by ``grade/sdc.py``) and whose
+``design.json`` is ``build/g1229/design.json`` (written by ``grade/design.py``). Where
+``grade/flow`` holds a script of a stage's name, that script runs the shared stage and then the
+grade's own step. No input of the 1.0 or 1.1 build changed: their stage stamps were rewritten
+by ``make`` with the grade in place and came out byte-identical (``build/flow/*.stamp``, checked
+by md5 before and after), and the 1.1 final database matched the new committed digest
+(``make eco-final-check``: ``FINAL MATCHES eco/final.digest``; a digest with one character
+changed gave ``BASE DIFFERS``, exit 1).
+
+All runs here were on one machine with the thread counts of the Makefile (placement, clock tree
+and global route on 8 threads). Slack is at SS (0.63 V, 100 C) with 5% OCV and 27 ps setup
+uncertainty; hold at FF with 10 ps.
+
+Synthesis at 813 ps
+-------------------
+
+``make grade-synth`` runs the flow's synthesis on the patched copy with
+``ABC_CLOCK_PERIOD_IN_PS=813``. The netlist came out byte-identical to 1.1's synthesis at 904 ps
+(``cmp build/g1229/flow/1_synth.v build/eco/flow/1_synth.v``; md5 ec1d81d8...): the flow's ABC
+script maps for delay whatever the target, so synthesis gives the grade nothing, and the
+equivalence reference of the grade is the same netlist as 1.1's.
+
+Estimate (step 1)
+-----------------
+
+The shared placement stage on the 1.0 floorplan and grid, with the flow's threshold rules (LVT
+and RVT; SLVT only by repair), at 813 ps: WNS -2.2 ps, TNS -14.4 ps on ideal clocks and
+placement parasitics (``place.log`` of every attempt prints these before the grade's own step),
+SLVT 0.2% (158 cells), 97,837 cells with taps. ``grade/estimate.tcl`` (``make grade-estimate``)
+timed that database and sorted the 200 worst endpoints by class:
+
+=================  =========  ========  ==========  ============
+class              endpoints  worst ps  wire delay  path length
+=================  =========  ========  ==========  ============
+twiddle multiply   103        -2.2      1.1%        55.6 um
+window             97         -2.0      1.0%        48.5 um
+=================  =========  ========  ==========  ============
+
+Over the 20,000 worst endpoints, the worst of each other class: ports +9.7 ps (almost all of
+them ``scan_en`` and ``test_mode``, which only the flow times), estimator +17.0, engine +20.6,
+ingest +26.1, register block +39.4, butterfly +41.3, UE port +127.6, crossings +168.6 (before
+hold repair), crossbar +348.9. Wire delay is 1 to 2% of every core class's paths, and 20 to 28%
+only on port paths.
+
+Decisions taken from it:
+
+- No macro or region moves (step 3, G5): the worst classes are bound by cell delay, not wire,
+  so the 1.0 floorplan, tree and grid stay, and insertion and skew keep 1.0's margins.
+- SLVT is left to repair (step 2): the deep multiply and window paths are what it buys, and the
+  repairs at placement, clock tree and global route took it to 3.8% in the first attempt.
+- The crossing's hold delay cells are removed at their cause before the tree (step 4, below).
+
+The ring node's crossing (step 4)
+---------------------------------
+
+On the 1.0 release database the worst setup path (``u_ring_node/address[12]`` to
+``u_regs/address_q[12]``, +15.9 ps at 904 ps) runs from the flop's QN through eight HB4 delay
+cells, then the inverter that feeds the register block. The crossing's hold is false in both
+modes, but the same QN net feeds the next flop's scan input on chain 15 and ring_clk logic in the
+ring node, whose hold carries the ring clock's 300 ps uncertainty, and the inverter itself also
+drives ring_clk logic. Hold repair (in the clock tree and global-route stages) puts its delay
+cells at the driver for every load whose hold fails, and the inverter's input is such a load, so
+the crossing inherits the chain. The check that put them there is the ring_clk hold of the scan
+and ring-node paths, not the crossing.
+
+The grade's placement gives each crossing register a private fan-in: every ring-node gate
+between a ring_clk register and a core_clk register that also drives other loads gets a copy
+that drives only the crossing's side (``grade/flow/place.tcl``). The first attempt copied only
+single gates (50 copies) and left ``u_regs/ue_write``, behind an inverter and an AND2, on five
+HB4 cells (-1.6 ps against 813 ps after global-route repair); from the second attempt the fan-in
+is made private back to the flops (51 copies). After the tree and global-route repair of the
+first attempt the address crossing took 108 ps (+671.5 ps), against 850 ps in 1.0.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - change
+     - judged at
+     - result
+   * - 1
+     - 74c7042
+     - crossing copies (single gates); 1.0 floorplan
+     - global route
+     - after repair WNS -24.0 ps, TNS -1,703.8 ps (flow's figures, test ports free); hold +1.3
+       ps; 529 hold buffers at global route; SLVT 3.8%. Worst: ``rpt_ready`` to
+       the report FIFO's entry clock gates (ENA) and entry registers; on the same database with
+       functional constraints alone, -46.8 ps. Not routed.
+   * - 2a
+     - (not committed)
+     - report FIFO in an 814 um2 fence by the report pins
+     - placement
+     - WNS -27.2 ps after placement repair (against -3.3), 100,370 cells with taps; stopped.
+   * - 2b
+     - (not committed)
+     - timing-driven placement's resizer changes kept virtual (cell budget)
+     - placement
+     - 92,723 cells with taps, but WNS -116.3 ps and TNS -83.3 ns: every class lost 70 to 90
+       ps. The placer's kept rebuffering is what closes 813 ps at placement; stopped.
+   * - 2
+     - 57bfb50
+     - private crossing fan-ins back to the flops; report FIFO entries 1 to 7 clocked 40 ps
+       later after the tree
+     - global route
+     - after repair WNS -1.3 ps, TNS -2.0 ps, hold +8.0 ps (flow's figures); all five worst on
+       ``rpt_ready`` (entry 1's clock gate ENA, ``u_fifo/rpt_data[10]``). The clock tree stage
+       ended at -29.3 ps (TNS -0.58 ns) with the FIFO's buffers, against -34.8 ps (TNS -1.95 ns)
+       before them. Not routed (gate: not negative).
+   * - 3
+     - see below
+     - rpt_ready's port buffer beside its pin; FIFO entries 1 to 7 50 ps later
+     - global route
+     - see below
+
+Why rpt_ready limits: its input budget is 470 ps from the mean clock arrival, which leaves
+813 - 470 = 343 ps, against 434 ps at 904 ps; in the first attempt the FIFO's clock gates sat 131
+ps ahead of that mean (their setup is 40.5 ps), and the port buffer stood 75 um from the pin,
+so the port's external driver drove that wire (40 ps). Entries 1 to 7 launch only into the
+next entry and take the estimator's writes, which had 185 ps to spare; entry 0 drives rpt_data
+(23 ps to spare) and keeps its clock.
+
+Cells against the ceiling (step 2, G3)
+--------------------------------------
+
+``grade/cell_budget.tcl`` (``make grade-budget``) counts placed cells with and without taps in
+each stage's database and sorts the cells that a stage added by cause:
+
+=========================  =================  ==========================================
+database                   cells with taps    added by cause
+=========================  =================  ==========================================
+1.0 release, placement     93,687             placement buffers 4,304, ties 227, ports 161
+1.0 release, clock tree    99,308             hold 4,119, tree 1,490, slew 14
+grade 2, placement         97,888             (placement buffers 10,917 in attempt 2a's count)
+grade 2, clock tree        103,319            hold 3,860, tree 1,530, setup 35, slew 9
+=========================  =================  ==========================================
+
+The grade's placement holds about 4,200 more buffers than 1.0's: the placer's timing-driven
+iterations rebuffer for timing and keep the result, and at 813 ps they rebuffer more. Keeping
+them virtual (attempt 2b) saves the cells and loses 90 ps, so the budget is spent there, and the
+ceiling of 104,000 leaves under 700 cells for global-route repair, where attempt 1 added 529
+hold buffers.

@@ -155,18 +155,21 @@ for them and runs the test command:
 
     make ci
 
-`make ci` runs eleven steps in three groups side by side, on fixed core counts that add up to the
+`make ci` runs fourteen steps in three groups side by side, on fixed core counts that add up to the
 machine's 15 cores:
 
 - the lock comparison, the schedule proof, the vector check, the four-state simulation and the
-  check that `signoff/kootenay_srs_eco.toml` is what `eco/signoff_config.py` writes, one after
-  another on one core,
+  checks that `signoff/kootenay_srs_eco.toml`, `constraints/func_1229.sdc` and
+  `signoff/kootenay_srs_1229.toml` are what their generators write, one after another on one
+  core,
 - `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8`, then
   `make eco-tree` and the same run of `signoff/kootenay_srs_eco.toml` on the patched copy of
   release 1.1,
 - the flow through placement on 7 threads (`make ci-place`), after which its three gates (`make
   ci-checks`, one core each) and `signoff run --early` on the placed database (`-j 4`) run
-  together.
+  together; then, once the patched copy exists, the grade's description (`make
+  build/g1229/design.json`) and `signoff run signoff/kootenay_srs_1229.toml --only
+  lock,design,bench` at 813 ps on the flow's 7 cores.
 
 Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci/`, and CI fails
 if any step fails or leaves no result. The flow is the longest group, as synthesis and placement
@@ -179,7 +182,9 @@ needs. The CI run that landed fd1c6e1, on a clean clone on this machine, passed 
 399 s (6.7 minutes). With the release 1.1 steps, `.ci/run` on a clean clone of 69102e6 passed
 all eleven steps in 950 s (15.8 minutes) on a machine shared with a whole sign-off run, and
 the CI run that landed 3c56a00 took 844 s, and `.ci/run` on a clean clone of 194ee3b on an
-idle machine 791 s (13.2 minutes; runs/ci_time.rst). Other targets:
+idle machine 791 s (13.2 minutes; runs/ci_time.rst). With the grade's three steps, `.ci/run`
+on a clean clone of 57bfb50 passed all fourteen in 969 s (16.2 minutes) at the lowest priority, on a
+machine that was running the grade's clock tree on 8 threads. Other targets:
 
 | target | what it does |
 |---|---|
@@ -191,6 +196,11 @@ idle machine 791 s (13.2 minutes; runs/ci_time.rst). Other targets:
 | `make eco-base`, `eco-route-proof` | the digest check of the 1.0 base, and the route proof on it |
 | `make eco-route`, `eco-timing`, `eco-final`, `eco-gds` | the dead-zone ECO, the 1.0 timing ECO, fill and GDS on the ECO's database, under `build/eco/flow/` |
 | `make eco-signoff`, `eco-handoff`, `eco-handoff-check` | the whole sign-off of release 1.1 with our own checks, and its hand-off views |
+| `make signoff-1229` | release 1.2, the 1,228.8 MHz grade, from a clean checkout: the patched copy, its synthesis at 813 ps, the whole flow under `build/g1229/`, then the whole `signoff run` of `signoff/kootenay_srs_1229.toml` and our own checks on its database |
+| `make grade-synth`, `grade-place`, `grade-cts`, `grade-grt`, `grade-route`, `grade-eco`, `grade-final`, `grade-gds` | the grade's stages, run by the shared stage rules in its work folder `build/g1229/work` |
+| `make grade-estimate`, `grade-budget`, `grade-check-layout`, `grade-images` | the grade's worst endpoints at SS by class, its cells against the ceiling stage by stage, the layout check on one of its databases (`GRADE_CHECK_DB`), and its pictures |
+| `make grade-signoff`, `grade-handoff`, `grade-handoff-check` | the grade's whole sign-off with our own checks, and its hand-off views with the 813 ps constraints |
+| `make eco-final-check` | the 1.1 final database against `eco/final.digest` (also run before 1.1's sign-off) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
 | `make gatelevel` | scan shift, four-state run, and bank read-to-write latency and read count on a netlist (`GATE_NETLIST`, default the final one) |
