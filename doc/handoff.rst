@@ -230,3 +230,20 @@ kootenay_srs_shift.sdc       72.4 kB
 ===========================  ==========
 
 The Liberty views of 1.1 are nominal like those of 1.0, and there is still no shift-mode view.
+
+Release 1.2: the 1,228.8 MHz grade
+----------------------------------
+
+``make grade-handoff`` writes the grade's views into ``build/g1229/handoff/`` from its final
+database, its GDS and the extraction of its whole sign-off run
+(``build/signoff/kootenay_srs_1229``), and ``make grade-handoff-check`` reads them back. The
+hand-off scripts take the functional mode's constraints from ``HANDOFF_SDC_func`` (default
+``constraints/func.sdc``, so the 1.0 and 1.1 views are written as before), and the grade's
+target sets it to ``constraints/func_1229.sdc``, so that the grade's SDC and Liberty views carry
+813 ps; ``flow/handoff_inputs.py`` holds that file to the one the grade's sign-off judged. Ports,
+pins, layers and the M8 and M9 straps are 1.1's; the LEF abstract may differ from 1.1's only in
+its obstructions.
+
+The grade's views have not been written yet, since its final database is not signed off. A
+shift-mode timing view for the grade has not been tried: whether ``write_timing_model`` writes one
+from the shift SDC is open.

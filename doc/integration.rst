@@ -22,6 +22,17 @@ whole sign-off of the ECO's database gave the same figures as 1.0 within 0.4 ps 
 the ``core_clk`` arrivals and the port-register spread, and the same IR drop and power, so the
 tables on this page stand for both releases unless they say otherwise.
 
+From release 1.2 the block also comes in a 1,228.8 MHz grade (``core_clk`` 813 ps), with the
+function of release 1.1, as a drop-in for the same place: the same outline, pin positions and
+layers, and the M8 and M9 straps at the same pitch and offsets, so the chip's bumps and routes
+serve either grade. Its port budgets are the same absolute figures from the mean clock arrival
+(400 ps stream, 470 ps report, 4.5 ns ring), which at 813 ps leave the block 91 ps less inside;
+its SRAM power figures for the IR analysis are 2.8 mW a data bank and 3.4 mW a 256x128 RAM. Inside
+the block, the report FIFO's entries 1 to 7 are clocked about 65 ps later than the tree would put
+them, and ``rpt_ready``'s port buffer stands at its pin. The grade is not signed off yet; the
+tables on this page are 1.0's and 1.1's, and the grade's arrivals, slacks, IR drop and power will
+come from its own sign-off (specification, Release 1.2).
+
 Outline and pins
 ----------------
 

@@ -117,10 +117,14 @@ Attempts
        ended at -29.3 ps (TNS -0.58 ns) with the FIFO's buffers, against -34.8 ps (TNS -1.95 ns)
        before them. Not routed (gate: not negative).
    * - 3
-     - see below
-     - rpt_ready's port buffer beside its pin; FIFO entries 1 to 7 50 ps later
-     - global route
-     - see below
+     - e7f03ae
+     - rpt_ready's port buffer beside its pin (moved from (208.7, 105.0) to (243.8, 66.9) um);
+       FIFO entries 1 to 7 about 65 ps later (21 buffers: three rounds of 20 to 22 ps)
+     - global route; routed
+     - global route: overflow 0 on every layer; after repair WNS +4.8 ps, TNS 0, hold +7.7 ps
+       (the same in the route gate's functional view); worst: ``rpt_ready`` to entry 0's clock
+       gate (+4.8) and the FIFO's ``rpt_data`` registers (+6.7 to +8.8). SLVT 4.1%. Routed:
+       see Route.
 
 Why rpt_ready limits: its input budget is 470 ps from the mean clock arrival, which leaves
 813 - 470 = 343 ps, against 434 ps at 904 ps; in the first attempt the FIFO's clock gates sat 131
@@ -142,10 +146,25 @@ database                   cells with taps    added by cause
 1.0 release, clock tree    99,308             hold 4,119, tree 1,490, slew 14
 grade 2, placement         97,888             (placement buffers 10,917 in attempt 2a's count)
 grade 2, clock tree        103,319            hold 3,860, tree 1,530, setup 35, slew 9
+grade 3, clock tree        103,355            (as attempt 2, with 21 FIFO clock buffers)
+grade 3, global route      103,952            hold 522, setup 53, slew 23, removed 1
 =========================  =================  ==========================================
 
 The grade's placement holds about 4,200 more buffers than 1.0's: the placer's timing-driven
 iterations rebuffer for timing and keep the result, and at 813 ps they rebuffer more. Keeping
 them virtual (attempt 2b) saves the cells and loses 90 ps, so the budget is spent there, and the
 ceiling of 104,000 leaves under 700 cells for global-route repair, where attempt 1 added 529
-hold buffers.
+hold buffers. Attempt 3 ended global route 48 cells under the ceiling; its timing ECO swaps only,
+so the final count is that of global route.
+
+Clock tree of attempt 3 (G5)
+----------------------------
+
+``make grade-check-layout GRADE_CHECK_DB=cts GRADE_CHECK_PARASITICS=placement`` on the clock-tree
+database, with the tree's wires estimated on M5: insertion 368.9 ps and skew 90.5 ps at SS
+(limits 350 and 80), 241.6 ps and 59.3 ps at FF; 103,355 cells with taps, SLVT 2.6%. The latest
+sinks are the report FIFO's entries 1 to 7, which the grade's clock-tree step made about 65 ps
+later (the target was 50 ps; the third buffer overshot). In 1.0 the extracted insertion at SS came
+out 26 ps below the clock-tree stage's own figure; the extracted figures of the final database are
+in the layout check below. The route was started on the global-route gate (setup and overflow),
+with these two estimates over their limits.

@@ -94,6 +94,41 @@ Open:
 - A `CONTROL` write that lands between a user's two loop cycles (old g_t, new d and g_f) is stated
   in the interface but cannot be aimed at from the ports, so no run exercises it.
 
+## Release 1.2: the 1,228.8 MHz grade (in progress)
+
+Release 1.2 is a second grade of the block for a chip variant that clocks its baseband at
+1,228.8 MHz: release 1.1's function, unchanged, implemented anew at an 813 ps `core_clk`, as a
+drop-in on the same outline, pins and M8/M9 straps (specification, Release 1.2). It builds under
+`build/g1229` by the shared stage rules in a work folder of its own, with its own functional SDC
+(`constraints/func_1229.sdc`), design description and sign-off configuration
+(`signoff/kootenay_srs_1229.toml`, with the locked limits of the grade); `make signoff-1229`
+builds and signs it off from a clean checkout. No input of the 1.0 and 1.1 builds changed: their
+stage stamps are byte-identical with the grade in place, and 1.1's final database matches the
+committed `eco/final.digest`.
+
+The grade is **not signed off yet**. Its third attempt (flow of e7f03ae, runs/release_1_2_grade.rst)
+passed the route gate: global route with no overflow, setup +4.8 ps at SS and hold +7.7 ps at FF
+after repair, 103,952 cells with taps (limit 104,000), SLVT 4.1%. What made the grade close, in
+the order the estimate and the attempts showed it:
+
+- Synthesis at 813 ps gives the same netlist as at 904 ps. The estimate on the 1.0 floorplan put
+  the twiddle multiply and the window's norms first, bound by cell delay, so no macro moved.
+- The 1.0 worst paths (the ring node's held address into the register block) ran through the
+  ring clock's hold delay cells, since the crossing shared gates with ring_clk logic. The grade's
+  placement gives each crossing register a private fan-in: 108 ps for that path, against 850.
+- `rpt_ready` then limited the grade (-24 ps after global-route repair): its budget is 343 ps from
+  the mean arrival at 813 ps, the report FIFO's clock gates sat 131 ps ahead of that mean, and its
+  port buffer stood 75 um from the pin. The grade clocks the FIFO's entries 1 to 7 about 65 ps
+  later and puts the port buffer at the pin.
+
+![grade, global route by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_grt_layout.png)
+
+Open for the grade: the route of attempt 3 and its whole sign-off, our own checks and hand-off
+views on its final database; the release run (`make signoff-1229` on a clean clone) and `signoff
+run --release`; the clock-tree stage's own estimate of insertion (368.9 ps) and skew (90.5 ps) at
+SS is over the limits of 350 and 80 ps, because of the FIFO's later clock, and only the extracted
+figures of the final database decide them.
+
 ## Release 1.1
 
 Commit 3c56a00 is release 1.1: its clean clone made every figure above by one `make signoff`
