@@ -26,6 +26,15 @@ Synthesis at 813 ps
 script maps for delay whatever the target, so synthesis gives the grade nothing, and the
 equivalence reference of the grade is the same netlist as 1.1's.
 
+Function at 813 ps (G1)
+-----------------------
+
+``signoff run signoff/kootenay_srs_1229.toml --only lock,design,bench,mutants,coverage -j 4`` on
+the grade's description (core_clk 0.813 ns, so the bench runs at 12.3 core cycles a ring cycle):
+lock 3 of 3, design 14 of 14, bench 16 of 16 (1,361 cycles a transform, 364,080 a slot), coverage
+3 of 3, mutants 2 of 2 with 1.1's two survivors (the CORDIC's valid bit without reset, bank 7's
+read enable stuck at 1). No bench run failed at 813 ps, so nothing went into the pending list.
+
 Estimate (step 1)
 -----------------
 
@@ -123,8 +132,8 @@ Attempts
      - global route; routed
      - global route: overflow 0 on every layer; after repair WNS +4.8 ps, TNS 0, hold +7.7 ps
        (the same in the route gate's functional view); worst: ``rpt_ready`` to entry 0's clock
-       gate (+4.8) and the FIFO's ``rpt_data`` registers (+6.7 to +8.8). SLVT 4.1%. Routed:
-       see Route.
+       gate (+4.8) and the FIFO's ``rpt_data`` registers (+6.7 to +8.8). SLVT 4.1%. Detailed
+       route started; see Route.
 
 Why rpt_ready limits: its input budget is 470 ps from the mean clock arrival, which leaves
 813 - 470 = 343 ps, against 434 ps at 904 ps; in the first attempt the FIFO's clock gates sat 131
@@ -168,3 +177,43 @@ later (the target was 50 ps; the third buffer overshot). In 1.0 the extracted in
 out 26 ps below the clock-tree stage's own figure; the extracted figures of the final database are
 in the layout check below. The route was started on the global-route gate (setup and overflow),
 with these two estimates over their limits.
+
+Route of attempt 3
+------------------
+
+``make grade-gds`` started the detailed route on the global-route database of attempt 3 at
+18:51, on 14 threads (the Makefile's ``ROUTE_CORES``). Violations after each iteration, against
+1.0's release run (26,834 / 3,877 / 2,794 / 96 / 3 / 0):
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          26,779
+1          3,814
+2          2,514
+3          88
+4          9 (20.9 min)
+5          3
+6          3
+7          15 (8.4 min)
+8          0
+=========  ==========
+
+The detailed route ended clean after nine iterations in 1 h 33 min 37 s, peak 39.4 GB.
+
+Timing ECO of attempt 3
+-----------------------
+
+The timing ECO stage (``ECO_CELLS=0``: threshold swaps only) extracted the routed database in a
+session of its own and timed it at both corners:
+
+==================================  ==============  ============  ============  ===========
+database                            setup SS        hold SS       setup FF      hold FF
+==================================  ==============  ============  ============  ===========
+after the route, extracted          +17.1 ps        +15.3 ps      +119.7 ps     +0.8 ps
+after 157 hold swaps                +16.1 ps        +23.3 ps      +119.7 ps     +7.6 ps
+==================================  ==============  ============  ============  ===========
+
+Setup went from +4.8 ps after global-route repair to +17.1 ps after the route (+12.3 ps), inside
+the span of the 1.0 passes (G4). No cell was added: the final cell count is global route's,
+103,952 with taps. These are the flow's own figures; the sign-off's are below where they exist.

@@ -306,3 +306,47 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - 94,899 placed (99,725 with taps); 73 added
      - 13,147 placed
      - release_1_1_run.rst
+   * - grade estimate: patched RTL at 813 ps on the 1.0 floorplan, shared placement stage
+     - 1.1 patched copy (74c7042)
+     - placement
+     - -2.2
+     - -0.014
+     - not run
+     - not run
+     - not run
+     - 93,011 placed (97,837 with taps)
+     -
+     - release_1_2_grade.rst
+   * - grade attempt 1: crossing gates copied
+     - 1.1 patched copy (74c7042)
+     - global route, not routed
+     - -24.0
+     - -1.704
+     - +1.3
+     - 0
+     - not run
+     -
+     -
+     - release_1_2_grade.rst
+   * - grade attempt 2: private crossing fan-ins, FIFO entries 1 to 7 40 ps later
+     - 1.1 patched copy (57bfb50)
+     - global route, not routed
+     - -1.3
+     - -0.002
+     - +8.0
+     - 0
+     - not run
+     - 98,493 placed at the tree (103,319 with taps)
+     -
+     - release_1_2_grade.rst
+   * - grade attempt 3: rpt_ready's port buffer at its pin, FIFO entries 1 to 7 65 ps later
+     - 1.1 patched copy (e7f03ae)
+     - global route, then detailed route
+     - +4.8
+     - 0.0
+     - +7.7
+     - 0
+     - see record
+     - 99,126 placed (103,952 with taps)
+     -
+     - release_1_2_grade.rst

@@ -81,7 +81,14 @@ Closed:
   picture carries a legend, and the specification's Floorplan section describes the release
   layout as built.
 
+- Release 1.2 so far (runs/release_1_2_grade.rst): the grade's build, SDC, description and
+  sign-off configuration, the estimate, three attempts judged at placement and global route, the
+  third passing the route gate, CI's grade steps, and `eco/final.digest` with `make
+  eco-final-check`. The design review's release 1.2 findings G1 to G5 each have a row in
+  doc/design_review.rst.
+
 Open:
+- Release 1.2 is not signed off: see its section below.
 - The DRC check draws 85 of the die's 425 windows. On the 1.1 GDS, the sign-off's draw and twelve
   more (`signoff run --only drc --seed 1` to `12`) passed and together held 340 distinct windows
   (the last six draws added 36); the other 85 have not been checked, and the markers in rules
@@ -121,13 +128,23 @@ the order the estimate and the attempts showed it:
   port buffer stood 75 um from the pin. The grade clocks the FIFO's entries 1 to 7 about 65 ps
   later and puts the port buffer at the pin.
 
-![grade, global route by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_grt_layout.png)
+The route of attempt 3 ended clean after nine iterations (26,779 / 3,814 / 2,514 / 88 / 9 / 3 /
+3 / 15 / 0 violations, 1 h 34 min on 14 threads, peak 39.4 GB). On its extracted parasitics the
+flow read setup +17.1 ps at SS and hold +0.8 ps at FF; the timing ECO stage swapped 157 cells'
+thresholds for hold (+16.1 ps setup at SS, +7.6 ps hold at FF) and added no cell, so the final
+count is 103,952 cells with taps. Fill and GDS followed. These are the flow's figures, not the
+sign-off's.
 
-Open for the grade: the route of attempt 3 and its whole sign-off, our own checks and hand-off
-views on its final database; the release run (`make signoff-1229` on a clean clone) and `signoff
-run --release`; the clock-tree stage's own estimate of insertion (368.9 ps) and skew (90.5 ps) at
-SS is over the limits of 350 and 80 ps, because of the FIFO's later clock, and only the extracted
-figures of the final database decide them.
+![grade, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
+
+Open for the grade: the whole sign-off of its final database and our own checks on it (started
+with the hand-in; whatever of it finished is in runs/release_1_2_grade.rst), its hand-off views
+and their read-back, the release run (`make signoff-1229` on a clean clone) and `signoff run
+--release`. The clock-tree stage's own estimate of insertion (368.9 ps) and skew (90.5 ps) at SS
+is over the limits of 350 and 80 ps, because of the FIFO's later clock; only the extracted
+figures of the final database decide them. The bench, mutants and coverage at 813 ps passed (16
+of 16 bench runs; the mutants' two survivors are 1.1's). `make signoff` for 1.0 and 1.1 was not
+run again, since none of their inputs changed (their stage stamps are byte-identical).
 
 ## Release 1.1
 
