@@ -221,7 +221,7 @@ yet, the row says so.
        the clock and the flow's SDC; every bench run, the mutants and coverage at 813 ps.
      - ``signoff run`` of the grade's configuration with lock, design, bench, mutants and
        coverage (bench 16 of 16 at 813 ps, runs/release_1_2_grade.rst); CI's ``grade_bench``;
-       power and ir in the grade's whole sign-off (not run yet)
+       bench and power passed in the grade's sign-off of attempt 3, whose ir did not end
    * - G2
      - The grade and the released builds share every flow input by fixed paths, so a grade built
        in place would change the 1.0 base or hand off 904 ps views; the 1.1 final digest was
@@ -247,11 +247,13 @@ yet, the row says so.
      - medium
      - Route only with no overflow and SS setup not negative after global-route repair; the
        timing ECO swaps only.
-     - The attempts table of runs/release_1_2_grade.rst, with setup after global-route repair
-       and after the route for each attempt
+     - The attempts table of runs/release_1_2_grade.rst: setup after global-route repair for
+       each attempt, and for the routed attempt 3 +4.8 ps after global-route repair and +17.1 ps
+       after the route (extracted)
    * - G5
      - The tree has no threshold lever left and small margins, and moving banks lengthens it.
      - medium
      - No macro or region move (the estimate shows cell-bound paths); the tree and grid of 1.0.
-     - The layout check on the grade's clock-tree and final databases at SS and FF (not run yet
-       on the final database)
+     - The layout check on the grade's clock-tree and final databases at SS and FF: on attempt
+       3's final database skew at SS is 88.7 ps, over 80, from the report FIFO's later clock
+       (open)

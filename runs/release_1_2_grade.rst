@@ -217,3 +217,55 @@ after 157 hold swaps                +16.1 ps        +23.3 ps      +119.7 ps     
 Setup went from +4.8 ps after global-route repair to +17.1 ps after the route (+12.3 ps), inside
 the span of the 1.0 passes (G4). No cell was added: the final cell count is global route's,
 103,952 with taps. These are the flow's own figures; the sign-off's are below where they exist.
+
+Own checks on the final database of attempt 3
+---------------------------------------------
+
+The steps of ``checks/signoff.sh grade`` were run side by side on the final database (not through
+the script, to fit the time), with the grade's sign-off beside them:
+
+=====================  ======  ================================================================
+step                   time    result
+=====================  ======  ================================================================
+layout                 223 s   FAIL, 1 of 14 items: ``core_clk`` skew 88.7 ps at SS (limit 80);
+                               insertion 349.1 ps at SS (limit 350), 230.6 ps and skew 58.2 ps
+                               at FF; 99,126 placed cells (103,952 with taps, limit 104,000);
+                               SLVT 4.3%; utilization 48.4%; signals on M1 to M7, none on M8
+                               and M9; clock parasitics extracted
+scan_shift             227 s   PASS
+fourstate_rtl          4 s     PASS
+fourstate_netlist      24 s    PASS
+bank_latency           216 s   PASS
+=====================  ======  ================================================================
+
+The skew miss is the grade's own doing: the report FIFO's entries 1 to 7 were clocked about 65 ps
+later to give ``rpt_ready`` its budget, and they are now the latest sinks (insertion 349.1 ps, 0.9
+ps under its limit). The next attempt should give them only what the paths need: attempt 2 ended
+global-route repair at -1.3 ps with about 45 ps and the port buffer away from the pin, and the
+port buffer at the pin gains on the same paths, so about 45 ps with the port buffer, or a later
+clock for the FIFO's clock gates alone, should hold both the paths and the skew limit. That is
+not run yet.
+
+Sign-off of attempt 3 (partial)
+-------------------------------
+
+``signoff run signoff/kootenay_srs_1229.toml -j 11`` on the final database and GDS of attempt 3,
+started beside our own checks; it was stopped at the hand-in before ``ir`` and ``drc`` ended, so
+it has no verdict. Of the checks that ended, 20 passed and one failed:
+
+- passed: lock, placement, size, design, structure, grid, equiv (6 of 6, against the grade's
+  synthesis), bench (16 of 16 at 813 ps), coverage, lvs, crossings (10 of 10), parasitics,
+  electrical (13 of 13), slack (36 of 36 in both modes and all corners), corners, macros,
+  constrained, exceptions, sdc, power (4 of 4); not applicable: rebuilt, frozen, antenna;
+- failed: clocks, 15 of 16 items: ``port_skew/func/SS/core_clk`` 52.9 ps, against at most
+  40.65 ps (5% of 813 ps): ``u_estimator/u_fifo/gen_entry[6].value[13]`` is clocked at 326.5 ps
+  against the mean of 273.6 ps, and 353 of the 529 port registers are over. These are the report
+  FIFO's entries that the grade clocked later.
+
+So the later FIFO clock, which gave ``rpt_ready`` its budget, breaks two limits: the port
+registers' spread (sign-off) and the skew at SS (our layout check). The FIFO's entries are port
+registers, so a later clock for them is bounded by the port spread (40.65 ps from the mean, of
+which the tree already uses up to about 23 ps), and ``rpt_ready``'s paths need their delay cut
+instead: the port buffer at the pin (done in attempt 3), and the FIFO's pop logic placed by the
+pin without the cost that the fence of attempt 2a had, or the RTL change that registers
+``rpt_ready`` before it fans out (the FIFO would then pop one cycle later). Not run yet.

@@ -341,12 +341,12 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - release_1_2_grade.rst
    * - grade attempt 3: rpt_ready's port buffer at its pin, FIFO entries 1 to 7 65 ps later
      - 1.1 patched copy (e7f03ae)
-     - global route, then detailed route
-     - +4.8
+     - route, timing ECO, GDS, sign-off stopped before ir and drc (clocks failed: port spread 52.9 ps)
+     - +16.1 (flow, extracted)
      - 0.0
-     - +7.7
+     - +7.6
      - 0
-     - see record
+     - 0 after iteration 8
      - 99,126 placed (103,952 with taps)
      -
      - release_1_2_grade.rst

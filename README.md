@@ -113,7 +113,7 @@ builds and signs it off from a clean checkout. No input of the 1.0 and 1.1 build
 stage stamps are byte-identical with the grade in place, and 1.1's final database matches the
 committed `eco/final.digest`.
 
-The grade is **not signed off yet**. Its third attempt (flow of e7f03ae, runs/release_1_2_grade.rst)
+The grade is **not signed off**. Its third attempt (flow of e7f03ae, runs/release_1_2_grade.rst)
 passed the route gate: global route with no overflow, setup +4.8 ps at SS and hold +7.7 ps at FF
 after repair, 103,952 cells with taps (limit 104,000), SLVT 4.1%. What made the grade close, in
 the order the estimate and the attempts showed it:
@@ -137,8 +137,16 @@ sign-off's.
 
 ![grade, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
 
-Open for the grade: the whole sign-off of its final database and our own checks on it (started
-with the hand-in; whatever of it finished is in runs/release_1_2_grade.rst), its hand-off views
+On that final database our scan-shift, four-state and bank-latency checks passed, and the
+layout check failed one item: `core_clk` skew 88.7 ps at SS (limit 80; insertion 349.1 ps, limit
+350). Its whole sign-off was stopped at the hand-in before `ir` and `drc` ended; of the rest, 20
+checks passed (slack 36 of 36, equiv, lvs, crossings, power among them) and `clocks` failed on
+the port registers' spread, 52.9 ps at SS against 40.65 ps. Both misses come from the report
+FIFO's later clock, which is bounded by the port spread, so the next attempt must cut
+`rpt_ready`'s path delay instead (runs/release_1_2_grade.rst).
+
+Open for the grade: a fourth attempt within the skew and port-spread limits, its whole sign-off
+with `ir` and `drc`, its hand-off views
 and their read-back, the release run (`make signoff-1229` on a clean clone) and `signoff run
 --release`. The clock-tree stage's own estimate of insertion (368.9 ps) and skew (90.5 ps) at SS
 is over the limits of 350 and 80 ps, because of the FIFO's later clock; only the extracted
