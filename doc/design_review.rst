@@ -221,7 +221,7 @@ yet, the row says so.
        the clock and the flow's SDC; every bench run, the mutants and coverage at 813 ps.
      - ``signoff run`` of the grade's configuration with lock, design, bench, mutants and
        coverage (bench 16 of 16 at 813 ps, runs/release_1_2_grade.rst); CI's ``grade_bench``;
-       bench and power passed in the grade's sign-off of attempt 3, whose ir did not end
+       bench, power and ir passed in the grade's sign-off of attempt 3 (stopped while drc ran)
    * - G2
      - The grade and the released builds share every flow input by fixed paths, so a grade built
        in place would change the 1.0 base or hand off 904 ps views; the 1.1 final digest was

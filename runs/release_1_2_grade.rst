@@ -250,13 +250,15 @@ Sign-off of attempt 3 (partial)
 -------------------------------
 
 ``signoff run signoff/kootenay_srs_1229.toml -j 11`` on the final database and GDS of attempt 3,
-started beside our own checks; it was stopped at the hand-in before ``ir`` and ``drc`` ended, so
-it has no verdict. Of the checks that ended, 20 passed and one failed:
+started beside our own checks; it was stopped at the hand-in while ``drc`` ran, so it has no
+verdict. Of the checks that ended, 23 passed and one failed:
 
 - passed: lock, placement, size, design, structure, grid, equiv (6 of 6, against the grade's
   synthesis), bench (16 of 16 at 813 ps), coverage, lvs, crossings (10 of 10), parasitics,
   electrical (13 of 13), slack (36 of 36 in both modes and all corners), corners, macros,
-  constrained, exceptions, sdc, power (4 of 4); not applicable: rebuilt, frozen, antenna;
+  constrained, exceptions, sdc, power (4 of 4), ir (2 of 2, with the grade's SRAM figures; its
+  drop figures were not read before the run was stopped), rtl (6 of 6), gatesim (24 of 24); not
+  applicable: rebuilt, frozen, antenna;
 - failed: clocks, 15 of 16 items: ``port_skew/func/SS/core_clk`` 52.9 ps, against at most
   40.65 ps (5% of 813 ps): ``u_estimator/u_fifo/gen_entry[6].value[13]`` is clocked at 326.5 ps
   against the mean of 273.6 ps, and 353 of the 529 port registers are over. These are the report

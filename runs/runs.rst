@@ -341,7 +341,7 @@ reaches them. Area is standard-cell area after the stage, without the macros.
      - release_1_2_grade.rst
    * - grade attempt 3: rpt_ready's port buffer at its pin, FIFO entries 1 to 7 65 ps later
      - 1.1 patched copy (e7f03ae)
-     - route, timing ECO, GDS, sign-off stopped before ir and drc (clocks failed: port spread 52.9 ps)
+     - route, timing ECO, GDS, sign-off stopped while drc ran (clocks failed: port spread 52.9 ps)
      - +16.1 (flow, extracted)
      - 0.0
      - +7.6

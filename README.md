@@ -139,14 +139,15 @@ sign-off's.
 
 On that final database our scan-shift, four-state and bank-latency checks passed, and the
 layout check failed one item: `core_clk` skew 88.7 ps at SS (limit 80; insertion 349.1 ps, limit
-350). Its whole sign-off was stopped at the hand-in before `ir` and `drc` ended; of the rest, 20
-checks passed (slack 36 of 36, equiv, lvs, crossings, power among them) and `clocks` failed on
+350). Its whole sign-off was stopped at the hand-in while `drc` ran; of the rest, 23 checks passed
+(slack 36 of 36, equiv, lvs, crossings, power, ir with the grade's SRAM figures, gatesim among
+them) and `clocks` failed on
 the port registers' spread, 52.9 ps at SS against 40.65 ps. Both misses come from the report
 FIFO's later clock, which is bounded by the port spread, so the next attempt must cut
 `rpt_ready`'s path delay instead (runs/release_1_2_grade.rst).
 
 Open for the grade: a fourth attempt within the skew and port-spread limits, its whole sign-off
-with `ir` and `drc`, its hand-off views
+with `drc`, its hand-off views
 and their read-back, the release run (`make signoff-1229` on a clean clone) and `signoff run
 --release`. The clock-tree stage's own estimate of insertion (368.9 ps) and skew (90.5 ps) at SS
 is over the limits of 350 and 80 ps, because of the FIFO's later clock; only the extracted
