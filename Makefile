@@ -397,10 +397,10 @@ grade-check-layout: grade-work
 .PHONY: grade-handoff grade-handoff-check
 grade-handoff:
 	$(MAKE) handoff STAGES=$(GRADE_STAGES) HANDOFF=$(GRADE)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_1229 \
-	  HANDOFF_SDC_func=constraints/func_1229.sdc
+	  HANDOFF_SDC_func=constraints/func_1229.sdc 'HANDOFF_SHIFT_CORNERS=$(HANDOFF_CORNERS)'
 
 grade-handoff-check:
-	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff
+	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff 'HANDOFF_SHIFT_CORNERS=$(HANDOFF_CORNERS)'
 
 # Pictures of the grade's final database (or IMAGE_STAGE's) for runs/, drawn
 # in the work folder and copied under the grade's names
@@ -477,8 +477,12 @@ gatelevel-bad:
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# Shift-mode Liberty views, at the corners named here (none by default; the
+# grade writes them from release 1.2)
+HANDOFF_SHIFT_CORNERS ?=
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kootenay_srs,.gds .lef .v _physical.v \
-  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc) \
+  $(HANDOFF_SHIFT_CORNERS:%=_shift_%.lib))
 HANDOFF_SIGNOFF ?= build/signoff/kootenay_srs
 # The functional mode's constraints, constraints/func.sdc unless the grade's
 HANDOFF_SDC_func ?= constraints/func.sdc
@@ -511,6 +515,9 @@ $(HANDOFF)/kootenay_srs.lef $(HANDOFF)/kootenay_srs_physical.v &: handoff-inputs
 $(HANDOFF)/kootenay_srs_%.lib: handoff-inputs
 	HANDOFF_CORNER=$* $(HANDOFF_SESSION) -log $(HANDOFF)/logs/model_$*.log flow/handoff_model.tcl
 
+$(HANDOFF)/kootenay_srs_shift_%.lib: handoff-inputs
+	HANDOFF_MODEL_MODE=shift HANDOFF_CORNER=$* $(HANDOFF_SESSION) -log $(HANDOFF)/logs/model_shift_$*.log flow/handoff_model.tcl
+
 $(HANDOFF)/kootenay_srs_%.sdc: handoff-inputs
 	HANDOFF_MODE=$* $(HANDOFF_SESSION) -log $(HANDOFF)/logs/sdc_$*.log flow/handoff_sdc.tcl
 
@@ -519,4 +526,4 @@ $(HANDOFF)/kootenay_srs_%.sdc: handoff-inputs
 # of views.
 HANDOFF_CHECK ?= $(HANDOFF)
 handoff-check:
-	HANDOFF_STAGES=$(STAGES) checks/handoff/readback.sh $(HANDOFF_CHECK)
+	HANDOFF_STAGES=$(STAGES) HANDOFF_SHIFT_CORNERS='$(HANDOFF_SHIFT_CORNERS)' checks/handoff/readback.sh $(HANDOFF_CHECK)

@@ -20,8 +20,17 @@ fail() {
 for tool in sta openroad "$python"; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
+# HANDOFF_SHIFT_CORNERS names the corners of shift-mode Liberty views that
+# the folder must also hold (from release 1.2, the grade's)
+shift_corners=(${HANDOFF_SHIFT_CORNERS:-})
+for tag in "${shift_corners[@]}"; do
+  [[ "$tag" =~ ^(SS|TT|FF)$ ]] || fail "HANDOFF_SHIFT_CORNERS holds $tag, not SS, TT or FF"
+done
+readers=$((12 + ${#shift_corners[@]}))
 for view in kootenay_srs.gds kootenay_srs.lef kootenay_srs.v kootenay_srs_physical.v \
-            kootenay_srs_{SS,TT,FF}.lib kootenay_srs_{SS,TT,FF}.spef kootenay_srs_{func,shift}.sdc; do
+            kootenay_srs_{SS,TT,FF}.lib kootenay_srs_{SS,TT,FF}.spef kootenay_srs_{func,shift}.sdc \
+            "${shift_corners[@]/#/kootenay_srs_shift_}"; do
+  [[ "$view" == *.* ]] || view="$view.lib"
   [ -s "$views/$view" ] || fail "$views/$view missing"
 done
 
@@ -65,12 +74,15 @@ done
 timing sdc_func "sdc func" & pids+=($!)
 wait_all
 timing sdc_shift "sdc shift" & pids+=($!)
+for tag in "${shift_corners[@]}"; do
+  timing "liberty_shift_$tag" "liberty shift_$tag" & pids+=($!)
+done
 run lef openroad -threads 1 -no_init -exit checks/handoff/lef_pins.tcl & pids+=($!)
 run gds "$python" checks/handoff/gds_pins.py "$views/kootenay_srs.gds" "$out/ports.txt" "$out/masters.txt" & pids+=($!)
 wait_all
 
-[ "$failed" -eq 0 ] || fail "$failed of 12 readers failed ($views)"
-echo "HANDOFF CHECK PASS: 12 readers on $views"
+[ "$failed" -eq 0 ] || fail "$failed of $readers readers failed ($views)"
+echo "HANDOFF CHECK PASS: $readers readers on $views"
 
 # Liberty arcs against the block's own timing at SS, nominal, with the SDC's
 # derates, and with its port drivers

@@ -153,15 +153,20 @@ switch $view {
         if {$port ne "NULL"} { dict set timed [$port name] 1 }
       }
     }
+    # A shift-mode view (shift_CORNER) needs arcs on the scan ports alone,
+    # since scan_en at 1 leaves the data ports without paths.
+    set shift [string match shift_* $tag]
     set untimed {}
     foreach {name direction} $found {
+      if {$shift && ![regexp {^scan_(in|out)\[} $name]} continue
       if {$name ni {scan_en test_mode} && ![dict exists $timed $name]} { lappend untimed $name }
     }
     foreach name $supplies {
       if {[dict exists $timed $name]} { lappend faults "liberty $tag: supply $name has a timing arc" }
     }
     if {[llength $untimed]} { lappend faults "liberty $tag: no timing arc on [join $untimed { }]" }
-    report LIBERTY_$tag "[expr {[llength $found] / 2}] pins match the ports, every data port has an arc, supplies [join [lsort $supplies] { }] without arcs"
+    set needed [expr {$shift ? "every scan port has an arc ([dict size $timed] pins with arcs)" : "every data port has an arc"}]
+    report LIBERTY_$tag "[expr {[llength $found] / 2}] pins match the ports, $needed, supplies [join [lsort $supplies] { }] without arcs"
   }
 
   spef {
