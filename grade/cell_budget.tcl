@@ -16,9 +16,11 @@
 set stages [expr {[info exists ::env(BUDGET_STAGES)] ? $::env(BUDGET_STAGES) : "place cts grt route eco"}]
 set ceiling 104000
 
+# Each stage's database is read into a database of its own and destroyed
+# after the count: clearing the session's database between reads crashed
+# OpenROAD on the third read (malloc_consolidate, signal 6).
 proc cells_of {path} {
-  set db [ord::get_db]
-  if {[$db getChip] ne "NULL"} { $db clear }
+  set db [odb::dbDatabase_create]
   odb::read_db $db $path
   set block [[$db getChip] getBlock]
   set cells {}
@@ -32,6 +34,7 @@ proc cells_of {path} {
     }
     dict set cells [$inst getName] [list [$master getName] $clock]
   }
+  odb::dbDatabase_destroy $db
   return $cells
 }
 

@@ -134,6 +134,18 @@ Attempts
        (the same in the route gate's functional view); worst: ``rpt_ready`` to entry 0's clock
        gate (+4.8) and the FIFO's ``rpt_data`` registers (+6.7 to +8.8). SLVT 4.1%. Detailed
        route started; see Route.
+   * - 4
+     - ecfe507
+     - FIFO entries 1 to 7 clocked later only within two limits, measured after the tree: each
+       entry's registers within the port-register spread (5% of 813 ps from the mean arrival of
+       all ``core_clk`` registers, at both corners) and the skew limit (80 ps), both less 6 ps;
+       one clock buffer a round, and a buffer that crosses a bound is taken out again
+     - global route
+     - 12 buffers: entries 1 to 5 two (registers 42 to 44 ps later at SS), entries 6 and 7 one
+       (20 to 24 ps). Clock tree stage -29.3 ps (flow's figure). Global route: overflow 0; after
+       repair WNS +5.4 ps, TNS 0, hold +8.0 ps; route gate (functional) +5.4 ps on entry 6's
+       clock gate ENA, then entry 0's (+6.2) and ``rpt_data[15]`` (+14.8). 103,884 cells with
+       taps, SLVT 4.5%. Routed in the release run (below).
 
 Why rpt_ready limits: its input budget is 470 ps from the mean clock arrival, which leaves
 813 - 470 = 343 ps, against 434 ps at 904 ps; in the first attempt the FIFO's clock gates sat 131
@@ -157,6 +169,8 @@ grade 2, placement         97,888             (placement buffers 10,917 in attem
 grade 2, clock tree        103,319            hold 3,860, tree 1,530, setup 35, slew 9
 grade 3, clock tree        103,355            (as attempt 2, with 21 FIFO clock buffers)
 grade 3, global route      103,952            hold 522, setup 53, slew 23, removed 1
+grade 4, clock tree        103,346            hold 3,860, tree 1,528 (12 FIFO buffers), setup 65, slew 9
+grade 4, global route      103,884            hold 463, setup 55, slew 21, removed 1
 =========================  =================  ==========================================
 
 The grade's placement holds about 4,200 more buffers than 1.0's: the placer's timing-driven
@@ -165,6 +179,55 @@ them virtual (attempt 2b) saves the cells and loses 90 ps, so the budget is spen
 ceiling of 104,000 leaves under 700 cells for global-route repair, where attempt 1 added 529
 hold buffers. Attempt 3 ended global route 48 cells under the ceiling; its timing ECO swaps only,
 so the final count is that of global route.
+
+Attempt 4: the FIFO's later clock inside the limits
+---------------------------------------------------
+
+Attempt 3's two misses (skew 88.7 ps at SS in our layout check, port-register spread 52.9 ps
+against 40.65 ps in sign-off) both came from a later clock that was set as a fixed 65 ps. The
+mean that both the port budgets and the spread count from is that of all ``core_clk`` registers
+(``/opt/signoff/sdc.tcl``: ``::clock_arrival::measure``), so the FIFO's 448 registers barely move
+it, and the FIFO's registers sat within 7 ps of it before the shift. The fourth attempt's clock
+tree step (``grade/flow/cts.tcl``) therefore bounds the shift by the limits themselves, measured
+on the tree: after each round of one buffer an entry, each entry's registers must stay within
+34.7 ps of the mean midway arrival at both corners (40.65 ps less 6) and within 74 ps of the
+earliest sink's late arrival at SS (80 less 6); a buffer that crosses either is taken out again
+and the entry is closed. On the clock-tree database of this run (``cts.log``):
+
+=======  =======  =====================================  =================================
+entry    buffers  registers' late arrival at SS (ps)     largest distance from the mean
+=======  =======  =====================================  =================================
+1        2        287.2 -> 331.4                         17.2 -> 25.6 ps
+2        2        299.0 -> 341.0                         5.9 -> 34.7 ps
+3        2        298.8 -> 340.9                         6.7 -> 34.7 ps
+4        2        298.4 -> 340.4                         6.4 -> 34.2 ps
+5        2        287.8 -> 332.0                         15.8 -> 26.2 ps
+6        1        301.0 -> 324.5                         4.6 -> 18.8 ps
+7        1        299.4 -> 319.7                         6.1 -> 14.5 ps
+=======  =======  =====================================  =================================
+
+(mean midway arrival 283.5 ps at SS and 188.9 ps at FF, earliest sink 275.9 ps at SS). A third
+buffer would have put entries 2 to 4 at 54.6 ps from the mean, and a second one entry 6 at 39.2.
+
+``make grade-check-layout GRADE_CHECK_DB=grt GRADE_CHECK_PARASITICS=placement`` on attempt 4's
+global-route database (clock wires estimated on M5): insertion 341.8 ps and skew 63.4 ps at SS,
+231.7 ps and 49.4 ps at FF, 103,884 cells with taps, SLVT 4.5% (the items that need routing or
+extraction fail there, as they must). The largest distance of a port register of the FIFO from
+the mean on the same database with global-route parasitics, one corner a session: 35.4 ps at SS
+and 21.3 ps at FF (entries 3 and 4). Only the extracted figures of the final database decide.
+
+What is left in ``rpt_ready``'s paths: the report pins stand at y = 66.7 to 72.9 um on the east
+edge, and the placer puts the FIFO at y = 123 to 145 um (its entry 0 at (216.8, 133.0)), between
+the pins and the estimator's UE word register by the UE RAM in the north-east, so the port
+buffer's net runs about 100 um to the FIFO's pop logic: 32.5 ps of wire delay and 100 ps of slew
+at its end on the clock-tree database, on the placer's average layer resistance.
+
+One experiment on attempt 4's clock-tree database, not adopted: the same global-route stage with
+``global_route -resistance_aware`` (a wrapper around the command; with
+``-critical_nets_percentage 10`` as well the figures were the same) gave -39.6 ps before repair
+(against -50.4 ps), +13.5 ps after repair (against +5.4), hold +8.0 ps, and 469 added buffers
+(against 533), overflow 0. It came in after the release run of attempt 4 had started, so that run
+uses the stock command; it is the first change for a next pass.
 
 Clock tree of attempt 3 (G5)
 ----------------------------
