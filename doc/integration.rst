@@ -28,8 +28,9 @@ layers, and the M8 and M9 straps at the same pitch and offsets, so the chip's bu
 serve either grade. Its port budgets are the same absolute figures from the mean clock arrival
 (400 ps stream, 470 ps report, 4.5 ns ring), which at 813 ps leave the block 91 ps less inside;
 its SRAM power figures for the IR analysis are 2.8 mW a data bank and 3.4 mW a 256x128 RAM. Inside
-the block, the report FIFO's entries 1 to 7 are clocked about 65 ps later than the tree would put
-them, and ``rpt_ready``'s port buffer stands at its pin. The grade is not signed off yet; the
+the block, the report FIFO's entries 1 to 7 are clocked 20 to 44 ps later than the tree would put
+them, within the port-register spread of 5% of the period, and ``rpt_ready``'s port buffer stands
+at its pin. The grade is not signed off yet; the
 tables on this page are 1.0's and 1.1's, and the grade's arrivals, slacks, IR drop and power will
 come from its own sign-off (specification, Release 1.2).
 

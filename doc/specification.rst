@@ -741,8 +741,13 @@ grade's own step:
 - placement: a private fan-in for each register that the ring node's crossing reaches (copies of
   the ring node's shared gates), so that hold repair on the ring clock's paths puts no delay cells
   on the crossing; and ``rpt_ready``'s port buffer beside its pin;
-- clock tree: the report FIFO's entries 1 to 7 clocked about 50 ps later, through clock buffers
-  ahead of their clock gates, since ``rpt_ready`` reaches them with 343 ps from the mean arrival;
+- clock tree: the report FIFO's entries 1 to 7 clocked later, through clock buffers ahead of
+  their clock gates, since ``rpt_ready`` reaches them with 343 ps from the mean arrival. The
+  entries are port registers, so the shift is bounded by the limits themselves: buffers are
+  added one a round while each entry's registers stay within 5% of the period of the mean
+  arrival of all ``core_clk`` registers at both corners and within the 80 ps skew limit, each
+  less 6 ps (in the release build, two buffers on entries 1 to 5 and one on entries 6 and 7, 20
+  to 44 ps);
 - global route: the route gate's figures in the functional mode, with the test controls held at
   0 as sign-off holds them.
 

@@ -233,3 +233,9 @@ priority (``nice -n 19``) while the grade's clock-tree stage ran on 8 threads, p
 fourteen steps in 969 s (16.2 minutes): the function sign-off of 1.0 took 390 s, the flow to
 placement 396 s, the copy 9 s, its function sign-off 569 s, the grade's description 0 s and its
 bench 112 s.
+The CI run that landed 0fdbbc9 took 1,028 s. ``.ci/run`` with an empty HOME on a clean clone of
+ecfe507, at ``nice -n 19`` beside the grade's release run (its synthesis, then placement and
+clock tree on 8 threads throughout), passed all fourteen steps in 1,365 s (22.8 minutes, over the
+aim of 20): the function sign-off of 1.0 took 554 s, the flow to placement 614 s, the early
+sign-off 141 s, the placement gates 147 s, the copy 16 s, its function sign-off 796 s, the grade's
+description 0 s and its bench 147 s. It was not timed again on an idle machine.

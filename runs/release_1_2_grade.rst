@@ -192,7 +192,8 @@ tree step (``grade/flow/cts.tcl``) therefore bounds the shift by the limits them
 on the tree: after each round of one buffer an entry, each entry's registers must stay within
 34.7 ps of the mean midway arrival at both corners (40.65 ps less 6) and within 74 ps of the
 earliest sink's late arrival at SS (80 less 6); a buffer that crosses either is taken out again
-and the entry is closed. On the clock-tree database of this run (``cts.log``):
+and the entry is closed. On the clock-tree database (``cts.log``; the release build's came out
+byte-identical to this run's, as did its placement):
 
 =======  =======  =====================================  =================================
 entry    buffers  registers' late arrival at SS (ps)     largest distance from the mean
@@ -334,3 +335,36 @@ which the tree already uses up to about 23 ps), and ``rpt_ready``'s paths need t
 instead: the port buffer at the pin (done in attempt 3), and the FIFO's pop logic placed by the
 pin without the cost that the fence of attempt 2a had, or the RTL change that registers
 ``rpt_ready`` before it fans out (the FIFO would then pop one cycle later). Not run yet.
+
+Release run of attempt 4
+------------------------
+
+``make signoff-1229 SIGNOFF_JOBS=12`` started at 22:56 UTC on a clean clone of main at ecfe507
+(a sibling of the working checkout), with ``build/`` linked to an empty folder, the Makefile's
+thread counts (8 for the stages, 14 for the detailed route), under ``/usr/bin/time -v``. CI ran
+beside it at ``nice -n 19`` during synthesis, placement and the clock tree. Stage ends (the
+databases' modification times):
+
+=======================================  ========  ====================================
+stage                                    ended     against the working build
+=======================================  ========  ====================================
+patched copy, grade description          22:56
+synthesis                                23:03     (its netlist holds the clone's paths)
+floorplan, power grid, scan              23:04     ``scan.odb`` byte-identical
+placement                                23:17     ``place.odb`` byte-identical
+clock tree (with the FIFO's step)        23:36     ``cts.odb`` byte-identical
+global route and repair                  23:56     ``grt.odb`` byte-identical
+=======================================  ========  ====================================
+
+The detailed route started at 23:56 on 14 threads. Violations after each iteration, against
+attempt 3 (26,779 / 3,814 / 2,514 / 88 / 9 / 3 / 3 / 15 / 0):
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          26,447
+1          3,721
+=========  ==========
+
+Iterations 0 and 1 took about 38 and 60 minutes, against a whole route of 1 h 34 min for attempt 3
+on the machine of the previous session, with 38.3 GB in use.

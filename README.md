@@ -82,9 +82,10 @@ Closed:
   layout as built.
 
 - Release 1.2 so far (runs/release_1_2_grade.rst): the grade's build, SDC, description and
-  sign-off configuration, the estimate, three attempts judged at placement and global route, the
-  third passing the route gate, CI's grade steps, and `eco/final.digest` with `make
-  eco-final-check`. The design review's release 1.2 findings G1 to G5 each have a row in
+  sign-off configuration, the estimate, four attempts judged at placement and global route (the
+  third routed and signed off in part, the fourth within the skew and spread limits and rebuilt
+  byte-identical from a clean clone through global route), CI's grade steps, `eco/final.digest`
+  with `make eco-final-check`, and shift-mode Liberty views in the grade's hand-off. The design review's release 1.2 findings G1 to G5 each have a row in
   doc/design_review.rst.
 
 Open:
@@ -113,10 +114,16 @@ builds and signs it off from a clean checkout. No input of the 1.0 and 1.1 build
 stage stamps are byte-identical with the grade in place, and 1.1's final database matches the
 committed `eco/final.digest`.
 
-The grade is **not signed off**. Its third attempt (flow of e7f03ae, runs/release_1_2_grade.rst)
-passed the route gate: global route with no overflow, setup +4.8 ps at SS and hold +7.7 ps at FF
-after repair, 103,952 cells with taps (limit 104,000), SLVT 4.1%. What made the grade close, in
-the order the estimate and the attempts showed it:
+The grade is **not signed off**. Its fourth attempt (flow of ecfe507) passed the route gate,
+and its release run, `make signoff-1229` on a clean clone of ecfe507 with an empty build folder,
+was under way at the hand-in (runs/release_1_2_grade.rst, Release run). The clone rebuilt the
+patched copy, synthesis, placement, clock tree and global route byte-identical to the working
+build's (md5 of each stage's database): global route with no overflow, setup +5.4 ps at SS and
+hold +8.0 ps at FF after repair, TNS 0, 103,884 cells with taps (limit 104,000), SLVT 4.5%; on
+that database with the clock's wires estimated, insertion 341.8 ps and skew 63.4 ps at SS (231.7
+and 49.4 ps at FF), and the FIFO's port registers at most 35.4 ps from the mean arrival at SS
+(limit 40.65). These are the flow's figures and estimates, not the sign-off's. What made the
+grade close at global route, in the order the estimate and the attempts showed it:
 
 - Synthesis at 813 ps gives the same netlist as at 904 ps. The estimate on the 1.0 floorplan put
   the twiddle multiply and the window's norms first, bound by cell delay, so no macro moved.
@@ -124,36 +131,31 @@ the order the estimate and the attempts showed it:
   ring clock's hold delay cells, since the crossing shared gates with ring_clk logic. The grade's
   placement gives each crossing register a private fan-in: 108 ps for that path, against 850.
 - `rpt_ready` then limited the grade (-24 ps after global-route repair): its budget is 343 ps from
-  the mean arrival at 813 ps, the report FIFO's clock gates sat 131 ps ahead of that mean, and its
-  port buffer stood 75 um from the pin. The grade clocks the FIFO's entries 1 to 7 about 65 ps
-  later and puts the port buffer at the pin.
+  the mean arrival at 813 ps, and its port buffer stood 75 um from the pin. The grade puts the
+  port buffer at the pin and clocks the report FIFO's entries 1 to 7 later, through clock buffers
+  ahead of their clock gates. Attempt 3 gave them a fixed 65 ps and, routed and signed off, broke
+  the skew limit at SS (88.7 ps) and the port-register spread (52.9 ps against 40.65), since the
+  FIFO's registers are port registers; attempt 4 adds a buffer at a time only while every entry
+  stays inside both limits less 6 ps (20 to 44 ps later).
 
-The route of attempt 3 ended clean after nine iterations (26,779 / 3,814 / 2,514 / 88 / 9 / 3 /
-3 / 15 / 0 violations, 1 h 34 min on 14 threads, peak 39.4 GB). On its extracted parasitics the
-flow read setup +17.1 ps at SS and hold +0.8 ps at FF; the timing ECO stage swapped 157 cells'
-thresholds for hold (+16.1 ps setup at SS, +7.6 ps hold at FF) and added no cell, so the final
-count is 103,952 cells with taps. Fill and GDS followed. These are the flow's figures, not the
-sign-off's.
+Open for the grade: the end of the release run (detailed route, timing ECO, fill, GDS, the whole
+sign-off with `drc`, our own checks on its final database), `signoff run --release`, its
+hand-off views with the shift-mode Liberty views that `make grade-handoff` now writes
+(`HANDOFF_SHIFT_CORNERS`), and their read-back. A resistance-aware global route
+(`global_route -resistance_aware`) gave +13.5 ps after repair on the same clock-tree database
+against +5.4, with 64 fewer added buffers; it came in after the release run had started and is
+not in the flow. The bench, mutants and coverage at 813 ps passed (16 of 16 bench runs; the
+mutants' two survivors are 1.1's). `make signoff` for 1.0 and 1.1 was not run again: since the
+1.1 release run (5392800), the only changes to the files that those builds read are the
+hand-off scripts' variables, whose defaults write the views as before (not rebuilt here), and
+`eco/final.digest`, which `make eco-final-check` matched on the 1.1 release build; every stage
+script, constraint, RTL and description file is unchanged (`git diff 5392800 HEAD`).
 
-![grade, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
+![grade attempt 3, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
 
-On that final database our scan-shift, four-state and bank-latency checks passed, and the
-layout check failed one item: `core_clk` skew 88.7 ps at SS (limit 80; insertion 349.1 ps, limit
-350). Its whole sign-off was stopped at the hand-in while `drc` ran; of the rest, 23 checks passed
-(slack 36 of 36, equiv, lvs, crossings, power, ir with the grade's SRAM figures, gatesim among
-them) and `clocks` failed on
-the port registers' spread, 52.9 ps at SS against 40.65 ps. Both misses come from the report
-FIFO's later clock, which is bounded by the port spread, so the next attempt must cut
-`rpt_ready`'s path delay instead (runs/release_1_2_grade.rst).
-
-Open for the grade: a fourth attempt within the skew and port-spread limits, its whole sign-off
-with `drc`, its hand-off views
-and their read-back, the release run (`make signoff-1229` on a clean clone) and `signoff run
---release`. The clock-tree stage's own estimate of insertion (368.9 ps) and skew (90.5 ps) at SS
-is over the limits of 350 and 80 ps, because of the FIFO's later clock; only the extracted
-figures of the final database decide them. The bench, mutants and coverage at 813 ps passed (16
-of 16 bench runs; the mutants' two survivors are 1.1's). `make signoff` for 1.0 and 1.1 was not
-run again, since none of their inputs changed (their stage stamps are byte-identical).
+The picture is attempt 3's final database (flow of e7f03ae), whose route ended clean after nine
+iterations; attempt 4 differs from it only in the FIFO's twelve clock buffers (against 21) and
+what repair did after them.
 
 ## Release 1.1
 
@@ -245,7 +247,11 @@ all eleven steps in 950 s (15.8 minutes) on a machine shared with a whole sign-o
 the CI run that landed 3c56a00 took 844 s, and `.ci/run` on a clean clone of 194ee3b on an
 idle machine 791 s (13.2 minutes; runs/ci_time.rst). With the grade's three steps, `.ci/run`
 on a clean clone of 57bfb50 passed all fourteen in 969 s (16.2 minutes) at the lowest priority, on a
-machine that was running the grade's clock tree on 8 threads. Other targets:
+machine that was running the grade's clock tree on 8 threads; the CI run that landed 0fdbbc9 took
+1,028 s. `.ci/run` with an empty HOME on a clean clone of ecfe507 passed all fourteen in 1,365 s
+(22.8 minutes, over the aim of 20) at the lowest priority beside the grade's release run, whose
+placement and clock tree held 8 threads throughout; it has not been timed on an idle machine
+since. Other targets:
 
 | target | what it does |
 |---|---|
