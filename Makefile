@@ -393,14 +393,19 @@ grade-check-layout: grade-work
 	  CHECK_PARASITICS=$(GRADE_CHECK_PARASITICS) CHECK_LIMITS=signoff/kootenay_srs_1229.limits.toml
 
 # Hand-off views of the grade, from its final database and sign-off run, with
-# its functional constraints at 813 ps
+# its functional constraints at 813 ps. GRADE_SHIFT_VIEWS="SS TT FF" adds
+# shift-mode Liberty views, which are left out by default: with test_mode held
+# at 1, the timer passes no clock edge through a clock gate whose test enable
+# is 1, so write_timing_model gives the 15 core_clk chains' scan ports no arc
+# and the read-back fails them (runs/release_1_2_grade.rst).
+GRADE_SHIFT_VIEWS ?=
 .PHONY: grade-handoff grade-handoff-check
 grade-handoff:
 	$(MAKE) handoff STAGES=$(GRADE_STAGES) HANDOFF=$(GRADE)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_1229 \
-	  HANDOFF_SDC_func=constraints/func_1229.sdc 'HANDOFF_SHIFT_CORNERS=$(HANDOFF_CORNERS)'
+	  HANDOFF_SDC_func=constraints/func_1229.sdc 'HANDOFF_SHIFT_CORNERS=$(GRADE_SHIFT_VIEWS)'
 
 grade-handoff-check:
-	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff 'HANDOFF_SHIFT_CORNERS=$(HANDOFF_CORNERS)'
+	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff 'HANDOFF_SHIFT_CORNERS=$(GRADE_SHIFT_VIEWS)'
 
 # Pictures of the grade's final database (or IMAGE_STAGE's) for runs/, drawn
 # in the work folder and copied under the grade's names

@@ -244,6 +244,12 @@ target sets it to ``constraints/func_1229.sdc``, so that the grade's SDC and Lib
 pins, layers and the M8 and M9 straps are 1.1's; the LEF abstract may differ from 1.1's only in
 its obstructions.
 
-The grade's views have not been written yet, since its final database is not signed off. A
-shift-mode timing view for the grade has not been tried: whether ``write_timing_model`` writes one
-from the shift SDC is open.
+The grade's views have not been written yet, since its final database is not signed off.
+
+From release 1.2 the hand-off scripts can write shift-mode Liberty views
+(``kootenay_srs_shift_CORNER.lib``, with ``GRADE_SHIFT_VIEWS="SS TT FF"`` for the grade), and the
+read-back holds each to the ports and to an arc on every scan port. A trial on the grade's
+global-route database gave arcs for the ring clock's chain 15 only: with ``test_mode`` at 1 the
+timer passes no clock edge through the clock gates, so the 15 ``core_clk`` chains' scan ports
+have none, and the read-back fails the view. No shift-mode view is handed off; shift timing
+stands on the sign-off of the shift mode (runs/release_1_2_grade.rst).

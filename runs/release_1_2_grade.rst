@@ -336,6 +336,31 @@ instead: the port buffer at the pin (done in attempt 3), and the FIFO's pop logi
 pin without the cost that the fence of attempt 2a had, or the RTL change that registers
 ``rpt_ready`` before it fans out (the FIFO would then pop one cycle later). Not run yet.
 
+Shift-mode timing view (step 8)
+-------------------------------
+
+``flow/handoff_model.tcl`` writes a shift-mode view with ``HANDOFF_MODEL_MODE=shift``
+(``kootenay_srs_shift_CORNER.lib``, library of that name), and ``checks/handoff/readback.sh``
+reads the corners that ``HANDOFF_SHIFT_CORNERS`` names, holding a shift view to the ports and to
+an arc on every scan port (the data ports have no paths with ``scan_en`` at 1). The defaults leave
+the 1.0 and 1.1 views and their read-back as before. Both new inputs were seen to fail:
+``HANDOFF_SHIFT_CORNERS=XX`` stops the read-back (``HANDOFF CHECK FAIL: HANDOFF_SHIFT_CORNERS
+holds XX``), and so does a folder without the named view (``kootenay_srs_shift_SS.lib missing``).
+
+A trial of the writer on attempt 4's global-route database (global-route parasitics, SS, the
+shift SDC without port drivers and loads, one session) wrote the view, but only chain 15, on
+``ring_clk``, has arcs in it: the 15 ``core_clk`` chains' ``scan_in`` ports and several
+``scan_out`` ports have none, and in the same session ``report_checks -from scan_in[0]`` found no
+path. ``scan_in[0]`` reaches its chain through a hold cell and a port buffer, so the path is
+there; with ``test_mode`` held at 1 the clock gates' test enable is 1, through which the timer
+passes no clock edge, which would leave the gated chains without a clock in that session (the
+cause is inferred, not traced to each chain's first register). The read-back's Liberty reader
+fails the view: ``LIBERTY_shift_SS FAIL: liberty shift_SS: no timing arc on scan_in[14] ...
+scan_in[0] scan_out[5] ...``. Sign-off times shift mode by its own means and passed it in
+attempt 3. So the writer does not give a usable shift view of this block: the grade's hand-off
+leaves it out (``GRADE_SHIFT_VIEWS`` empty; ``GRADE_SHIFT_VIEWS="SS TT FF"`` writes it for a
+further try), and it stays open.
+
 Release run of attempt 4
 ------------------------
 
