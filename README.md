@@ -85,7 +85,8 @@ Closed:
   sign-off configuration, the estimate, four attempts judged at placement and global route (the
   third routed and signed off in part, the fourth within the skew and spread limits and rebuilt
   byte-identical from a clean clone through global route), CI's grade steps, `eco/final.digest`
-  with `make eco-final-check`, and shift-mode Liberty views in the grade's hand-off. The design review's release 1.2 findings G1 to G5 each have a row in
+  with `make eco-final-check`, and the means to write and read back shift-mode Liberty views
+  (tried on the grade; not handed off, see below). The design review's release 1.2 findings G1 to G5 each have a row in
   doc/design_review.rst.
 
 Open:
@@ -140,8 +141,9 @@ grade close at global route, in the order the estimate and the attempts showed i
 
 Open for the grade: the end of the release run (detailed route, timing ECO, fill, GDS, the whole
 sign-off with `drc`, our own checks on its final database), `signoff run --release`, its
-hand-off views with the shift-mode Liberty views that `make grade-handoff` now writes
-(`HANDOFF_SHIFT_CORNERS`), and their read-back. A resistance-aware global route
+hand-off views and their read-back. A shift-mode Liberty view was tried and is not handed off:
+the writer gave arcs on the ring clock's chain 15 only (with `test_mode` at 1 the timer passes
+no clock edge through the clock gates), and the read-back fails it. A resistance-aware global route
 (`global_route -resistance_aware`) gave +13.5 ps after repair on the same clock-tree database
 against +5.4, with 64 fewer added buffers; it came in after the release run had started and is
 not in the flow. The bench, mutants and coverage at 813 ps passed (16 of 16 bench runs; the
