@@ -240,8 +240,8 @@ yet, the row says so.
      - Cells with taps counted at every stage with the added cells by cause
        (``grade/cell_budget.tcl``); threshold swaps and sizing before buffers; the timing ECO
        swaps only.
-     - The cell table of runs/release_1_2_grade.rst (placement, clock tree, global route) and the
-       layout check on the final database
+     - The cell table of runs/release_1_2_grade.rst (placement, clock tree, global route; attempt
+       4 103,884 with taps at global route) and the layout check on the final database
    * - G4
      - The route gate of 5% relied on recovery after routing that was never shown.
      - medium
@@ -249,11 +249,14 @@ yet, the row says so.
        timing ECO swaps only.
      - The attempts table of runs/release_1_2_grade.rst: setup after global-route repair for
        each attempt, and for the routed attempt 3 +4.8 ps after global-route repair and +17.1 ps
-       after the route (extracted)
+       after the route (extracted); attempt 4 +5.4 ps after global-route repair, its route in the
+       release run
    * - G5
      - The tree has no threshold lever left and small margins, and moving banks lengthens it.
      - medium
      - No macro or region move (the estimate shows cell-bound paths); the tree and grid of 1.0.
      - The layout check on the grade's clock-tree and final databases at SS and FF: on attempt
-       3's final database skew at SS is 88.7 ps, over 80, from the report FIFO's later clock
-       (open)
+       3's final database skew at SS is 88.7 ps, over 80, from the report FIFO's later clock;
+       attempt 4 bounds that clock by the skew and port-spread limits, and its global-route
+       database reads 63.4 ps skew and 341.8 ps insertion at SS on estimates (final database
+       open)
