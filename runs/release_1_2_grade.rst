@@ -389,7 +389,26 @@ iteration  violations
 =========  ==========
 0          26,447
 1          3,721
+2          2,395
+3          115
+4          1
+5          0
 =========  ==========
 
-Iterations 0 and 1 took about 38 and 60 minutes, against a whole route of 1 h 34 min for attempt 3
-on the machine of the previous session, with 38.3 GB in use.
+The detailed route ended clean after six iterations at 02:52: 2 h 50 min 44 s of elapsed time on
+14 threads (31 h 8 min of CPU), peak 39.5 GB, against 1 h 34 min for attempt 3's nine iterations
+on the machine of the previous session; iterations 0 and 1 alone took about 38 and 60 minutes.
+Signal wires on M2 to M7 (604,040 um; 2,127 um on M7), none on M8 and M9.
+
+The timing ECO stage (``ECO_CELLS=0``) extracted the routed database and timed both corners (the
+flow's figures, not the sign-off's):
+
+==================================  ==============  ============  ============  ===========
+database                            setup SS        hold SS       setup FF      hold FF
+==================================  ==============  ============  ============  ===========
+after the route, extracted          +13.3 ps        +13.8 ps      +118.8 ps     -0.2 ps
+after 179 hold swaps                +13.3 ps        +21.2 ps      +118.7 ps     +5.5 ps
+==================================  ==============  ============  ============  ===========
+
+Setup went from +5.4 ps after global-route repair to +13.3 ps after the route (+7.9 ps; G4). No
+cell was added, so the final count is global route's, 103,884 with taps.

@@ -117,7 +117,11 @@ committed `eco/final.digest`.
 
 The grade is **not signed off**. Its fourth attempt (flow of ecfe507) passed the route gate,
 and its release run, `make signoff-1229` on a clean clone of ecfe507 with an empty build folder,
-was under way at the hand-in (runs/release_1_2_grade.rst, Release run). The clone rebuilt the
+was under way at the hand-in (runs/release_1_2_grade.rst, Release run of attempt 4): its detailed
+route ended clean after six iterations (26,447 / 3,721 / 2,395 / 115 / 1 / 0; 2 h 51 min on 14
+threads, peak 39.5 GB), and on its extracted parasitics the flow read setup +13.3 ps at SS and
+hold -0.2 ps at FF, which the timing ECO stage's 179 threshold swaps took to +5.5 ps with no cell
+added (setup +13.3 ps). The clone rebuilt the
 patched copy, synthesis, placement, clock tree and global route byte-identical to the working
 build's (md5 of each stage's database): global route with no overflow, setup +5.4 ps at SS and
 hold +8.0 ps at FF after repair, TNS 0, 103,884 cells with taps (limit 104,000), SLVT 4.5%; on
@@ -139,8 +143,8 @@ grade close at global route, in the order the estimate and the attempts showed i
   FIFO's registers are port registers; attempt 4 adds a buffer at a time only while every entry
   stays inside both limits less 6 ps (20 to 44 ps later).
 
-Open for the grade: the end of the release run (detailed route, timing ECO, fill, GDS, the whole
-sign-off with `drc`, our own checks on its final database), `signoff run --release`, its
+Open for the grade: the end of the release run (fill, GDS, the whole sign-off with `drc`, our
+own checks on its final database), `signoff run --release`, its
 hand-off views and their read-back. A shift-mode Liberty view was tried and is not handed off:
 the writer gave arcs on the ring clock's chain 15 only (with `test_mode` at 1 the timer passes
 no clock edge through the clock gates), and the read-back fails it. A resistance-aware global route
