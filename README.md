@@ -143,8 +143,8 @@ grade close at global route, in the order the estimate and the attempts showed i
   FIFO's registers are port registers; attempt 4 adds a buffer at a time only while every entry
   stays inside both limits less 6 ps (20 to 44 ps later).
 
-Open for the grade: the end of the release run (fill, GDS, the whole sign-off with `drc`, our
-own checks on its final database), `signoff run --release`, its
+Open for the grade: the end of the release run (the whole sign-off with `drc`, started after
+fill and GDS and stopped at the hand-in, and our own checks on its final database), `signoff run --release`, its
 hand-off views and their read-back. A shift-mode Liberty view was tried and is not handed off:
 the writer gave arcs on the ring clock's chain 15 only (with `test_mode` at 1 the timer passes
 no clock edge through the clock gates), and the read-back fails it. A resistance-aware global route
@@ -157,11 +157,11 @@ hand-off scripts' variables, whose defaults write the views as before (not rebui
 `eco/final.digest`, which `make eco-final-check` matched on the 1.1 release build; every stage
 script, constraint, RTL and description file is unchanged (`git diff 5392800 HEAD`).
 
-![grade attempt 3, final layout by unit: engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
+![grade attempt 4, final layout by unit (release build of ecfe507): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
 
-The picture is attempt 3's final database (flow of e7f03ae), whose route ended clean after nine
-iterations; attempt 4 differs from it only in the FIFO's twelve clock buffers (against 21) and
-what repair did after them.
+The picture is attempt 4's final database from the release build of ecfe507 (`make
+grade-images`), after fill and GDS; the report pins are at the middle of the east edge, and the
+FIFO sits in the estimator's region (red) above them.
 
 ## Release 1.1
 
