@@ -412,3 +412,20 @@ after 179 hold swaps                +13.3 ps        +21.2 ps      +118.7 ps     
 
 Setup went from +5.4 ps after global-route repair to +13.3 ps after the route (+7.9 ps; G4). No
 cell was added, so the final count is global route's, 103,884 with taps.
+
+Fill and GDS ended at 03:04, and ``checks/signoff.sh grade`` started the whole sign-off
+(``signoff run signoff/kootenay_srs_1229.toml -j 12``) at 03:05. It was stopped at 03:26 for the
+hand-in, before ``ir``, ``rtl``, ``gatesim``, ``drc`` and the record had ended and before our own
+checks had started, so it has no verdict. The checks that had ended, in its own output:
+
+- passed: lock 3 of 3, placement 4 of 4, size 2 of 2, structure 6 of 6, grid 7 of 7, design 14 of
+  14, equiv 6 of 6 (against the grade's synthesis), bench 16 of 16 (813 ps), coverage 3 of 3,
+  crossings 10 of 10, macros 11 of 11, lvs 7 of 7, parasitics 3 of 3, electrical 13 of 13, slack
+  36 of 36 (both modes, every corner), corners 11 of 11, exceptions 3 of 3, constrained 19 of 19,
+  clocks 16 of 16 (so the port-register spread and clock slew are inside their limits at every
+  corner; the figures were not read before the stop), sdc 21 of 21, power 4 of 4;
+- not applicable: frozen, rebuilt, antenna;
+- failed: none.
+
+The two limits that attempt 3 broke in sign-off therefore hold in attempt 4 as far as sign-off
+read them (clocks); the skew at SS on extracted wires is our layout check's, which did not run.

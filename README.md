@@ -143,8 +143,13 @@ grade close at global route, in the order the estimate and the attempts showed i
   FIFO's registers are port registers; attempt 4 adds a buffer at a time only while every entry
   stays inside both limits less 6 ps (20 to 44 ps later).
 
-Open for the grade: the end of the release run (the whole sign-off with `drc`, started after
-fill and GDS and stopped at the hand-in, and our own checks on its final database), `signoff run --release`, its
+Its whole sign-off started after fill and GDS and was stopped at the hand-in with 22 checks
+passed and none failed, among them slack 36 of 36, clocks 16 of 16 (port-register spread and
+clock slew), electrical, lvs, equiv, crossings, bench and power; `ir`, `rtl`, `gatesim` and `drc`
+had not ended, so there is no verdict.
+
+Open for the grade: the end of the release run (`ir`, `rtl`, `gatesim`, `drc` and the verdict,
+and our own checks on its final database, including the skew at SS on extracted wires), `signoff run --release`, its
 hand-off views and their read-back. A shift-mode Liberty view was tried and is not handed off:
 the writer gave arcs on the ring clock's chain 15 only (with `test_mode` at 1 the timer passes
 no clock edge through the clock gates), and the read-back fails it. A resistance-aware global route
@@ -160,8 +165,8 @@ script, constraint, RTL and description file is unchanged (`git diff 5392800 HEA
 ![grade attempt 4, final layout by unit (release build of ecfe507): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
 
 The picture is attempt 4's final database from the release build of ecfe507 (`make
-grade-images`), after fill and GDS; the report pins are at the middle of the east edge, and the
-FIFO sits in the estimator's region (red) above them.
+grade-images`), after fill and GDS; the report pins stand on the east edge at y = 67 to 73 um, and the
+FIFO (y = 123 to 145 um) sits in the estimator's region (red) above them.
 
 ## Release 1.1
 
