@@ -343,8 +343,10 @@ GRADE := build/g1229
 GRADE_WORK := $(GRADE)/work
 GRADE_STAGES := $(GRADE)/flow
 GRADE_PERIOD_PS := 813
-# Shared scripts that a grade override sources (flow_shared/NAME), by content
-GRADE_SHARED = $(shell cat $(patsubst grade/flow/%,flow/%,$(wildcard grade/flow/*.tcl)) | sha256sum | cut -c1-16)
+# Shared scripts that a grade override sources (flow_shared/NAME), by content.
+# An override that sources none (grade/flow/final.tcl) is stamped by its own
+# content alone.
+GRADE_SHARED = $(shell cat $(patsubst grade/flow/%,flow/%,$(shell grep -l '^ *source flow_shared/' grade/flow/*.tcl)) | sha256sum | cut -c1-16)
 GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) \
   ECO_CELLS=0 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
   'GRADE_STAMP= grade $(GRADE_PERIOD_PS) ps, shared flow $(GRADE_SHARED)'
@@ -393,12 +395,12 @@ grade-check-layout: grade-work
 	  CHECK_PARASITICS=$(GRADE_CHECK_PARASITICS) CHECK_LIMITS=signoff/kootenay_srs_1229.limits.toml
 
 # Hand-off views of the grade, from its final database and sign-off run, with
-# its functional constraints at 813 ps. GRADE_SHIFT_VIEWS="SS TT FF" adds
-# shift-mode Liberty views, which are left out by default: with test_mode held
-# at 1, the timer passes no clock edge through a clock gate whose test enable
-# is 1, so write_timing_model gives the 15 core_clk chains' scan ports no arc
-# and the read-back fails them (runs/release_1_2_grade.rst).
-GRADE_SHIFT_VIEWS ?=
+# its functional constraints at 813 ps, and shift-mode Liberty views at the
+# corners of GRADE_SHIFT_VIEWS. flow/handoff_model.tcl writes those with the
+# scan flops' SE pins held at 1 in place of scan_en and test_mode, since with
+# the clock gates' test enable at 1 the timer passes them no clock edge
+# (runs/release_1_2_grade.rst).
+GRADE_SHIFT_VIEWS ?= SS TT FF
 .PHONY: grade-handoff grade-handoff-check
 grade-handoff:
 	$(MAKE) handoff STAGES=$(GRADE_STAGES) HANDOFF=$(GRADE)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_1229 \
