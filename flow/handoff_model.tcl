@@ -29,6 +29,26 @@ close $target
 # Clock tree built
 set clock_tree_built 1
 read_sdc $unloaded
+# In shift mode the SDC holds scan_en and test_mode at 1, and so the clock
+# gates' test enable; the platform's clock gate then passes no clock edge in
+# the timer, and write_timing_model gives the gated chains' scan ports no arc.
+# The shift view is written with the two ports free and the scan flops' SE
+# pins held at 1 instead: the chains still shift, and the clock gates pass
+# the clock. The view then also holds the data ports' paths at the shift
+# clocks, a superset of what shift mode times.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set enables {}
+  foreach pin [get_pins -of_objects $flops] {
+    if {[get_property $pin lib_pin_name] eq "SE"} { lappend enables $pin }
+  }
+  if {[llength $enables] == 0 || [llength $enables] != [llength $flops]} {
+    error "[llength $enables] scan enable pins on [llength $flops] scan flops"
+  }
+  set_case_analysis 1 $enables
+  puts "scan enables held at 1: [llength $enables] of [llength $flops] scan flops"
+}
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $view -cell_name kootenay_srs $handoff/$view.lib

@@ -153,8 +153,9 @@ switch $view {
         if {$port ne "NULL"} { dict set timed [$port name] 1 }
       }
     }
-    # A shift-mode view (shift_CORNER) needs arcs on the scan ports alone,
-    # since scan_en at 1 leaves the data ports without paths.
+    # A shift-mode view (shift_CORNER) is held to arcs on the scan ports alone:
+    # the data ports' paths are no part of shift mode (the grade's writer
+    # gives them too, at the shift clocks).
     set shift [string match shift_* $tag]
     set untimed {}
     foreach {name direction} $found {
