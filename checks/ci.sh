@@ -8,16 +8,20 @@ rm -f build/ci/*.result build/ci/*.log
 
 # Cores
 # Three groups run side by side on the machine's 15 cores. The function
-# sign-offs of release 1.0 and of the release 1.1 patch keep 8 from start to
-# end, one after the other, and the flow gets 7. The short checks share the
-# flow's cores while synthesis runs on one. After placement the three gates
-# take one core each and the early sign-off the other 4. The 1,228.8 MHz
-# grade's bench then takes the flow's cores, once the patched copy exists.
+# group keeps 8 from start to end: the release 1.1 patch's whole function
+# sign-off (lock, design, bench, mutants, coverage), then release 1.0's lock,
+# design and bench. Release 1.0's mutants and coverage run in its sign-off
+# (make signoff), not here: its RTL and bench are the patched copy's less the
+# dead zone, and with them CI took over its 20-minute aim on this machine
+# (runs/ci_time.rst). The flow gets 7. The short checks share the flow's
+# cores while synthesis runs on one. After placement the three gates take one
+# core each and the early sign-off the other 4. The 1,228.8 MHz grade's bench
+# then takes the flow's cores, once the patched copy exists.
 function_cores=8
 flow_cores=7
 early_cores=4
 
-steps=(lock schedule vectors fourstate eco_config grade_config signoff_function eco_tree signoff_function_eco
+steps=(lock schedule vectors fourstate eco_config grade_config eco_tree signoff_function_eco signoff_bench
   flow_to_placement placement_gates signoff_early grade_design grade_bench)
 
 step() {
@@ -42,16 +46,16 @@ step() {
   step grade_config bash -c 'python3 grade/sdc.py --check && python3 grade/signoff_config.py --check'
 ) &
 
-# Function sign-offs, 1.0 and then the patched copy of 1.1
+# Function: the patched copy of 1.1 in full, then 1.0's bench
 (
-  step signoff_function signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage \
-    -j "$function_cores" --out build/ci/signoff_function
   if step eco_tree make eco-tree; then
     step signoff_function_eco signoff run signoff/kootenay_srs_eco.toml --only lock,design,bench,mutants,coverage \
       -j "$function_cores" --out build/ci/signoff_function_eco
   else
     echo "FAIL signoff_function_eco (not run, eco_tree failed)" | tee build/ci/signoff_function_eco.result
   fi
+  step signoff_bench signoff run signoff/kootenay_srs.toml --only lock,design,bench \
+    -j "$function_cores" --out build/ci/signoff_bench
 ) &
 
 # Flow to placement, then its gates beside the early sign-off
