@@ -219,9 +219,9 @@ yet, the row says so.
      - high
      - A generated description for the grade (``grade/design.py``), differing from 1.1's only in
        the clock and the flow's SDC; every bench run, the mutants and coverage at 813 ps.
-     - ``signoff run`` of the grade's configuration with lock, design, bench, mutants and
-       coverage (bench 16 of 16 at 813 ps, runs/release_1_2_grade.rst); CI's ``grade_bench``;
-       bench, power and ir passed in the grade's sign-off of attempt 3 (stopped while drc ran)
+     - The grade's whole ``signoff run`` in its release run (SIGNOFF PASS, 29 passed): bench 16
+       of 16 at 813 ps, mutants, coverage, power on the workload at the SDC's period, ir with the
+       grade's SRAM figures (runs/release_1_2_grade.rst); CI's ``grade_bench``
    * - G2
      - The grade and the released builds share every flow input by fixed paths, so a grade built
        in place would change the 1.0 base or hand off 904 ps views; the 1.1 final digest was
@@ -231,9 +231,11 @@ yet, the row says so.
        overrides run the shared stages, so no 1.0 or 1.1 input changes; hand-off scripts take the
        functional SDC from a variable whose default is 1.0's; ``eco/final.digest`` checked by
        ``make eco-final-check``.
-     - 1.0 stage stamps byte-identical with the grade in place, and ``FINAL MATCHES
-       eco/final.digest`` on the 1.1 release build (runs/release_1_2_grade.rst); ``make signoff``
-       on a clean clone and the grade's views read back with 813 ps (not run yet)
+     - 1.0 and 1.1 stage and stamp commands the same at 5392800 and at the release commit, and
+       the 190 files that their stamps hash byte-identical; ``FINAL MATCHES eco/final.digest`` on
+       the 1.1 release build (runs/release_1_2_grade.rst); the grade's views written with 813 ps
+       and read back (``make grade-handoff-check``: 12 of 15 readers, the three SPEF readers
+       failing on one open inverter output); ``make signoff`` not run again
    * - G3
      - The ceiling leaves about 4,300 cells over 1.1's 99,725 with taps, and repair grows at 813 ps.
      - high
@@ -241,7 +243,8 @@ yet, the row says so.
        (``grade/cell_budget.tcl``); threshold swaps and sizing before buffers; the timing ECO
        swaps only.
      - The cell table of runs/release_1_2_grade.rst (placement, clock tree, global route; attempt
-       4 103,884 with taps at global route) and the layout check on the final database
+       4 103,884 with taps at global route, none added after) and the layout check on the final
+       database of the release run (99,058 placed, 103,884 with taps, SLVT 4.5%)
    * - G4
      - The route gate of 5% relied on recovery after routing that was never shown.
      - medium
@@ -249,14 +252,14 @@ yet, the row says so.
        timing ECO swaps only.
      - The attempts table of runs/release_1_2_grade.rst: setup after global-route repair for
        each attempt, and for the routed attempt 3 +4.8 ps after global-route repair and +17.1 ps
-       after the route (extracted); attempt 4 +5.4 ps after global-route repair, its route in the
-       release run
+       after the route (extracted); attempt 4 +5.4 ps after global-route repair and +13.3 ps after
+       its route in the release run (six iterations), +12.5 ps at sign-off
    * - G5
      - The tree has no threshold lever left and small margins, and moving banks lengthens it.
      - medium
      - No macro or region move (the estimate shows cell-bound paths); the tree and grid of 1.0.
      - The layout check on the grade's clock-tree and final databases at SS and FF: on attempt
        3's final database skew at SS is 88.7 ps, over 80, from the report FIFO's later clock;
-       attempt 4 bounds that clock by the skew and port-spread limits, and its global-route
-       database reads 63.4 ps skew and 341.8 ps insertion at SS on estimates (final database
-       open)
+       attempt 4 bounds that clock by the skew and port-spread limits: on its final database
+       331.6 ps insertion and 68.7 ps skew at SS, 227.3 and 52.6 ps at FF, port-register spread
+       31.7 ps at SS in sign-off

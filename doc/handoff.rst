@@ -244,12 +244,29 @@ target sets it to ``constraints/func_1229.sdc``, so that the grade's SDC and Lib
 pins, layers and the M8 and M9 straps are 1.1's; the LEF abstract may differ from 1.1's only in
 its obstructions.
 
-The grade's views have not been written yet, since its final database is not signed off.
+From release 1.2 the grade's hand-off also holds shift-mode Liberty views,
+``kootenay_srs_shift_SS.lib``, ``_TT`` and ``_FF`` (``GRADE_SHIFT_VIEWS``, default SS TT FF).
+With ``scan_en`` and ``test_mode`` at 1, as the shift SDC holds them, the clock gates' test enable
+is 1 and the platform's clock gate passes no clock edge in OpenSTA, so ``flow/handoff_model.tcl``
+writes a shift view with both ports free and the scan flops' SE pins held at 1 instead: the
+chains shift and the clock gates pass the clock. The view then also holds the data ports' paths at
+the shift clocks (100 MHz), a superset of what shift mode times; at the top, read it with the
+top's shift-mode constraints. The read-back holds each shift view to the ports and to an arc on
+every scan port.
 
-From release 1.2 the hand-off scripts can write shift-mode Liberty views
-(``kootenay_srs_shift_CORNER.lib``, with ``GRADE_SHIFT_VIEWS="SS TT FF"`` for the grade), and the
-read-back holds each to the ports and to an arc on every scan port. A trial on the grade's
-global-route database gave arcs for the ring clock's chain 15 only: with ``test_mode`` at 1 the
-timer passes no clock edge through the clock gates, so the 15 ``core_clk`` chains' scan ports
-have none, and the read-back fails the view. No shift-mode view is handed off; shift timing
-stands on the sign-off of the shift mode (runs/release_1_2_grade.rst).
+The grade's views were written from the final database of its release build and the extraction of
+its whole sign-off run (b3e51f7; ``make grade-handoff``), and read back by ``make
+grade-handoff-check``: 12 of the 15 readers passed (netlist, physical netlist, LEF, GDS, the three
+functional and three shift-mode Liberty views, both SDCs). The three SPEF readers fail, each on
+one driver without parasitics: ``u_regs/_07962_/Y``, an inverter of the register block whose
+output drives nothing (the bit ``seq_length[10]``, which the ingest unit does not read; the
+patched synthesis keeps the inverter). Sign-off's extraction writes no net without a load, and
+the grade's final stage takes that single-pin net off the database, but the reader still counts
+the open output as a driver. The SPEF views hold every net with a load (99,898); the cure, not yet
+made, is to remove the inverter itself (and route its input net again) or to sweep unloaded cells
+before placement. The read-back script stops at the failed readers, before its comparison of
+the SS Liberty view with the block's own timing; that comparison, run by hand on the same views
+(``checks/handoff/compare_model.tcl`` and ``compare_table.py``), put every compared arc within
+1.5 ps of the block's nominal timing (``rpt_ready`` setup rise -13.1 ps in both,
+``ring_out_valid`` clock to rise 1,025.3 ps against 1,026.8), and the sign-off's OCV adds 17.7
+to 52.9 ps to them, as in 1.0: the grade's views are nominal too.

@@ -30,9 +30,14 @@ serve either grade. Its port budgets are the same absolute figures from the mean
 its SRAM power figures for the IR analysis are 2.8 mW a data bank and 3.4 mW a 256x128 RAM. Inside
 the block, the report FIFO's entries 1 to 7 are clocked 20 to 44 ps later than the tree would put
 them, within the port-register spread of 5% of the period, and ``rpt_ready``'s port buffer stands
-at its pin. The grade is not signed off yet; the
-tables on this page are 1.0's and 1.1's, and the grade's arrivals, slacks, IR drop and power will
-come from its own sign-off (specification, Release 1.2).
+at its pin. The tables on this page are 1.0's and 1.1's. The grade's own figures, from its
+whole sign-off (release 1.2, run on the release build of b3e51f7): ``core_clk`` mean arrival
+275.6 / 216.5 / 184.9 ps at SS / TT / FF and port-register spread 31.7 / 23.8 / 21.6 ps; setup
++12.5 ps at SS (``rpt_ready`` to the report FIFO's clock gates) and +55.6 ps at the outputs
+(``rpt_data[41]``); hold +5.5 ps at FF; static IR drop 2.74% on VDD and 2.85% on VSS; 106.7 mW
+on the workload at TT. Its hand-off views are the same files as 1.0's, with 813 ps in the
+functional SDC and Liberty views, and shift-mode Liberty views besides (hand-off description,
+Release 1.2).
 
 Outline and pins
 ----------------

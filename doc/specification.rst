@@ -749,13 +749,20 @@ grade's own step:
   less 6 ps (in the release build, two buffers on entries 1 to 5 and one on entries 6 and 7, 20
   to 44 ps);
 - global route: the route gate's figures in the functional mode, with the test controls held at
-  0 as sign-off holds them.
+  0 as sign-off holds them;
+- final: the shared final stage written out with one step more ahead of the fill: a signal net
+  that holds a driver and nothing else is taken off the database (in the release build one,
+  ``seq_length[10]``, whose inverter in the register block feeds a bit that the ingest unit
+  does not read; the inverter stays with its output open). Sign-off's extraction writes no such
+  net. The hand-off read-back still counts the inverter's open output as a driver without
+  parasitics, so the grade's SPEF views fail it (README, Release 1.2).
 
 Synthesis at 813 ps gives the same netlist as at 904 ps, and the timing ECO stage of the grade
 swaps threshold voltages only (``ECO_CELLS=0``). ``make signoff-1229`` builds all of this from a
 clean checkout and signs off ``signoff/kootenay_srs_1229.toml``, which ``grade/signoff_config.py``
 writes from the 1.0 configuration with the grade's locked limits, description, files and SDC.
-``make grade-handoff`` writes the grade's views with its 813 ps constraints.
+``make grade-handoff`` writes the grade's views with its 813 ps constraints, and shift-mode
+Liberty views besides.
 
 The 1.1 final database's placement and wiring digest is committed (``eco/final.digest``) and
 ``make eco-final-check`` compares it before 1.1's sign-off, as ``make eco-base`` does for the 1.0

@@ -429,3 +429,187 @@ checks had started, so it has no verdict. The checks that had ended, in its own 
 
 The two limits that attempt 3 broke in sign-off therefore hold in attempt 4 as far as sign-off
 read them (clocks); the skew at SS on extracted wires is our layout check's, which did not run.
+
+Release run of attempt 4: the end of the run
+--------------------------------------------
+
+The session ended there, with the clone and its build folder kept. In the next session
+``make signoff-1229 SIGNOFF_JOBS=12`` was started again in the same clone at ecfe507 at 03:59
+(log ``release-resume``); every stage's content stamp was unchanged, so make redid no stage and
+ran ``checks/signoff.sh grade`` on the final database and GDS of the run above. It took 53 min 36
+s (peak 11.3 GB):
+
+- ``signoff run signoff/kootenay_srs_1229.toml -j 12`` (2,231 s): ``SIGNOFF FAIL
+  kootenay_srs_1229 (not signed off): 28 passed; failed: record; not applicable: frozen,
+  antenna, rebuilt, levels, faults``. The only failure was the record, ``runs/signoff.csv has no
+  row for kootenay_srs_1229: run once with --record, and commit it``: the grade's configuration
+  had never been recorded. Every other check passed, among them ir, rtl, gatesim and drc, which
+  the first session had not reached.
+- our own checks on the final database, all passed: layout 14 of 14 (305 s), scan shift (342 s),
+  four-state on the RTL (8 s) and on the netlist (44 s), bank latency (282 s).
+
+``signoff run signoff/kootenay_srs_1229.toml --record -j 10 --out build/signoff/record_1229`` on
+the same build then wrote the grade's 15 figures to ``runs/signoff.csv`` (committed in 0c72bd0)
+and ended ``SIGNOFF PASS kootenay_srs_1229: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, with the same figures as the run before it.
+
+Figures of the grade (whole sign-off of the final database, the run of ecfe507's build above;
+``report.json``):
+
+==================================  ==========================================================
+figure                              value
+==================================  ==========================================================
+setup, func, SS / TT / FF           +12.5 / +84.0 / +118.6 ps
+hold, func, SS / TT / FF            +21.2 / +12.1 / +5.5 ps
+setup, shift, SS / TT / FF          +4,056 / +4,457 / +4,676 ps (``ring_out_data[1]``)
+hold, shift, SS / TT / FF           +21.2 / +12.1 / +5.5 ps
+core_clk mean arrival SS / TT / FF  275.6 / 216.5 / 184.9 ps
+port-register spread SS / TT / FF   31.7 / 23.8 / 21.6 ps (limit 40.65)
+clock slew                          35.1 ps worst, at TT (limit 60)
+signal slew                         275.5 ps worst, at SS (limit 320)
+static IR drop                      VDD 2.74% (19.2 mV, bank 2), VSS 2.85% (20.0 mV, bank 5)
+power                               106.7 mW on the workload at TT (macros 90.1 mW)
+coverage, mutants                   98.3% lines, 96.8% branches; 29 of 30 caught, 18 of 20 in control
+wire length                         604,040 um, signals on M2 to M7, 0 router violations
+drc                                 passed on 85 of the 425 windows it draws; 47,330 markers in the 17 rules that stock blocks break too, not judged
+==================================  ==========================================================
+
+The worst setup paths at SS, the five of sign-off's ``core_clk`` group (``timing/func/SS/
+setup.rpt``), by the estimate's classes:
+
+========  =========  ==================================================================
+slack     class      path
+========  =========  ==================================================================
++12.5 ps  ports      ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[6].u_gate`` (ENA)
++17.2 ps  ports      ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[0].u_gate`` (ENA)
++20.7 ps  ingest     ``u_ingest/multiply_sequence[6]`` to ``u_ingest/product_i[14]``
++21.0 ps  ingest     ``u_ingest/multiply_sequence[16]`` to ``u_ingest/product_i[9]``
++21.8 ps  ports      ``rpt_ready`` to ``u_estimator/u_fifo/gen_entry[3].value[54]``
+========  =========  ==================================================================
+
+``grade/estimate.tcl`` on the final database with sign-off's SS extraction (``ESTIMATE_DB``,
+``ESTIMATE_SPEF``, ``ESTIMATE_PROPAGATED``) read WNS +20.7 ps, 8.2 ps above sign-off's (it
+times with the flow's settings, not sign-off's), and sorted the 200 worst endpoints: ingest 36
+(worst +20.7 ps), ports 23 (+24.9), twiddle multiply 58 (+25.5), register block 10 (+26.0, six
+of them counted under other by the script's rule), engine 4 (+28.5), window 65 (+28.6),
+estimator 4 (+32.9). Wire delay is at most 16% of any class's delay.
+
+Our layout check on the final database with the clock's wires extracted: ``core_clk`` insertion
+331.6 ps and skew 68.7 ps at SS, 227.3 ps and 52.6 ps at FF; 99,058 placed cells, 103,884 with
+taps (limit 104,000); SLVT 4.5%; utilization 48.4%; signals on M1 to M7, none on M8 and M9.
+
+The hand-off views were then written from this build's sign-off (``make grade-handoff``, scripts
+of 7aefd34, no shift views) and read back (``make grade-handoff-check``): 9 of 12 readers passed
+and the three SPEF readers failed, each with ``Found 1 unannotated drivers``. The driver is
+``u_regs/_07962_/Y``, an inverter of the register block whose net ``seq_length[10]`` has no load
+from the scan database on (the ingest unit does not read that bit, and the patched synthesis
+keeps the inverter inside the register block's boundary); sign-off's extraction writes no net
+without a load (99,898 nets for the netlist's 99,899), and its parasitics check counts loaded
+nets only.
+
+Three changes followed, none of them to a stage that the release build had run:
+
+- 0c72bd0: the record row.
+- 0e36883: the grade's final stage (``grade/flow/final.tcl``, the shared final stage written out
+  with one step more) takes a signal net that holds a driver and nothing else off the database
+  ahead of the fill: in this build that is ``seq_length[10]`` alone. The inverter stays, with its
+  output open. Run on the release build's ECO database, the final DEF and netlist differed from
+  the earlier ones in that net alone (``NETS 99898``, ``.Y()`` open), the fill being the same.
+  ``GRADE_SHARED`` now hashes only the overrides that source a shared script, so its value
+  (551d71943e7a0edf) and every earlier stage's stamp stayed as they were; the final stamp alone
+  changed.
+- b3e51f7: shift-mode Liberty views (below).
+
+The clone was moved to b3e51f7 (``git pull --ff-only``; its build folder kept) and ``make
+signoff-1229 SIGNOFF_JOBS=7`` started at 05:22 (log ``release-pass``). Before it, the stamp
+commands of every stage were run against the stamps on disk: synthesis, floorplan, power grid,
+scan, placement, clock tree, global route, route and ECO the same, final different. The run redid
+the final stage (``driver-only nets taken off: 1``, ``seq_length\[10\] (u_regs/_07962_/Y)``)
+and the GDS, then ``checks/signoff.sh grade``:
+
+- ``signoff run signoff/kootenay_srs_1229.toml -j 7`` (3,113 s): ``SIGNOFF PASS
+  kootenay_srs_1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+  record's 17 items within 2% of the row; every figure of its ``report.json`` equal to the
+  record run's but the RTL simulation's time; routing and parasitics now count 99,898 signal
+  nets;
+- our own checks on the final database, all passed: layout 14 of 14 (261 s; insertion 331.6 ps
+  and skew 68.7 ps at SS, 227.3 and 52.6 ps at FF, 99,898 signal nets on M1 to M7), scan shift
+  (248 s), four-state on the RTL (8 s) and on the netlist (41 s), bank latency (288 s).
+
+``6 passed, 0 failed``; 1 h 6 min 57 s, peak 11.3 GB (the largest single process).
+
+Shift-mode views, second try (b3e51f7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first try held ``scan_en`` and ``test_mode`` at 1, as the shift SDC does, and so the clock
+gates' test enable (``scan_en | test_mode``); the platform's clock gate then passes no rising edge
+in OpenSTA, which left the gated chains unclocked in the writer's session. The writer now frees
+both ports and holds the scan flops' SE pins at 1 instead (10,691 pins on 10,691 ``SDFH`` flops):
+the chains still shift in the timer and the clock gates pass the clock. A view so written also
+holds the data ports' paths at the shift clocks, a superset of what shift mode times. Written at
+SS from the final database of ecfe507's build and the sign-off's extraction, it read back with
+every port an arc (``LIBERTY_shift_SS PASS: 164 pins match the ports, every scan port has an arc
+(164 pins with arcs)``); ``scan_in[0]``, for one, has a hold constraint of 152.6 ps (rise) to
+``core_clk``. On a database without scan flops (the grade's floorplan database) the writer stops
+(``0 scan enable pins on 0 scan flops``) and writes no view. ``GRADE_SHIFT_VIEWS`` now defaults
+to SS TT FF. The views' arcs were not compared with the block's own shift timing, since the
+timer cannot time the gated chains with the shift SDC as it stands; sign-off's shift mode is the
+reference for shift timing.
+
+Releases 1.0 and 1.1 unchanged (content stamps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` for 1.0 and 1.1 was not run again; instead their content stamps were compared.
+In two clean clones, one at 5392800 (whose ``make signoff`` on a clean clone gave SIGNOFF PASS
+for both) and one at 7aefd34, ``make -n signoff`` listed every stage's stamp command (the file
+lists and stamp strings) and stage command. With the clone's path taken out, the two lists are
+the same but for the new check of ``eco/final.digest`` (its stamp and digest commands) and the
+Makefile's line number in make's closing message. The 190 source files that those stamp commands
+hash (RTL, model, bench, cases, flow scripts, constraints, ECO scripts and digests) have the same
+sha256 at both commits; the one more, ``eco/final.digest``, exists only at 7aefd34. The commits
+since (0c72bd0 to the release commit) touch none of those 190 files: they add a row to
+``runs/signoff.csv`` (which the 1.0 and 1.1 sign-offs read only for their own rows, unchanged),
+the grade's own final stage, the hand-off model's shift branch, CI and documents. So a 1.0 or 1.1
+build from the release commit runs the stages of 5392800 on the same inputs. The dry runs, as a
+side effect of ``$(MAKE)`` in the recipe, also ran ``checks/signoff.sh`` in both clones,
+whose sign-offs failed on the empty build folders after 669 and 707 s; nothing of them is used.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-handoff`` (b3e51f7, with ``GRADE_SHIFT_VIEWS`` at its default SS TT FF) wrote the
+fifteen views from the final database of the passing run and its sign-off's extraction, and
+``make grade-handoff-check`` read them back: ``HANDOFF CHECK FAIL: 3 of 15 readers failed``.
+Passed: netlist (164 ports, 99,068 cells), physical netlist, LEF, GDS (166 pin labels, 254,294
+instances of 228 masters), Liberty SS, TT and FF (every data port an arc), Liberty shift_SS,
+shift_TT and shift_FF (every port an arc), SDC func and shift. Failed: SPEF SS, TT and FF, each
+``Found 1 unannotated drivers``, ``u_regs/_07962_/Y``. The final stage's step took the
+inverter's single-pin net off, but OpenSTA still counts its open output as a driver without
+parasitics. So 0e36883 did not cure the SPEF read-back; removing the inverter itself needs its
+input net ``u_regs/_00101_`` routed again (its wire reaches the inverter's pin), and was not
+tried in this session. The same three readers had failed on the views of ecfe507's build before
+the step.
+
+The read-back stops at the failed readers, before it compares the SS Liberty view with the
+block's own timing. That comparison was run by hand on the same views (``compare_model.tcl`` with
+``HANDOFF_TIMING`` nominal, ocv and driven, then ``compare_table.py``): every compared arc lies
+within 1.5 ps of the block's nominal timing, for example ``rpt_ready`` setup rise -13.1 ps in
+both, ``rpt_data[0]`` clock to rise 433.6 ps against 434.2, ``ring_out_valid`` clock to rise
+1,025.3 ps against 1,026.8; OCV adds 17.7 to 52.9 ps, as for 1.0's nominal views.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/kootenay_srs_1229.toml --release -j 7 --out build/signoff/release_1229``
+was first started at 05:25, beside the make run's sign-off (also ``-j 7``). Its ``rtl`` check
+failed: ``276 of 10824 registers' next states differ from the RTL`` and ``80 registers of the RTL
+have no partner`` (``rounding_a_q[18]`` and the like in the butterflies). Its first RTL read
+(``read_slang-written``) had ended within a minute with an empty log while the make run's own
+read of the same RTL was under way (it took 22 minutes and passed), its second
+(``read_verilog-written``) cannot parse the SystemVerilog, and its third
+(``read_slang-optimised``) optimises the RTL before the comparison and merged those registers.
+The first read's end is inferred to be the machine's memory with two sign-offs side by side; no
+kernel log was readable to confirm it. The run was stopped, and started again alone at 06:17 with
+``-j 10``: ``SIGNOFF PASS kootenay_srs_1229: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, ``release`` true in its ``report.json`` and nothing not run; ``rtl`` 6 of 6 in
+1,900 s. 37 min 57 s, peak 11.4 GB.

@@ -24,7 +24,11 @@ it rebuilt the 1.0 base, whose placement and wiring matched the committed digest
 1.1, and our own layout, scan-shift, four-state and bank checks passed on both databases.
 `signoff run signoff/kootenay_srs_eco.toml --release` then passed on the same build (release
 true, nothing open; `signoff/pending` is empty), and `make eco-handoff` rebuilt the twelve views
-from it, which `make eco-handoff-check` read back.
+from it, which `make eco-handoff-check` read back. **Release 1.2**, a second grade of the block
+at 1,228.8 MHz (813 ps) with 1.1's function on the same outline, pins and straps, **is signed
+off** by `make signoff-1229` on its release build (`SIGNOFF PASS kootenay_srs_1229: 29 passed`;
+see its section below); its hand-off views are written, and their SPEF read-back fails on one
+open inverter output.
 
 ## Targets and results
 
@@ -81,16 +85,17 @@ Closed:
   picture carries a legend, and the specification's Floorplan section describes the release
   layout as built.
 
-- Release 1.2 so far (runs/release_1_2_grade.rst): the grade's build, SDC, description and
-  sign-off configuration, the estimate, four attempts judged at placement and global route (the
-  third routed and signed off in part, the fourth within the skew and spread limits and rebuilt
-  byte-identical from a clean clone through global route), CI's grade steps, `eco/final.digest`
-  with `make eco-final-check`, and the means to write and read back shift-mode Liberty views
-  (tried on the grade; not handed off, see below). The design review's release 1.2 findings G1 to G5 each have a row in
-  doc/design_review.rst.
+- Release 1.2, the 1,228.8 MHz grade, signed off (runs/release_1_2_grade.rst): its build, SDC,
+  description and sign-off configuration, the estimate, four attempts judged at placement and
+  global route, the fourth built by `make signoff-1229` on a clean clone and ending `SIGNOFF
+  PASS kootenay_srs_1229: 29 passed` with our own checks passing on its final database,
+  `signoff run --release` passing on its build, its record row, CI's grade steps, `eco/final.digest` with `make
+  eco-final-check`, and shift-mode Liberty views written and read back. The design review's
+  release 1.2 findings G1 to G5 each have a row in doc/design_review.rst.
 
 Open:
-- Release 1.2 is not signed off: see its section below.
+- Release 1.2's hand-off read-back: the three SPEF views fail on one driver without parasitics,
+  an inverter with an open output (see the grade's section below).
 - The DRC check draws 85 of the die's 425 windows. On the 1.1 GDS, the sign-off's draw and twelve
   more (`signoff run --only drc --seed 1` to `12`) passed and together held 340 distinct windows
   (the last six draws added 36); the other 85 have not been checked, and the markers in rules
@@ -103,7 +108,7 @@ Open:
 - A `CONTROL` write that lands between a user's two loop cycles (old g_t, new d and g_f) is stated
   in the interface but cannot be aimed at from the ports, so no run exercises it.
 
-## Release 1.2: the 1,228.8 MHz grade (in progress)
+## Release 1.2: the 1,228.8 MHz grade
 
 Release 1.2 is a second grade of the block for a chip variant that clocks its baseband at
 1,228.8 MHz: release 1.1's function, unchanged, implemented anew at an 813 ps `core_clk`, as a
@@ -111,24 +116,61 @@ drop-in on the same outline, pins and M8/M9 straps (specification, Release 1.2).
 `build/g1229` by the shared stage rules in a work folder of its own, with its own functional SDC
 (`constraints/func_1229.sdc`), design description and sign-off configuration
 (`signoff/kootenay_srs_1229.toml`, with the locked limits of the grade); `make signoff-1229`
-builds and signs it off from a clean checkout. No input of the 1.0 and 1.1 builds changed: their
-stage stamps are byte-identical with the grade in place, and 1.1's final database matches the
-committed `eco/final.digest`.
+builds and signs it off from a clean checkout, and `make grade-handoff` and `make
+grade-handoff-check` write and read back its views.
 
-The grade is **not signed off**. Its fourth attempt (flow of ecfe507) passed the route gate,
-and its release run, `make signoff-1229` on a clean clone of ecfe507 with an empty build folder,
-was under way at the hand-in (runs/release_1_2_grade.rst, Release run of attempt 4): its detailed
-route ended clean after six iterations (26,447 / 3,721 / 2,395 / 115 / 1 / 0; 2 h 51 min on 14
-threads, peak 39.5 GB), and on its extracted parasitics the flow read setup +13.3 ps at SS and
-hold -0.2 ps at FF, which the timing ECO stage's 179 threshold swaps took to +5.5 ps with no cell
-added (setup +13.3 ps). The clone rebuilt the
-patched copy, synthesis, placement, clock tree and global route byte-identical to the working
-build's (md5 of each stage's database): global route with no overflow, setup +5.4 ps at SS and
-hold +8.0 ps at FF after repair, TNS 0, 103,884 cells with taps (limit 104,000), SLVT 4.5%; on
-that database with the clock's wires estimated, insertion 341.8 ps and skew 63.4 ps at SS (231.7
-and 49.4 ps at FF), and the FIFO's port registers at most 35.4 ps from the mean arrival at SS
-(limit 40.65). These are the flow's figures and estimates, not the sign-off's. What made the
-grade close at global route, in the order the estimate and the attempts showed it:
+![grade, final layout by unit (release build): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
+
+The picture is the grade's final database from its release build (`make grade-images`, before the
+final stage's net step below, which moves no cell); the report pins stand on the east edge at y =
+67 to 73 um, and the report FIFO (y = 123 to 145 um) sits in the estimator's region (red) above
+them.
+
+**Release 1.2 is signed off** (runs/release_1_2_grade.rst, Release run of attempt 4). Its release
+run was `make signoff-1229` on a clean clone of ecfe507 with an empty build folder: it built the
+patched copy, synthesis at 813 ps, placement, clock tree, global route (byte-identical to the
+working build's), detailed route, timing ECO, fill and GDS, and its sign-off failed only on the
+record, since the new configuration had no row in `runs/signoff.csv` yet; every other check and
+our own checks passed. Three commits followed: the record row (0c72bd0), a step in the grade's
+final stage that takes the one driver-only net, `seq_length[10]`, off the database (0e36883; the
+hand-off SPEF read-back had failed on it), and shift-mode Liberty views (b3e51f7). The same clone,
+moved to b3e51f7, redid the final stage and GDS alone (every earlier stamp unchanged) and ended `SIGNOFF PASS
+kootenay_srs_1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+our own layout, scan-shift, four-state and bank-latency checks passing on its final database (`6
+passed, 0 failed`, 1 h 7 min). `signoff run signoff/kootenay_srs_1229.toml --release` then passed on the same build
+(release true, nothing open; `signoff/pending` is empty). A first `--release` run, started beside
+the make run's sign-off, failed its `rtl` check only: its RTL read ended at once with an empty log
+while the other run's read was under way (inferred: the machine's memory), and the check's
+fallback read merged registers and compared wrongly; run alone, it passed.
+
+Figures of the grade come from that run of b3e51f7 on the release build (flow of ecfe507 to the
+timing ECO, final stage of 0e36883):
+
+| target | specification | measured, release 1.2 | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, OCV 5%, setup uncertainty 27 ps | 813 ps, no negative slack | WNS +12.5 ps at SS, +84.0 at TT, +118.6 at FF, TNS 0, on extracted parasitics | whole `signoff run` of the grade |
+| hold at FF, uncertainty 10 ps | no negative slack | +5.5 ps at FF, +12.1 at TT, +21.2 at SS, in both modes | whole `signoff run` of the grade |
+| ring clock, shift mode | 100 MHz, uncertainty 300 ps | setup +4,056 / +4,457 / +4,676 ps at SS / TT / FF (`ring_out_data[1]`) | whole `signoff run` of the grade |
+| worst setup paths at SS | — | `rpt_ready` to the FIFO's clock gates of entries 6 and 0 (+12.5, +17.2 ps, ports), the ingest multiplier (+20.7, +21.0 ps), `rpt_ready` to entry 3 (+21.8 ps) | `timing/func/SS/setup.rpt` of the sign-off |
+| signal slew | at most 320 ps | no pin over; worst 275.5 ps at SS | whole `signoff run` of the grade |
+| layout rules | no DRC or LVS error | drc passes on the 85 of 425 windows it draws; lvs 7 of 7; routing 0 opens, 0 shorts, 0 violations | whole `signoff run` of the grade |
+| clock insertion and skew of `core_clk` | at most 350 ps and 80 ps at every corner | 331.6 ps and 68.7 ps at SS, 227.3 ps and 52.6 ps at FF, on extracted wires; port-register spread 31.7 / 23.8 / 21.6 ps (limit 40.65) and mean arrival 275.6 / 216.5 / 184.9 ps at SS / TT / FF | `make check-layout` on the final database; whole `signoff run` of the grade |
+| clock slew | at most 60 ps | 35.1 ps worst, at TT | whole `signoff run` of the grade |
+| port budgets | stream 400 ps, report 470 ps, ring 4.5 ns | held by the SDC; the sdc, constrained and exceptions checks pass | whole `signoff run` of the grade |
+| outline, pins, straps | 1.1's | die 246.24 x 164.16 um, 48.4% utilization; pins and M8/M9 straps as 1.1's | `make check-layout`; the grade's floorplan and grid are 1.0's |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 (2,127 um on M7), none on M8 and M9 | `make check-layout` |
+| SLVT share | at most 28% of cells | 4.5% | `make check-layout` |
+| size | ceiling 104,000 placed, with taps | 92,019 synthesized; 99,058 placed, 103,884 with taps; added at the clock tree: hold 3,860, tree 1,528 (12 FIFO clock buffers), setup 65, slew 9; at global route: hold 463, setup 55, slew 21; none after | `make check-layout`, `make grade-budget` |
+| static IR drop | at most 3% per rail, SRAMs at 2.8 and 3.4 mW | 2.74% on VDD (19.2 mV, bank 2), 2.85% on VSS (20.0 mV, bank 5) | whole `signoff run` of the grade |
+| power | from the workload | 106.7 mW at TT (SRAMs 90.1 mW) | whole `signoff run` of the grade |
+| route | converges | 26,447 / 3,721 / 2,395 / 115 / 1 / 0 violations, 2 h 51 min on 14 threads, peak 39.5 GB; setup +5.4 ps after global-route repair, +13.3 ps after the route (flow's figures) | release run, detailed route |
+| bank read to write | at most 9 cycles | 8 cycles on the final netlist | `make gatelevel-latency` |
+| transform, slot | 1,370 and 553,000 cycles | 1,361 and 364,077 cycles (0.30 ms at 813 ps) | bench run `workload` at 813 ps |
+| scan | 16 chains, clocks never mixed | all 16 shift a pattern in gate-level simulation | `make gatelevel-scan` on the final netlist |
+| equivalence | final netlist equal to synthesis and RTL | `equiv` 6 of 6, `rtl` 6 of 6 | whole `signoff run` of the grade |
+| coverage, mutants | 90%; 85% and 70% | 98.3% lines, 96.8% branches; 29 of 30 and 18 of 20 caught | whole `signoff run` of the grade |
+
+What made the grade close, in the order the estimate and the attempts showed it:
 
 - Synthesis at 813 ps gives the same netlist as at 904 ps. The estimate on the 1.0 floorplan put
   the twiddle multiply and the window's norms first, bound by cell delay, so no macro moved.
@@ -141,32 +183,43 @@ grade close at global route, in the order the estimate and the attempts showed i
   ahead of their clock gates. Attempt 3 gave them a fixed 65 ps and, routed and signed off, broke
   the skew limit at SS (88.7 ps) and the port-register spread (52.9 ps against 40.65), since the
   FIFO's registers are port registers; attempt 4 adds a buffer at a time only while every entry
-  stays inside both limits less 6 ps (20 to 44 ps later).
+  stays inside both limits less 6 ps (20 to 44 ps later), and is the release.
 
-Its whole sign-off started after fill and GDS and was stopped at the hand-in with 22 checks
-passed and none failed, among them slack 36 of 36, clocks 16 of 16 (port-register spread and
-clock slew), electrical, lvs, equiv, crossings, bench and power; `ir`, `rtl`, `gatesim` and `drc`
-had not ended, so there is no verdict.
+The grade's hand-off views were written from that build (`make grade-handoff`) and read back
+(`make grade-handoff-check`): 12 of 15 readers pass, and the three SPEF readers fail, so the
+hand-off of the grade is **not complete**. Each SPEF view lacks parasitics for one driver,
+`u_regs/_07962_/Y`, an inverter of the register block that drives nothing: the bit
+`seq_length[10]` that it makes is not read by the ingest unit, and the patched synthesis keeps it
+inside the register block's boundary. Sign-off's extraction writes no net without a load and its
+parasitics check counts loaded nets only, so sign-off passes; the one attempt so far, the final
+stage's step that takes the single-pin net off the database (0e36883), still leaves the reader
+counting the open output. The cure is to remove the inverter with an incremental route of its
+input net, or to sweep unloaded cells before placement in the grade's flow; neither is made yet.
+The grade's views also hold shift-mode Liberty views for the first time, written with the scan
+flops' SE pins held at 1 so that the timer passes the clock gates' clock, and all three read back
+(hand-off description, Release 1.2).
 
-Open for the grade: the end of the release run (`ir`, `rtl`, `gatesim`, `drc` and the verdict,
-and our own checks on its final database, including the skew at SS on extracted wires), `signoff run --release`, its
-hand-off views and their read-back. A shift-mode Liberty view was tried and is not handed off:
-the writer gave arcs on the ring clock's chain 15 only (with `test_mode` at 1 the timer passes
-no clock edge through the clock gates), and the read-back fails it. A resistance-aware global route
-(`global_route -resistance_aware`) gave +13.5 ps after repair on the same clock-tree database
-against +5.4, with 64 fewer added buffers; it came in after the release run had started and is
-not in the flow. The bench, mutants and coverage at 813 ps passed (16 of 16 bench runs; the
-mutants' two survivors are 1.1's). `make signoff` for 1.0 and 1.1 was not run again: since the
-1.1 release run (5392800), the only changes to the files that those builds read are the
-hand-off scripts' variables, whose defaults write the views as before (not rebuilt here), and
-`eco/final.digest`, which `make eco-final-check` matched on the 1.1 release build; every stage
-script, constraint, RTL and description file is unchanged (`git diff 5392800 HEAD`).
+Release note, 1.2: commit b3e51f7. Contents: release 1.1's function (the 1.0 RTL with
+`eco/dead_zone.patch`, unchanged); the grade's SDC (`constraints/func_1229.sdc`, from
+`grade/sdc.py`), description (`grade/design.py`) and sign-off configuration
+(`grade/signoff_config.py`) with its record row; the grade's placement, clock-tree, global-route
+and final stages under `grade/flow`; the shared flow, checks and hand-off scripts, whose defaults
+leave 1.0 and 1.1 as they were; `make signoff-1229`, `make grade-handoff` and `make
+grade-handoff-check`. Signed-off figures: the run of `make signoff-1229` at b3e51f7 on the
+release build (stages through the timing ECO from the clean clone of ecfe507, whose flow files
+they share with b3e51f7; final stage and GDS of b3e51f7), with `signoff run --release` passing
+on that build. Later commits (ae066a1 and the run records) change CI and documents only. Known
+limitations: the SPEF read-back above; the Liberty views, shift views included, are nominal
+(OCV adds 18 to 53 ps at the ports), and the SRAMs have typical views only, as in 1.0.
 
-![grade attempt 4, final layout by unit (release build of ecfe507): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_final_layout.png)
-
-The picture is attempt 4's final database from the release build of ecfe507 (`make
-grade-images`), after fill and GDS; the report pins stand on the east edge at y = 67 to 73 um, and the
-FIFO (y = 123 to 145 um) sits in the estimator's region (red) above them.
+`make signoff` for 1.0 and 1.1 was not run again. The content stamps show that none of their
+inputs changed: `make -n signoff` in clean clones of 5392800 (the 1.1 release run, SIGNOFF PASS
+for both) and of the current commit gives the same stage and stamp commands for 1.0 and 1.1,
+with one step more (the check of `eco/final.digest`), and the 190 files that those stamps hash
+are byte-identical at both commits (sha256); the stage scripts of the grade live under `grade/`
+and its build under `build/g1229`. `eco/final.digest` was matched (`FINAL MATCHES`) on the 1.1
+release build in an earlier session; it was not matched again here, since no 1.1 build is on
+this machine.
 
 ## Release 1.1
 
@@ -236,9 +289,11 @@ machine's 15 cores:
   checks that `signoff/kootenay_srs_eco.toml`, `constraints/func_1229.sdc` and
   `signoff/kootenay_srs_1229.toml` are what their generators write, one after another on one
   core,
-- `signoff run signoff/kootenay_srs.toml --only lock,design,bench,mutants,coverage -j 8`, then
-  `make eco-tree` and the same run of `signoff/kootenay_srs_eco.toml` on the patched copy of
-  release 1.1,
+- `make eco-tree`, then `signoff run signoff/kootenay_srs_eco.toml --only
+  lock,design,bench,mutants,coverage -j 8` on the patched copy of release 1.1, then `signoff run
+  signoff/kootenay_srs.toml --only lock,design,bench -j 8` for 1.0 (1.0's mutants and coverage
+  run in its sign-off, `make signoff`, not in CI: its RTL and bench are the patched copy's less
+  the dead zone, and with them CI took over its 20-minute aim on this machine),
 - the flow through placement on 7 threads (`make ci-place`), after which its three gates (`make
   ci-checks`, one core each) and `signoff run --early` on the placed database (`-j 4`) run
   together; then, once the patched copy exists, the grade's description (`make
