@@ -239,3 +239,11 @@ clock tree on 8 threads throughout), passed all fourteen steps in 1,365 s (22.8 
 aim of 20): the function sign-off of 1.0 took 554 s, the flow to placement 614 s, the early
 sign-off 141 s, the placement gates 147 s, the copy 16 s, its function sign-off 796 s, the grade's
 description 0 s and its bench 147 s. It was not timed again on an idle machine.
+The CI run that landed 7aefd34 took 1,506 s, over the aim, with the function group the longest
+(1.0's function sign-off, then the patched copy's). Since ae066a1 that group runs the patched
+copy's whole function sign-off (lock, design, bench, mutants, coverage) first and then 1.0's
+lock, design and bench alone; 1.0's mutants and coverage run in its sign-off (``make signoff``)
+and no longer in CI. ``.ci/run`` with an empty HOME (``env -i``, PATH kept) on a clean clone of
+ae066a1, on an otherwise idle machine, passed all fourteen steps in 967 s (16.1 minutes): eco_tree
+18 s, signoff_function_eco 825 s, signoff_bench 124 s; flow_to_placement 630 s, placement_gates
+123 s, signoff_early 119 s, grade_design 16 s, grade_bench 120 s.

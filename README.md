@@ -316,8 +316,11 @@ on a clean clone of 57bfb50 passed all fourteen in 969 s (16.2 minutes) at the l
 machine that was running the grade's clock tree on 8 threads; the CI run that landed 0fdbbc9 took
 1,028 s. `.ci/run` with an empty HOME on a clean clone of ecfe507 passed all fourteen in 1,365 s
 (22.8 minutes, over the aim of 20) at the lowest priority beside the grade's release run, whose
-placement and clock tree held 8 threads throughout; it has not been timed on an idle machine
-since. Other targets:
+placement and clock tree held 8 threads throughout, and the CI run that landed 7aefd34 took
+1,506 s. Since ae066a1 the function group runs 1.0's lock, design and bench only, after the
+patched copy's whole function sign-off: `.ci/run` with an empty HOME on a clean clone of ae066a1,
+on an otherwise idle machine, passed all fourteen steps in 967 s (16.1 minutes; the function
+group 18 + 825 + 124 s, the flow group 630 + 123 + 16 + 120 s; runs/ci_time.rst). Other targets:
 
 | target | what it does |
 |---|---|
