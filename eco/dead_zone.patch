@@ -330,22 +330,60 @@ diff --git a/model/srs_model.py b/model/srs_model.py
 diff --git a/rtl/kootenay_srs.sv b/rtl/kootenay_srs.sv
 --- a/rtl/kootenay_srs.sv
 +++ b/rtl/kootenay_srs.sv
-@@ -53,6 +53,7 @@
+@@ -53,7 +53,7 @@
    logic         control_enable;
    logic [1:0]   timing_gain;
    logic [1:0]   frequency_gain;
+-  logic [10:0]  seq_length;
 +  logic [1:0]   dead_zone;
-   logic [10:0]  seq_length;
    logic         commit_pending;
    logic         commit;
-@@ -225,6 +226,7 @@
+   logic         slot_in_progress;
+@@ -82,6 +82,7 @@
+   logic [2:0]   pass_antenna;
+   logic [9:0]   last_index;
+   logic [10:0]  slot_seq_length;
++  logic         slot_first_element;
+   logic         slot_start;
+   logic         pass_written;
+   logic [1:0]   first_shift_a;
+@@ -225,9 +226,11 @@
      .enable                  (control_enable),
      .timing_gain             (timing_gain),
      .frequency_gain          (frequency_gain),
+-    .seq_length              (seq_length),
 +    .dead_zone               (dead_zone),
-     .seq_length              (seq_length),
++    .last_index              (last_index),
      .commit_pending          (commit_pending),
      .commit                  (commit),
++    .slot_first_element      (slot_first_element),
+     .slot_in_progress        (slot_in_progress),
+     .slot_done               (slot_done),
+     .estimator_busy          (estimator_busy),
+@@ -277,6 +280,7 @@
+     .pass_antenna       (pass_antenna),
+     .last_index         (last_index),
+     .slot_seq_length    (slot_seq_length),
++    .slot_first_element (slot_first_element),
+     .slot_start         (slot_start),
+     .pass_written       (pass_written),
+     .first_shift_a      (first_shift_a),
+@@ -297,7 +301,6 @@
+     .clk                (core_clk),
+     .rst_n              (core_reset_n),
+     .enable             (control_enable),
+-    .seq_length         (seq_length),
+     .commit_pending     (commit_pending),
+     .commit             (commit),
+     .slot_in_progress   (slot_in_progress),
+@@ -310,7 +313,6 @@
+     .pass_comb          (pass_comb),
+     .pass_pair          (pass_pair),
+     .pass_antenna       (pass_antenna),
+-    .last_index         (last_index),
+     .slot_start         (slot_start),
+     .pass_written       (pass_written),
+     .order_error        (order_error),
 @@ -428,6 +430,7 @@
      .estimator_user_entry    (estimator_user_entry),
      .timing_gain             (timing_gain),
@@ -394,18 +432,83 @@ diff --git a/rtl/srs_estimator.sv b/rtl/srs_estimator.sv
      end
    end
  
+diff --git a/rtl/srs_ingest.sv b/rtl/srs_ingest.sv
+--- a/rtl/srs_ingest.sv
++++ b/rtl/srs_ingest.sv
+@@ -25,6 +25,7 @@
+   input  logic [2:0]   pass_antenna,
+   input  logic [9:0]   last_index,
+   output logic [10:0]  slot_seq_length,
++  output logic         slot_first_element,
+   output logic         slot_start,
+   output logic         pass_written,
+   output logic [1:0]   first_shift_a,
+@@ -155,7 +156,8 @@
+         aligned <= element_last;
+     end
+ 
+-  // Sequence length, sampled while at the slot boundary and held for the whole slot
++  // Sequence length, loaded in every cycle at the slot boundary and held for the whole slot. The
++  // last load is at the edge that transfers the slot's first element.
+   always_ff @(posedge clk)
+     if (!rst_n) begin
+       slot_last_index <= '0;
+@@ -224,21 +226,32 @@
+       order_error <= error;
+     end
+ 
+-  // The port is claimed one cycle before the read that an element may carry. At the slot
+-  // boundary only an element that can start a slot claims it, so that a stream of discards
+-  // leaves the port to the register block.
++  // The port is claimed in the cycle before the read of an element that starts a word, and in
++  // the cycle of the read. Only such an element claims it, and at the slot boundary only one
++  // that can start a slot, so that the register block is served between reads and while the
++  // stream waits.
+   logic aligned_next;
+   logic start_candidate;
++  logic word_candidate;
+ 
+   assign aligned_next = element_valid ? element_last : aligned;
+   assign start_candidate = (mode_next == PHASE)
+                          | ((mode_next == BOUNDARY) & aligned_next & (s_axis_tuser == 7'd0));
++  assign word_candidate = start_candidate & (index_next[1:0] == 2'd0);
++
++  // From the cycle after the transfer of an element that can start a slot, the slot's length is
++  // fixed, and the register block NACKs SEQ_LEN writes.
++  always_ff @(posedge clk)
++    if (!rst_n)
++      slot_first_element <= 1'b0;
++    else
++      slot_first_element <= accept & (mode_next == BOUNDARY) & aligned_next & (s_axis_tuser == 7'd0);
+ 
+   always_ff @(posedge clk)
+     if (!rst_n)
+       seq_port_busy <= 1'b0;
+     else
+-      seq_port_busy <= (mode == PHASE) | keep | (accept & start_candidate);
++      seq_port_busy <= (keep & (index[1:0] == 2'd0)) | (accept & word_candidate);
+ 
+   // Sequence read, one word for every four elements
+   always_ff @(posedge clk)
 diff --git a/rtl/srs_regs.sv b/rtl/srs_regs.sv
 --- a/rtl/srs_regs.sv
 +++ b/rtl/srs_regs.sv
-@@ -24,6 +24,7 @@
+@@ -24,11 +24,13 @@
    output logic         enable,
    output logic [1:0]   timing_gain,
    output logic [1:0]   frequency_gain,
+-  output logic [10:0]  seq_length,
 +  output logic [1:0]   dead_zone,
-   output logic [10:0]  seq_length,
++  output logic [9:0]   last_index,
    output logic         commit_pending,
    input  logic         commit,
-@@ -93,7 +94,7 @@
+ 
+   // status
++  input  logic         slot_first_element,
+   input  logic         slot_in_progress,
+   input  logic         slot_done,
+   input  logic         estimator_busy,
+@@ -93,7 +95,7 @@
    logic [31:0]         write_data_q;
    logic                write_q;
  
@@ -414,7 +517,25 @@ diff --git a/rtl/srs_regs.sv b/rtl/srs_regs.sv
    logic [15:0]         order_errors;
    logic [15:0]         slots;
    logic [15:0]         reports;
-@@ -315,12 +316,12 @@
+@@ -125,6 +127,7 @@
+   logic                seq_hit;
+   logic                ue_hit;
+   logic                register_writable;
++  logic [10:0]         seq_length;
+   logic                seq_length_in_range;
+   logic                seq_length_write;
+   logic                control_write;
+@@ -282,7 +285,8 @@
+     else if (write_q) begin
+       if (register_hit && !register_writable)
+         decode_nack = 1'b1;
+-      if (register_hit && address_q[3:0] == 4'h2 && (!seq_length_in_range || slot_in_progress))
++      if (register_hit && address_q[3:0] == 4'h2
++          && (!seq_length_in_range || slot_first_element || slot_in_progress))
+         decode_nack = 1'b1;
+       if (staging_hit && !staging_allowed)
+         decode_nack = 1'b1;
+@@ -315,12 +319,12 @@
    // control and configuration
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -429,7 +550,14 @@ diff --git a/rtl/srs_regs.sv b/rtl/srs_regs.sv
        if (seq_length_write)
          seq_length <= write_data_q[10:0];
        if (commit)
-@@ -333,6 +334,7 @@
+@@ -330,9 +334,14 @@
+     end
+   end
+ 
++  // The ingest loads the slot's length at the edge that transfers its first element, so it
++  // takes a SEQ_LEN write that lands at that same edge. Every later write is NACKed.
++  assign last_index = seq_length_write ? 10'(write_data_q[10:0] - 11'd1) : 10'(seq_length - 11'd1);
++
    assign enable = control[0];
    assign timing_gain = control[3:2];
    assign frequency_gain = control[5:4];
@@ -437,7 +565,7 @@ diff --git a/rtl/srs_regs.sv b/rtl/srs_regs.sv
  
    // status counters
    always_ff @(posedge clk) begin
-@@ -440,7 +442,7 @@
+@@ -440,7 +449,7 @@
    always_comb begin
      case (address_q[3:0])
        4'h0: register_value = BLOCK_ID;
@@ -446,6 +574,88 @@ diff --git a/rtl/srs_regs.sv b/rtl/srs_regs.sv
        4'h2: register_value = {21'd0, seq_length};
        4'h4: register_value = {27'd0, estimator_busy, slot_in_progress, ue_clear_busy,
                                !slot_in_progress, commit_pending};
+@@ -472,7 +481,7 @@
+     case (state)
+       DECODE: begin
+         load_response = !to_seq && !to_ue;
+-        response_next = write_q ? '0 : decode_value;
++        response_next = (write_q || decode_nack) ? '0 : decode_value;
+         nack_next = decode_nack;
+       end
+       SEQ_WAIT: begin
+diff --git a/rtl/srs_sequencer.sv b/rtl/srs_sequencer.sv
+--- a/rtl/srs_sequencer.sv
++++ b/rtl/srs_sequencer.sv
+@@ -8,7 +8,6 @@
+ 
+   // configuration
+   input  logic        enable,
+-  input  logic [10:0] seq_length,
+   input  logic        commit_pending,
+   output logic        commit,
+   output logic        slot_in_progress,
+@@ -23,7 +22,6 @@
+   output logic [1:0]  pass_comb,
+   output logic        pass_pair,
+   output logic [2:0]  pass_antenna,
+-  output logic [9:0]  last_index,
+   input  logic        slot_start,
+   input  logic        pass_written,
+   input  logic        order_error,
+@@ -76,6 +74,15 @@
+   assign comb_last_pass = pass_pair & (pass_antenna == 3'd7);
+   assign slot_last_pass = comb_last_pass & (pass_comb == 2'd3);
+ 
++  // The window phase of a comb's first pass writes that comb's sums from zero, so it waits while
++  // the estimator still reads the same comb's sums. This happens only after an abandoned slot.
++  logic comb_first_pass;
++  logic estimator_on_comb;
++
++  assign comb_first_pass = !pass_pair & (pass_antenna == 3'd0);
++  assign estimator_on_comb = (estimator_busy | estimator_start | estimator_recent)
++                           & (estimator_comb == pass_comb);
++
+   // The request still reads high in the cycle of the commit pulse and may in the one after it
+   assign commit_hold = commit_pending & !commit & !commit_blank;
+ 
+@@ -181,8 +188,8 @@
+           if (engine_done) begin
+             window_exponent_b <= engine_exponent;
+             window_comb <= pass_comb;
+-            window_first_pass <= !pass_pair & (pass_antenna == 3'd0);
+-            if (engine_busy) begin
++            window_first_pass <= comb_first_pass;
++            if (engine_busy | (comb_first_pass & estimator_on_comb)) begin
+               state <= START_WINDOW;
+             end else begin
+               state <= WINDOW;
+@@ -191,7 +198,7 @@
+           end
+ 
+         START_WINDOW:
+-          if (!engine_busy) begin
++          if (!engine_busy & !(window_first_pass & estimator_on_comb)) begin
+             state <= WINDOW;
+             window_start <= 1'b1;
+           end
+@@ -227,14 +234,11 @@
+       endcase
+     end
+ 
+-  // Stream gating and the last element index
++  // Stream gating
+   always_ff @(posedge clk)
+-    if (!rst_n) begin
++    if (!rst_n)
+       stream_enable <= 1'b0;
+-      last_index <= '0;
+-    end else begin
++    else
+       stream_enable <= enable & !ue_clear_busy;
+-      last_index <= 10'(seq_length - 11'd1);
+-    end
+ 
+ endmodule
 diff --git a/tb/kootenay_srs_tb.sv b/tb/kootenay_srs_tb.sv
 --- a/tb/kootenay_srs_tb.sv
 +++ b/tb/kootenay_srs_tb.sv
