@@ -188,20 +188,17 @@ ci-gate-floorplan: $(STAGES)/place.odb
 clean-flow:
 	rm -rf $(STAGES) $(ORFS_WORK)
 
-# Release 1.1: the dead-zone change as a functional ECO on the 1.0 database
-# The 1.0 sources stay as they are. The change is a patch that is applied to
-# a copy under build/eco/tree, whose design.json names the copied files. The
-# copy's vectors are written by the copy's generator, and its testbench reads
-# them there.
+# Patched copy
+# The released function is the 1.0 RTL with eco/dead_zone.patch. The 1.0
+# sources stay as they are, and the patch is applied to a copy under
+# build/eco/tree, whose design.json names the copied files. The copy's vectors
+# are written by the copy's generator, and its testbench reads them there.
 ECO := build/eco
 ECO_TREE := $(ECO)/tree
 ECO_PATCH := eco/dead_zone.patch
-ECO_STAGES := $(ECO)/flow
-ECO_ORFS_WORK := $(CURDIR)/$(ECO)/orfs
-ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/kootenay_srs/base
 ECO_COPIED_FILES = $(shell find rtl model models tb tests/cases -type f | sort)
 
-.PHONY: eco-tree eco-synth
+.PHONY: eco-tree
 
 $(ECO)/tree.stamp: FORCE
 	$(call content_stamp,$(ECO_PATCH) eco/tree_design.py design.json $(ECO_COPIED_FILES))
@@ -218,131 +215,48 @@ $(ECO_TREE)/design.json: $(ECO)/tree.stamp
 
 eco-tree: $(ECO_TREE)/design.json
 
-# Synthesis of the patched RTL, with the 1.0 settings: the reference of the
-# equivalence check
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_TREE)/design.json"))["files"]))')
-
-$(ECO_STAGES)/synth.stamp: $(ECO_TREE)/design.json FORCE
-	$(call content_stamp,$(ECO_TREE)/design.json $(ECO_RTL_FILES) flow/config.mk,$(DONT_USE_CELLS))
-
-$(ECO_STAGES)/1_synth.v: $(ECO_STAGES)/synth.stamp
-	rm -rf $(ECO_ORFS_WORK)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
-	  'VERILOG_FILES=$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))' \
-	  'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(ECO_ORFS_RESULTS)/1_2_yosys.v
-	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ECO_ORFS_WORK)/reports/asap7/kootenay_srs/base/synth_stat.txt $(ECO_STAGES)/synth_stat.txt
-
-eco-synth: $(ECO_STAGES)/1_synth.v
-
-# The 1.0 base is the timing-ECO database, before fill. Its placement and
-# wiring must equal the committed digest of the released base, or the build
-# stops here.
-$(ECO_STAGES)/base.stamp: $(STAGES)/eco.odb FORCE
-	$(call content_stamp,$< eco/base.digest eco/base_digest.py eco/base_digest.tcl)
-
-$(ECO_STAGES)/base.check: $(ECO_STAGES)/base.stamp
-	DIGEST_DB=$(STAGES)/eco.odb DIGEST_DEF=$(ECO_STAGES)/base.def $(OPENROAD) -threads 1 -no_init -exit \
-	  -log $(ECO_STAGES)/base_digest.log eco/base_digest.tcl
-	python3 eco/base_digest.py $(ECO_STAGES)/base.def --check eco/base.digest > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	rm -f $(ECO_STAGES)/base.def
-	mv $@.new $@
-
-# The change on the base, routed incrementally
-$(ECO_STAGES)/functional.stamp: $(ECO_STAGES)/base.check FORCE
-	$(call content_stamp,$< eco/dead_zone.tcl eco/route.tcl)
-
-$(ECO_STAGES)/route.odb: $(ECO_STAGES)/functional.stamp
-	ECO_OUT=$(ECO_STAGES) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(ECO_STAGES)/dead_zone.log eco/dead_zone.tcl
-
-# The 1.0 timing ECO, fill and GDS run unchanged on the ECO's database, in a
-# work folder whose build/flow is the ECO's own.
-ECO_WORK := $(ECO)/work
-
-$(ECO_WORK)/build/flow:
-	mkdir -p $(ECO_WORK)/build
-	ln -sfn $(CURDIR)/flow $(ECO_WORK)/flow
-	ln -sfn $(CURDIR)/constraints $(ECO_WORK)/constraints
-	ln -sfn $(CURDIR)/$(ECO_STAGES) $@
-
-$(ECO_STAGES)/eco.stamp: $(ECO_STAGES)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS))
-
-$(ECO_STAGES)/eco.odb: $(ECO_STAGES)/eco.stamp | $(ECO_WORK)/build/flow
-	cd $(ECO_WORK) && ECO_CELLS=$(ECO_CELLS) OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit \
-	  -log build/flow/eco.log flow/eco.tcl
-
-$(ECO_STAGES)/final.stamp: $(ECO_STAGES)/eco.odb FORCE
-	$(call content_stamp,$< flow/final.tcl)
-
-$(ECO_STAGES)/final.odb: $(ECO_STAGES)/final.stamp | $(ECO_WORK)/build/flow
-	cd $(ECO_WORK) && $(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log build/flow/final.log flow/final.tcl
-
-$(ECO_STAGES)/final.gds: $(ECO_STAGES)/final.odb
-	mkdir -p $(ECO_ORFS_RESULTS) $(subst /results/,/logs/,$(ECO_ORFS_RESULTS)) $(subst /results/,/reports/,$(ECO_ORFS_RESULTS))
-	cp $(ECO_STAGES)/final.def $(ECO_ORFS_RESULTS)/6_final.def
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
-	  'ASAP7_USE_VT=LVT RVT SLVT' do-gds
-	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
-
-.PHONY: eco-base eco-route eco-timing eco-final eco-gds eco-route-proof eco-signoff
-eco-base: $(ECO_STAGES)/base.check
-eco-route: $(ECO_STAGES)/route.odb
-eco-timing: $(ECO_STAGES)/eco.odb
-eco-final: $(ECO_STAGES)/final.odb
-eco-gds: $(ECO_STAGES)/final.gds
-
-# The incremental route proven on the 1.0 base alone: the data nets of the
-# registers that the change rewires lose their wires and are routed again.
-eco-route-proof: $(ECO_STAGES)/base.check
-	mkdir -p $(ECO)/proof
-	ECO_OUT=$(ECO)/proof $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(ECO)/proof/proof.log eco/route_proof.tcl
-
-# Hand-off views of release 1.1, from its final database and sign-off run
-.PHONY: eco-handoff eco-handoff-check
-eco-handoff:
-	$(MAKE) handoff STAGES=$(ECO_STAGES) HANDOFF=$(ECO)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_eco
-
-eco-handoff-check:
-	$(MAKE) handoff-check STAGES=$(ECO_STAGES) HANDOFF_CHECK=$(ECO)/handoff
-
-# The final database of release 1.1 (after fill) must equal the committed
-# digest of the released one, or its sign-off stops here.
-$(ECO_STAGES)/final.check.stamp: $(ECO_STAGES)/final.odb FORCE
-	$(call content_stamp,$< eco/final.digest eco/base_digest.py eco/base_digest.tcl)
-
-$(ECO_STAGES)/final.check: $(ECO_STAGES)/final.check.stamp
-	DIGEST_DB=$(ECO_STAGES)/final.odb DIGEST_DEF=$(ECO_STAGES)/final_digest.def $(OPENROAD) -threads 1 -no_init -exit \
-	  -log $(ECO_STAGES)/final_digest.log eco/base_digest.tcl
-	python3 eco/base_digest.py $(ECO_STAGES)/final_digest.def --check eco/final.digest | sed 's/^BASE MATCHES/FINAL MATCHES/' > $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
-	rm -f $(ECO_STAGES)/final_digest.def
-	mv $@.new $@
-
-.PHONY: eco-final-check
-eco-final-check: $(ECO_STAGES)/final.check
-
-# The whole sign-off of release 1.1 and our own checks on its database
-eco-signoff: $(ECO_STAGES)/final.gds $(ECO_STAGES)/1_synth.v $(ECO_STAGES)/final.check
-	checks/signoff.sh eco
-
-# Release 1.2: the 1,228.8 MHz grade of the block
-# The grade is release 1.1's function, the patched copy under build/eco/tree,
-# implemented anew at 813 ps. It builds under build/g1229 by the same stage
-# rules, run by make in a work folder where build/flow is the grade's own,
-# constraints/func.sdc is the grade's (constraints/func_1229.sdc) and
-# design.json is the grade's generated description. The work folder's flow/
-# holds the shared stage scripts, except where grade/flow has a script of the
-# same name: that one runs the shared stage (flow_shared/) and then the
-# grade's own steps. No 1.0 or 1.1 input changes. Synthesis gets the period on
-# the command line, which overrides flow/config.mk; the grade's stamps carry
-# GRADE_STAMP, with a digest of the shared scripts that the overrides source
-# (empty in the 1.0 build, whose stamps are unchanged by it).
+# Grades of the block
+# A grade is the patched copy implemented anew at its own clock period: 1229
+# at 813 ps (1,228.8 MHz) and 1106 at 904 ps (1,105.92 MHz). GRADE_NAME picks
+# the grade that the grade-* targets build, 1229 unless named, and
+# grade-1106-STEP runs grade-STEP for 1106 (grade-1229-STEP for 1229). A grade
+# builds under build/gNAME by the same stage rules, run by make in a work
+# folder where build/flow is the grade's own, constraints/func.sdc is the
+# grade's functional SDC and design.json is the grade's description. The work
+# folder's flow/ holds the shared stage scripts, except where grade/flow has a
+# script of the same name: that one runs the shared stage (flow_shared/) and
+# then the grade's own steps. Both grades take the same grade/flow, and no 1.0
+# input changes. Synthesis gets the period on the command line, which
+# overrides flow/config.mk; the grade's stamps carry GRADE_STAMP, with a
+# digest of the shared scripts that the overrides source (empty in the 1.0
+# build, whose stamps are unchanged by it).
 # The timing ECO stage swaps threshold voltages only (ECO_CELLS=0).
-GRADE := build/g1229
+GRADE_NAME ?= 1229
+
+# Period, functional SDC, locked limits, sign-off mode and picture names
+GRADE_PERIOD_PS_1229 := 813
+GRADE_SDC_1229 := constraints/func_1229.sdc
+GRADE_LIMITS_1229 := signoff/kootenay_srs_1229.limits.toml
+GRADE_SIGNOFF_MODE_1229 := grade
+GRADE_IMAGES_1229 := grade
+
+GRADE_PERIOD_PS_1106 := 904
+GRADE_SDC_1106 := constraints/func.sdc
+GRADE_LIMITS_1106 := signoff/kootenay_srs.limits.toml
+GRADE_SIGNOFF_MODE_1106 := grade-1106
+GRADE_IMAGES_1106 := grade_1106
+
+ifeq ($(GRADE_PERIOD_PS_$(GRADE_NAME)),)
+$(error GRADE_NAME is $(GRADE_NAME), not a grade of the block (1229 or 1106))
+endif
+GRADE := build/g$(GRADE_NAME)
 GRADE_WORK := $(GRADE)/work
 GRADE_STAGES := $(GRADE)/flow
-GRADE_PERIOD_PS := 813
+GRADE_PERIOD_PS := $(GRADE_PERIOD_PS_$(GRADE_NAME))
+GRADE_SDC := $(GRADE_SDC_$(GRADE_NAME))
+GRADE_LIMITS := $(GRADE_LIMITS_$(GRADE_NAME))
+GRADE_SIGNOFF_MODE := $(GRADE_SIGNOFF_MODE_$(GRADE_NAME))
+GRADE_IMAGES := $(GRADE_IMAGES_$(GRADE_NAME))
 # Shared scripts that a grade override sources (flow_shared/NAME), by content.
 # An override that sources none (grade/flow/final.tcl) is stamped by its own
 # content alone.
@@ -351,13 +265,22 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile ABC_CLOCK_PERIOD_IN_
   ECO_CELLS=0 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
   'GRADE_STAMP= grade $(GRADE_PERIOD_PS) ps, shared flow $(GRADE_SHARED)'
 
-$(GRADE)/design.stamp: $(ECO_TREE)/design.json FORCE
+# Descriptions
+# The 1229 grade's is written by grade/design.py. The 1106 grade keeps the
+# patched copy's clocks and functional SDC, so its description is the copy's.
+build/g1229/design.stamp: $(ECO_TREE)/design.json FORCE
 	$(call content_stamp,$< grade/design.py)
 
-$(GRADE)/design.json: $(GRADE)/design.stamp
+build/g1229/design.json: build/g1229/design.stamp
 	python3 grade/design.py $(ECO_TREE)/design.json > $@.new
 	mv $@.new $@
 
+build/g1106/design.json: $(ECO_TREE)/design.json
+	mkdir -p $(@D)
+	cp $< $@
+
+# grade/sdc.py --check also holds constraints/func.sdc, the 1106 grade's, to
+# core_clk and the one-period bounds at 904 ps.
 .PHONY: grade-work grade-synth grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds
 grade-work: $(GRADE)/design.json
 	python3 grade/sdc.py --check
@@ -367,7 +290,7 @@ grade-work: $(GRADE)/design.json
 	mkdir -p $(GRADE_WORK)/flow
 	ln -sfn $(CURDIR)/flow/* $(CURDIR)/grade/flow/* $(GRADE_WORK)/flow/
 	ln -sfn $(CURDIR)/flow $(GRADE_WORK)/flow_shared
-	ln -sfn $(CURDIR)/constraints/func_1229.sdc $(GRADE_WORK)/constraints/func.sdc
+	ln -sfn $(CURDIR)/$(GRADE_SDC) $(GRADE_WORK)/constraints/func.sdc
 	ln -sfn $(CURDIR)/constraints/shift.sdc $(GRADE_WORK)/constraints/shift.sdc
 	ln -sfn $(CURDIR)/$(GRADE_STAGES) $(GRADE_WORK)/build/flow
 	ln -sfn $(CURDIR)/$(ECO) $(GRADE_WORK)/build/eco
@@ -392,19 +315,19 @@ grade-budget: grade-work
 
 grade-check-layout: grade-work
 	$(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile check-layout CHECK_DB=build/flow/$(GRADE_CHECK_DB).odb \
-	  CHECK_PARASITICS=$(GRADE_CHECK_PARASITICS) CHECK_LIMITS=signoff/kootenay_srs_1229.limits.toml
+	  CHECK_PARASITICS=$(GRADE_CHECK_PARASITICS) CHECK_LIMITS=$(GRADE_LIMITS)
 
 # Hand-off views of the grade, from its final database and sign-off run, with
-# its functional constraints at 813 ps, and shift-mode Liberty views at the
-# corners of GRADE_SHIFT_VIEWS. flow/handoff_model.tcl writes those with the
-# scan flops' SE pins held at 1 in place of scan_en and test_mode, since with
-# the clock gates' test enable at 1 the timer passes them no clock edge
+# its functional constraints, and shift-mode Liberty views at the corners of
+# GRADE_SHIFT_VIEWS. flow/handoff_model.tcl writes those with the scan flops'
+# SE pins held at 1 in place of scan_en and test_mode, since with the clock
+# gates' test enable at 1 the timer passes them no clock edge
 # (runs/release_1_2_grade.rst).
 GRADE_SHIFT_VIEWS ?= SS TT FF
 .PHONY: grade-handoff grade-handoff-check
 grade-handoff:
-	$(MAKE) handoff STAGES=$(GRADE_STAGES) HANDOFF=$(GRADE)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_1229 \
-	  HANDOFF_SDC_func=constraints/func_1229.sdc 'HANDOFF_SHIFT_CORNERS=$(GRADE_SHIFT_VIEWS)'
+	$(MAKE) handoff STAGES=$(GRADE_STAGES) HANDOFF=$(GRADE)/handoff HANDOFF_SIGNOFF=build/signoff/kootenay_srs_$(GRADE_NAME) \
+	  HANDOFF_SDC_func=$(GRADE_SDC) 'HANDOFF_SHIFT_CORNERS=$(GRADE_SHIFT_VIEWS)'
 
 grade-handoff-check:
 	$(MAKE) handoff-check STAGES=$(GRADE_STAGES) HANDOFF_CHECK=$(GRADE)/handoff 'HANDOFF_SHIFT_CORNERS=$(GRADE_SHIFT_VIEWS)'
@@ -415,20 +338,28 @@ grade-handoff-check:
 grade-images: grade-work
 	mkdir -p $(GRADE_WORK)/runs
 	cd $(GRADE_WORK) && QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -gui -no_init -log build/flow/images_final.log flow/images_final.tcl
-	for kind in layout clock; do cp $(GRADE_WORK)/runs/$${IMAGE_STAGE:-final}_$$kind.png runs/grade_$${IMAGE_STAGE:-final}_$$kind.png; done
+	for kind in layout clock; do cp $(GRADE_WORK)/runs/$${IMAGE_STAGE:-final}_$$kind.png runs/$(GRADE_IMAGES)_$${IMAGE_STAGE:-final}_$$kind.png; done
 
 # The whole sign-off of the grade and our own checks on its database
-.PHONY: grade-signoff signoff-1229
+.PHONY: grade-signoff signoff-1229 signoff-1106
 grade-signoff: grade-gds
 	python3 grade/signoff_config.py --check
-	checks/signoff.sh grade
+	checks/signoff.sh $(GRADE_SIGNOFF_MODE)
 
-# Release 1.2 from a clean checkout: the patched copy, its synthesis at 813 ps,
-# the whole flow, the sign-off and our own checks
+# A grade from a clean checkout: the patched copy, its synthesis at the
+# grade's period, the whole flow, the sign-off and our own checks
 signoff-1229: grade-signoff
 
+signoff-1106: grade-1106-signoff
+
+grade-1106-%:
+	$(MAKE) GRADE_NAME=1106 grade-$*
+
+grade-1229-%:
+	$(MAKE) GRADE_NAME=1229 grade-$*
+
 # Verification and sign-off
-.PHONY: model-check vectors fourstate bench early signoff-function ci signoff
+.PHONY: model-check vectors fourstate bench early signoff-function ci signoff signoff-1.0
 
 model-check:
 	python3 model/check_schedule.py
@@ -453,9 +384,13 @@ ci:
 	checks/ci.sh
 
 # The whole sign-off of the routed design, from a clean checkout through GDS:
-# release 1.0, then the release 1.1 ECO on its database
-signoff: $(STAGES)/final.gds
-	checks/signoff.sh; base=$$?; $(MAKE) eco-signoff; eco=$$?; exit $$((base || eco))
+# release 1.0, then the 1106 grade, which runs even when the first fails. Each
+# half is a make of its own, so that make -n prints both and runs neither.
+signoff:
+	$(MAKE) signoff-1.0; base=$$?; $(MAKE) signoff-1106; grade=$$?; exit $$((base || grade))
+
+signoff-1.0: $(STAGES)/final.gds
+	checks/signoff.sh
 
 # Gate-level checks on a netlist, the final one unless GATE_NETLIST names
 # another. They never start a flow stage, and fail if the netlist is missing.

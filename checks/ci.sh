@@ -8,21 +8,22 @@ rm -f build/ci/*.result build/ci/*.log
 
 # Cores
 # Three groups run side by side on the machine's 15 cores. The function
-# group keeps 8 from start to end: the release 1.1 patch's whole function
-# sign-off (lock, design, bench, mutants, coverage), then release 1.0's lock,
-# design and bench. Release 1.0's mutants and coverage run in its sign-off
-# (make signoff), not here: its RTL and bench are the patched copy's less the
-# dead zone, and with them CI took over its 20-minute aim on this machine
-# (runs/ci_time.rst). The flow gets 7. The short checks share the flow's
-# cores while synthesis runs on one. After placement the three gates take one
-# core each and the early sign-off the other 4. The 1,228.8 MHz grade's bench
-# then takes the flow's cores, once the patched copy exists.
+# group keeps 8 from start to end: the patched copy's whole function sign-off
+# (lock, design, bench, mutants, coverage) in the 1,105.92 MHz grade's
+# configuration, then release 1.0's lock, design and bench. Release 1.0's
+# mutants and coverage run in its sign-off (make signoff), not here: its RTL
+# and bench are the patched copy's less the patch, and with them CI took over
+# its 20-minute aim on this machine (runs/ci_time.rst). The flow gets 7. The
+# short checks share the flow's cores while synthesis runs on one. After
+# placement the three gates take one core each and the early sign-off the
+# other 4. The 1,228.8 MHz grade's bench then takes the flow's cores, once the
+# patched copy exists.
 function_cores=8
 flow_cores=7
 early_cores=4
 
-steps=(lock schedule vectors fourstate eco_config grade_config eco_tree signoff_function_eco signoff_bench
-  flow_to_placement placement_gates signoff_early grade_design grade_bench)
+steps=(lock schedule vectors fourstate grade_1106_config grade_config eco_tree grade_1106_design
+  signoff_function_1106 signoff_bench flow_to_placement placement_gates signoff_early grade_design grade_bench)
 
 step() {
   local name="$1"
@@ -42,17 +43,19 @@ step() {
   step schedule python3 model/check_schedule.py
   step vectors python3 model/gen_cases.py --check
   step fourstate checks/fourstate.sh
-  step eco_config python3 eco/signoff_config.py --check
-  step grade_config bash -c 'python3 grade/sdc.py --check && python3 grade/signoff_config.py --check'
+  step grade_1106_config python3 grade/signoff_config.py --check 1106
+  step grade_config bash -c 'python3 grade/sdc.py --check && python3 grade/signoff_config.py --check 1229'
 ) &
 
-# Function: the patched copy of 1.1 in full, then 1.0's bench
+# Function: the patched copy in full at 904 ps, then 1.0's bench
 (
-  if step eco_tree make eco-tree; then
-    step signoff_function_eco signoff run signoff/kootenay_srs_eco.toml --only lock,design,bench,mutants,coverage \
-      -j "$function_cores" --out build/ci/signoff_function_eco
+  if step eco_tree make eco-tree && step grade_1106_design make build/g1106/design.json; then
+    step signoff_function_1106 signoff run signoff/kootenay_srs_1106.toml --only lock,design,bench,mutants,coverage \
+      -j "$function_cores" --out build/ci/signoff_function_1106
   else
-    echo "FAIL signoff_function_eco (not run, eco_tree failed)" | tee build/ci/signoff_function_eco.result
+    for name in grade_1106_design signoff_function_1106; do
+      [ -f "build/ci/$name.result" ] || echo "FAIL $name (not run, the patched copy or its 904 ps description failed)" | tee "build/ci/$name.result"
+    done
   fi
   step signoff_bench signoff run signoff/kootenay_srs.toml --only lock,design,bench \
     -j "$function_cores" --out build/ci/signoff_bench
@@ -71,9 +74,11 @@ step() {
     done
   fi
   # The 1,228.8 MHz grade: its design description from the patched copy, once
-  # the function group has built that, then lock, design and the bench at
-  # 813 ps on the flow's cores (its mutants and coverage run in its sign-off)
-  while [ ! -f build/ci/eco_tree.result ]; do sleep 5; done
+  # the function group has built that and the 1106 grade's description, then
+  # lock, design and the bench at 813 ps on the flow's cores (its mutants and
+  # coverage run in its sign-off). Waiting for the second keeps two makes off
+  # the patched copy's stamp at once.
+  while [ ! -f build/ci/grade_1106_design.result ]; do sleep 5; done
   if grep -q '^PASS' build/ci/eco_tree.result && step grade_design make build/g1229/design.json; then
     step grade_bench signoff run signoff/kootenay_srs_1229.toml --only lock,design,bench \
       -j "$flow_cores" --out build/ci/grade_bench

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Whole sign-off of the routed design, the sign-off command, then our own layout and gate-level
-# checks: release 1.0, with the argument eco the release 1.1 ECO on its own database, or with
-# the argument grade the 1,228.8 MHz grade (release 1.2), whose layout check runs in the grade's
-# work folder, so that it reads the grade's constraints and limits
+# checks: release 1.0, or with the argument grade (or grade-1229) the 1,228.8 MHz grade and with
+# grade-1106 the 1,105.92 MHz grade, each on its own database. A grade's layout check runs in the
+# grade's work folder, so that it reads the grade's constraints and limits.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -10,6 +10,7 @@ passed=0
 failed=0
 
 release="${1:-base}"
+grade=""
 case "$release" in
   base)
     config=signoff/kootenay_srs.toml
@@ -19,27 +20,28 @@ case "$release" in
     design=design.json
     rtl=rtl
     ;;
-  eco)
-    config=signoff/kootenay_srs_eco.toml
-    name=kootenay_srs_eco
-    prefix=eco_
-    stages=build/eco/flow
-    design=build/eco/tree/design.json
-    rtl=build/eco/tree/rtl
+  grade | grade-1229)
+    grade=1229
+    limits=signoff/kootenay_srs_1229.limits.toml
     ;;
-  grade)
-    config=signoff/kootenay_srs_1229.toml
-    name=kootenay_srs_1229
-    prefix=g1229_
-    stages=build/g1229/flow
-    design=build/g1229/design.json
-    rtl=build/eco/tree/rtl
+  grade-1106)
+    grade=1106
+    limits=signoff/kootenay_srs.limits.toml
     ;;
   *)
     echo "unknown release $release"
     exit 2
     ;;
 esac
+
+if [ -n "$grade" ]; then
+  config="signoff/kootenay_srs_$grade.toml"
+  name="kootenay_srs_$grade"
+  prefix="g${grade}_"
+  stages="build/g$grade/flow"
+  design="build/g$grade/design.json"
+  rtl=build/eco/tree/rtl
+fi
 
 step() {
   local name="$prefix$1"
@@ -56,9 +58,9 @@ step() {
 }
 
 step signoff signoff run "$config" -j "${SIGNOFF_JOBS:-8}" --out "build/signoff/$name"
-if [ "$release" = grade ]; then
-  step layout make -C build/g1229/work -f "$PWD/Makefile" check-layout CHECK_DB=build/flow/final.odb \
-    CHECK_LIMITS=signoff/kootenay_srs_1229.limits.toml
+if [ -n "$grade" ]; then
+  step layout make -C "build/g$grade/work" -f "$PWD/Makefile" check-layout CHECK_DB=build/flow/final.odb \
+    CHECK_LIMITS="$limits"
 else
   step layout env CHECK_DB="$stages/final.odb" make check-layout STAGES="$stages"
 fi

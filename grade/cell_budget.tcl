@@ -1,4 +1,4 @@
-# Kootenay-SRS 1,228.8 MHz grade: cells against the ceiling, stage by stage
+# Kootenay-SRS grades: cells against the ceiling, stage by stage
 #
 # Reads the stage databases that BUDGET_STAGES names (in order, in the work
 # folder's build/flow) and, for each, counts the placed cells with and without

@@ -1,4 +1,4 @@
-# Kootenay-SRS 1,228.8 MHz grade: the worst setup endpoints at SS by class
+# Kootenay-SRS grades: the worst setup endpoints at SS by class
 #
 # Reads ESTIMATE_DB (the placed database by default) in the grade's work
 # folder, times it at the slow corner with the grade's functional constraints
