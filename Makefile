@@ -365,6 +365,11 @@ model-check:
 	python3 model/check_schedule.py
 	python3 model/gen_cases.py --check
 
+# Slot time and pass overhead at 8 and 4 lanes, by simulation of the patched copy
+.PHONY: slot-time
+slot-time: eco-tree
+	checks/slot_time.sh
+
 vectors:
 	python3 model/gen_cases.py
 

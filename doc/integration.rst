@@ -198,7 +198,7 @@ farthest that any register on a port path lies from the mean. All figures are in
      - latest, sign-off
      - skew, sign-off
      - port registers from the mean, sign-off
-      * - SS, 0.63 V, 100 C
+   * - SS, 0.63 V, 100 C
      - 324.0
      - 72.6
      - 271.5
@@ -365,15 +365,17 @@ the resets act only on its edges.
      - The engine, the report FIFO, the registers, both user tables and the status counters.
        The UE RAM is then cleared, one word a cycle for 256 cycles, and the sequence RAM keeps
        its contents.
-     - ``s_axis_tready`` and ``rpt_valid`` stay low until the UE RAM is cleared. The ring node
-       answers every access with NACK while the core is in reset or announcing it. The front
-       end is not reset with the core, so its stream drains through the slot-boundary rule
-       (Kootenay-SRS specification, Order checking).
+     - ``s_axis_tready`` and ``rpt_valid`` stay low until the UE RAM is cleared. While the core
+       is in reset or announcing it, the ring node answers NACK for every access to the core,
+       and the drop counter is answered as usual. The front end is not reset with the core, so
+       its stream drains through the slot-boundary rule (Kootenay-SRS specification, Order
+       checking).
    * - ``ring_rst_n``
      - The ring node and its end of the handshake.
-     - ``ring_out_valid`` stays low during the reset, and the node then takes nothing until
-       ``ring_in_valid`` has been low for one cycle. The core runs on with its committed user
-       table. An access pending at the reset may complete in the core and gets no response.
+     - ``ring_out_valid`` is low from the third ``ring_clk`` edge after ``ring_rst_n`` falls,
+       and after the reset the node takes nothing until ``ring_in_valid`` has been low for one
+       cycle. The core runs on with its committed user table. An access pending at the reset may
+       complete in the core and gets no response.
 
 The outcome of each reset meeting a pending access is in the interface description
 (Kootenay-SRS interface, Meetings).

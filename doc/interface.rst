@@ -35,32 +35,47 @@ port                   dir  width  clock       meaning
 
 Both streams follow the AXI4-Stream rules: a transfer happens on a rising edge of ``core_clk``
 with valid and ready high, and valid, once raised, is held with its data until the transfer.
-``s_axis_tready`` and ``rpt_valid`` are low while the core is in reset and until the UE RAM is
-cleared after it.
+``s_axis_tready`` and ``rpt_valid`` are low from the third ``core_clk`` edge after ``core_rst_n``
+falls until the UE RAM clear ends. An element taken before that edge is lost with the reset.
 
 Element stream
 --------------
 
 The order of symbols in a slot and the checks on TUSER and TLAST are in the specification (Slot
-structure and Order checking). ``s_axis_tready`` is high only in the ingest phases, while
-``CONTROL.enable`` is set, and at the slot boundary once any pending commit has been carried out.
-At the slot boundary ready stays high while mismatching elements are discarded, except that
-while a commit is pending ready drops for one cycle after every element with TLAST, so that a new
-slot never starts past a pending commit. An order error on a slot's first element is counted and
-starts no slot. An element that
-breaks the order is accepted, discarded, counted in ``ORDER_ERRORS``, and sends the block back to
-the slot boundary.
+structure and Order checking). ``s_axis_tready`` is high only while ``CONTROL.enable`` is set, in
+the ingest phases and at the slot boundary. At the slot boundary ready stays high while
+mismatching elements are discarded. An element that breaks the order is accepted, discarded,
+counted in ``ORDER_ERRORS``, and sends the block back to the slot boundary. An order error on a
+slot's first element is counted and starts no slot.
+
+A commit is carried out only at the slot boundary, and a new slot never starts past a pending
+commit. At the slot boundary with a commit pending, ready is low until the commit has been carried
+out. In an ingest phase with a commit pending, ready drops for one cycle after every element with
+TLAST, because an order error on that element would make the next element a possible first
+element of a slot.
 
 Report stream
 -------------
 
-One 64-bit report leaves for each enabled user of a comb after that comb's last pass. The FIFO
-holds 8 reports, counting the one on ``rpt_data``, and the estimator takes the UE RAM for a user
-only when the FIFO has room, so a held report stream never holds the window unit. The field
-map is in the specification (Report). Reports of one comb leave in user-table order, and combs in
-slot order. While ``rpt_ready`` is low the 8-entry FIFO fills and then the estimator waits. The
-datapath runs on until the estimator is needed for the next comb, so a held report stream can
-finally hold the element stream through the commit rule (see Meetings below).
+One 64-bit report leaves for each enabled user of a comb after that comb's last pass. Reports of
+one comb leave in user-table order, and combs in slot order. The field map is in the specification
+(Report). The FIFO holds 8 reports, counting the one on ``rpt_data``.
+
+While ``rpt_ready`` is low the FIFO fills, and the estimator then waits with its comb unfinished.
+It takes the UE RAM for a user only when the FIFO has room, so while it waits it holds no
+read-modify-write open, and the window unit and the ring keep their access to the UE RAM. The
+rest of the datapath runs on until it needs the estimator or the comb that the estimator serves.
+A held report stream therefore holds the element stream (ready low) in three places:
+
+* After the window phase of a comb's last pass, the next pass's ingest, or after comb 3 the slot
+  boundary, waits until the estimator has finished its previous comb and taken this one. Ready
+  stays low after that pass's last element meanwhile.
+* At the slot boundary with a commit pending, ready stays low until the estimator has finished the
+  previous slot's users and the commit has been carried out.
+* After an abandoned slot, the window phase of a comb's first pass (pair 0, antenna 0) waits while
+  the estimator still serves the same comb. Ready stays low after that pass's last element until
+  the estimator has finished the comb and the window phase has run. The abandoned slot's users of
+  that comb are thus reported from that slot's sums (Kootenay-SRS specification, Order checking).
 
 Register ring
 -------------
@@ -96,19 +111,23 @@ output. The host reaches the n-th node on the ring with hop count n-1.
 
 A node forwards or answers one packet at a time. The host keeps one packet outstanding on the
 whole ring and waits for it to return, or for a time-out, before sending the next one. Bursts are
-separated by at least one idle cycle. A forwarded packet leaves a node within 3 ring cycles of its
-last byte. A response leaves when the core has answered: within about 30 ring cycles for a register, and
-within about 200 for a RAM access that waits for the ingest or for an open read-modify-write.
+separated by at least one idle cycle. A forwarded packet's first byte is driven at most 3
+``ring_clk`` edges after the edge that samples its last byte. A response leaves when the core has
+answered, at most 30 ring cycles from the request's last byte to the response's first byte for a
+register, and at most 200 for a RAM access. A RAM access can wait for the ingest's sequence
+reads or for an open read-modify-write on the UE RAM (see Meetings).
 
 Bursts that the node drops, and counts in its drop counter (address 0xFFFF):
 
 * a burst whose length differs from the one its command gives, or longer than 7 bytes,
-* a burst that arrives while the node is still sending a forwarded packet or a response, or
-  while an access of its own is pending in the core.
+* a burst that arrives while the node is still sending a forwarded packet or a response, that
+  is, one whose first byte is sampled before the edge that samples the node's last output byte (a
+  burst whose first byte is sampled at or after that edge is taken),
+* a burst that arrives while an access of its own is pending in the core.
 
 After a ring reset the node parses and forwards nothing until ``ring_in_valid`` has been low for
 one cycle, so a burst cut by the reset is never taken for a packet. Such a burst is ignored, not
-counted. ``ring_out_valid`` is low during the reset.
+counted. ``ring_out_valid`` is low from the third ``ring_clk`` edge after ``ring_rst_n`` falls.
 
 Register map
 ~~~~~~~~~~~~
@@ -123,12 +142,17 @@ address              kind  reset        contents
 0x0001 ``CONTROL``   RW    0x00000028   [0] enable, [3:2] timing gain shift g_t, [5:4] frequency
                                         gain shift g_f, [7:6] timing dead zone d, 0 to 3 steps
                                         (from release 1.1)
-0x0002 ``SEQ_LEN``   RW    816          [10:0] sequence length L, 1 to 1,024
-0x0003 ``COMMIT``    WO                 any write requests a commit of the staging table
+0x0002 ``SEQ_LEN``   RW    816          [10:0] sequence length L, 1 to 1,024. A write is in range
+                                        when its whole 32-bit value is 1 to 1,024
+0x0003 ``COMMIT``    WO                 any write requests a commit of the staging table. A read is
+                                        answered with ACK and 0
 0x0004 ``STATUS``    RO                 [0] commit pending, [1] sequence writes allowed, [2] UE RAM
-                                        clear running, [3] slot in progress, [4] estimator busy
+                                        clear running, [3] slot in progress, from the slot's first
+                                        element until its last element is ingested (the
+                                        complement of [1]), [4] estimator busy
 0x0005               RO    0            ``ORDER_ERRORS``, [15:0], saturating
-0x0006               RO    0            ``SLOTS``, [15:0], completed slots, wrapping
+0x0006               RO    0            ``SLOTS``, [15:0], completed slots, wrapping. A slot is
+                                        counted at the end of its last window phase
 0x0007               RO    0            ``REPORTS``, [15:0], reports pushed, wrapping
 0x0008               RO    0            ``TRANSFORM_CYCLES``, [15:0], length of the last transform
 0x0100 + u           RW    0            staging user entry u, u = 0 to 47
@@ -144,9 +168,8 @@ included: 1,361 at 8 lanes.
 
 ``CONTROL`` keeps bits [7:0] and returns them on a read. Other bits written are ignored. Release
 1.0 kept bits [5:0]. From release 1.1 bits [7:6] hold the dead zone of the timing loop, with reset
-value 0, which behaves as release 1.0 (Kootenay-SRS specification, Loops). A read of ``COMMIT``
-returns 0. A response to a write carries the written data, for NACK as well as ACK, and a NACKed
-read returns 0.
+value 0, which behaves as release 1.0 (Kootenay-SRS specification, Loops). A response to a write
+carries the written data, for NACK as well as ACK, and a NACKed read returns 0.
 
 User entry:
 
@@ -157,24 +180,25 @@ bits       field
 [9:8]      comb
 [19:10]    window start S, tap index
 [26:20]    window length minus one (N = 1 to 128)
-[30:27]    zero
+[30:27]    ignored on a write, read as zero
 [31]       enable
 =========  =====================================================
 
 A UE number must appear in at most one enabled entry. With duplicates the block does not hang,
-but the duplicated UE's sums mix and its reports are not defined.
+but the duplicated UE's sums mix. Each enabled entry still gets one report with its UE number and
+comb, and the other fields of those reports are not defined.
 
 RAM parts
 ~~~~~~~~~
 
 Part j of a RAM word is bits [32*j +: 32]. A read returns part j of the word as it is in the RAM.
-A write of a part is held in the node's staging register for that part; a write of the last part
-(part 2 of a sequence word, part 3 of a UE word) writes the whole word from the held parts and
-this one. The held parts are cleared by a core reset. There is one holding register for each
-part, shared by the two RAMs, so the parts of one word must be written in a run without an access
-to the other RAM's parts in between. A read or write of part 3 of a sequence word is answered with
-NACK. A sequence-word write of any part during a slot is answered with NACK, and so is one that is
-still waiting for the port when a slot starts.
+A write of the last part (part 2 of a sequence word, part 3 of a UE word) writes the whole word
+from the held parts and this one. A write of any other part is held in the register block on
+``core_clk``, cleared by a core reset and kept by a ring reset. There is one holding register for
+each part, shared by the two RAMs, so the parts of one word must be written in a run without an
+access to the other RAM's parts in between. A read or write of part 3 of a sequence word is
+answered with NACK. A sequence-word write of any part during a slot is answered with NACK, and so
+is one that is still waiting for the port when a slot starts.
 
 Meetings
 --------
@@ -184,11 +208,28 @@ Where two requests can meet on one address or resource, the outcome is as follow
 =========================================  ================================================================
 meeting                                    outcome
 =========================================  ================================================================
-ring access to the sequence RAM while the  the access waits for a cycle in which the ingest does not use the
-ingest reads it                            port; reads are served during a slot
-ring write to the sequence RAM or          answered with NACK from a slot's first element until its last
-``SEQ_LEN`` during a slot                  element is ingested (``STATUS[1]`` low); writes at the slot
+ring access to the sequence RAM while the  the ingest claims the port in the two cycles after the transfer
+ingest reads it                            of an element that starts a word (index in the symbol a multiple
+                                           of 4, and at the slot boundary only an element that can start a
+                                           slot), which are the cycle before its sequence read and the
+                                           cycle of the read. The access waits for a cycle outside these
+                                           claims, at most four core cycles while a stream in slot order
+                                           runs at full rate, and none if no element was transferred in
+                                           the two cycles before. Reads are served during a slot. A stream
+                                           out of slot order can claim the port in every cycle (TUSER 0
+                                           and TLAST on every element, for example), and the access then
+                                           waits until it stops
+ring write to the sequence RAM during a    answered with NACK from a slot's first element until its last
+slot                                       element is ingested (``STATUS[1]`` low), and so is a write still
+                                           waiting for the port when a slot starts. Writes at the slot
                                            boundary are allowed
+ring write to ``SEQ_LEN`` at a slot's      a write that changes ``SEQ_LEN`` at the edge that transfers the
+first element or during the slot           slot's first element, or earlier, is used by the slot. From the
+                                           next edge until the slot's last element is ingested, writes are
+                                           answered with NACK and ``SEQ_LEN`` keeps its value. The NACK
+                                           starts after the transfer of any element that can start a slot
+                                           (TUSER 0 after an element with TLAST, at the boundary), and
+                                           lasts one cycle if that element ends in an order error
 ring access to the UE RAM while the        the access waits until no datapath read-modify-write is open on
 window unit or estimator uses it           the UE RAM, from its read to its write-back, even in cycles in
                                            which the port is free; the written word is then final
@@ -196,6 +237,9 @@ UE RAM access during the clear after       waits until the clear has finished
 core reset
 window unit and estimator on the UE RAM    the window unit goes first; the other waits for the open
                                            read-modify-write to finish
+window phase of a comb's first pass while  the window phase waits until the estimator has finished the
+the estimator still serves that comb       comb, and the element stream is held meanwhile (see Report
+(only after an abandoned slot)             stream)
 staging write while a commit is pending    answered with NACK; the entry is unchanged
 commit request while one is pending        ACK, no further effect
 commit while a slot runs                   waits for the slot boundary and for the estimator to finish the
@@ -206,8 +250,10 @@ comb's estimator phase                     a user's loop step and d and g_f in t
                                            step has ended the old ones, so the reports of the comb change
                                            over at one user. A write that lands between the two cycles
                                            gives that user the old g_t with the new d and g_f
-ring request while the core is in reset    NACK, including a request already pending in the core
-or announcing its reset
+ring request while the core is in reset    NACK for every access to the core, including one already
+or announcing its reset                    pending, while the drop counter is answered as usual. The
+                                           NACKs go on for at most 10 ring cycles after ``core_rst_n``
+                                           rises, and later requests are served
 core reset during a pending write          NACK; whether the write took effect is not defined
 ring reset during a pending access         the access may complete in the core; no response is sent
 second request to this node while one is   dropped and counted; no response

@@ -79,10 +79,15 @@ and Q in the high 12 bits. Bits [127:96] of each word are unused and written as 
 Bins L to 1,023 are not written. They hold the taps of the previous transform, or unknown data
 after reset, so the engine's first pass reads zero for every bin at or above L.
 
-``SEQ_LEN`` is sampled at a slot's first element and holds for the whole slot. For each symbol the
-ingest records two peak flags over the saturated values it writes: ``flag13`` when any
-component lies outside [-8192, 8191] and ``flag14`` when any lies outside [-16384, 16383]. They
-set the first pass's exponent shift (see below).
+The slot's length L is loaded from ``SEQ_LEN`` in every cycle at the slot boundary, the last time
+at the edge that transfers the slot's first element, so a ``SEQ_LEN`` write that lands at that
+edge or earlier is used by the slot. L then holds for the whole slot, and ``SEQ_LEN`` writes are
+answered with NACK from the next edge until the slot's last element is ingested (Kootenay-SRS
+interface, Meetings).
+
+For each symbol the ingest records two peak flags over the saturated values it writes: ``flag13``
+when any component lies outside [-8192, 8191] and ``flag14`` when any lies outside
+[-16384, 16383]. They set the first pass's exponent shift (see below).
 
 Order checking
 ~~~~~~~~~~~~~~
@@ -96,9 +101,15 @@ element. These are order errors:
 
 An order error abandons the slot. The erroneous element is accepted and discarded, the order-error
 counter is incremented once and the block returns to the slot boundary. Elements discarded at the
-slot boundary are not counted. Combs of the abandoned slot that were already reported keep their
-reports, and ``SLOTS`` does not count the slot. The sums of the comb in
-progress are never reported; the next slot's first pass of that comb starts them from zero.
+slot boundary are not counted, and ``SLOTS`` does not count the abandoned slot.
+
+Combs of the abandoned slot whose last pass had ended are reported in full, from that slot's sums.
+The next slot's passes of such a comb can follow at once, and the window phase of its first pass
+(pair 0, antenna 0) would write the comb's sums from zero. That window phase therefore waits while
+the estimator still serves the same comb, including while the estimator waits for room in the
+report FIFO. The element stream is held meanwhile, after that pass's last element. The sums of
+the comb in progress are never reported, and the next slot's first pass of that comb starts them
+from zero.
 
 At the slot boundary every accepted element is discarded until one arrives that is aligned and
 carries antenna 0, symbol 0, comb 0. That element starts the slot as its element 0. An element is
@@ -126,7 +137,8 @@ Engine
 The engine runs a radix-2 decimation-in-frequency IFFT of 1,024 points in place, on one half-word
 at a time. Input is in natural order and output in bit-reversed order, so tap n of the delay
 profile is at index ``bitrev10(n)``. ``LANES`` points move through the engine each cycle, in
-``LANES/2`` butterflies (``LANES`` is 8 in this build; 4 to 8 are allowed).
+``LANES/2`` butterflies. ``LANES`` is 8 in this build, and only 8 lanes meet the slot bound for
+every user table (see Throughput).
 
 Address schedule
 ~~~~~~~~~~~~~~~~
@@ -423,9 +435,9 @@ The block is planned at about 92,000 cells after synthesis and about 95,000 plac
 taps, with ``LANES`` at 8. The statement of work estimated about 52,000 placed cells, with 8 lanes
 planned and 4 to 8 accepted (statement of work, Function). We keep 8 lanes, since they set the
 transform length. At 4 lanes a transform takes 2,641 cycles (see Address schedule) against the
-bound of 1,370, although the slot would still fit (see Throughput). An earlier synthesis put the engine at
-18,657 cells with 4 lanes, which would have brought the block to about 75,500 cells, still far
-above the estimate (run record Size and lane count).
+bound of 1,370, and the slot bound holds only for smaller window sets (see Throughput). An earlier
+synthesis put the engine at 18,657 cells with 4 lanes, which would have brought the block to about
+75,500 cells, still far above the estimate (run record Size and lane count).
 
 The breakdown below is the synthesis of the frozen RTL (0fb48f3) in the second full pass, with
 the flow's settings of commit a5e489a (the slow corner, LVT and RVT cells, ``-noabc`` and every
@@ -610,11 +622,29 @@ The layout flow uses this outline from the second pass to GDS on.
 Throughput
 ----------
 
-At 8 lanes and L = 816 a pass takes about 2*816 + 2*1,361 + 1,032 + 30 = 5,416 cycles, so the 64
-passes of a slot take about 347,000 of the 553,000 cycles in 0.5 ms. At 4 lanes a pass takes about
-7,976 cycles and the slot about 510,000. The window unit spends about 20 cycles on each user
-beyond its taps, for its read-modify-write of the UE word, so the workload slot of 48 users takes
-364,077 cycles in the testbench's workload run.
+The ingest takes one element a cycle, so the two symbols of a pass take 2L cycles at full rate.
+From a pass's last element to the next pass's first element the block takes 2T + 66 to 67 cycles
+when no user is on the comb, T being the transform length (see Address schedule; run record Slot
+time). That is 2,788
+to 2,789 cycles at 8 lanes and 5,348 to 5,349 at 4. The window phase does not overlap the
+transforms. It adds each user's window length and about 20 cycles for the read-modify-write of
+the user's UE word.
+
+A slot must take at most 553,000 cycles (0.5 ms). With L = 816 and 48 users, 12 on each comb, a
+slot takes these times from its first element to its last report (run record Slot time):
+
+=====  =======================  ============
+lanes  window of every user     slot, cycles
+=====  =======================  ============
+8      128 taps                 396,844
+4      128 taps                 560,684
+4      85 taps                  527,660
+=====  =======================  ============
+
+For example, at 8 lanes with 128-tap windows a pass takes about 1,632 + 2,789 + 12 * 148 = 6,197
+cycles, so the 64 passes take about 396,600 of the slot's 396,844 cycles. At 4 lanes the bound
+holds only for smaller window sets. The workload slot of 48 users, with 1,024 taps on each comb,
+takes 364,077 cycles at 8 lanes in the testbench's workload run.
 
 Release 1.1
 -----------
@@ -666,12 +696,12 @@ buffers                  7      five BUFx4 on the update select (37 loads, by pl
 =======================  =====  ==========================================================
 
 The compare works on the slope angle's inverted flop outputs. With u the angle's bits [14:13],
-inverted for a positive angle, |θs| < d*8192 holds exactly when u + d >= 4, except for a negative
-angle whose bits [12:0] are zero (an exact multiple of 8,192), which needs u + d >= 5. For
+inverted for a positive angle, ``|θs| < d*8192`` holds exactly when u + d >= 4, except for a
+negative angle whose bits [12:0] are zero (an exact multiple of 8,192), which needs u + d >= 5. For
 example, θs = -8,191 with d = 1 has u = 3 and holds, while θs = -8,192 also has u = 3 but its
 magnitude is not below 8,192, so the loop makes its 1.0 update. Twelve cells do this: two XOR2
 for u, an OR2, a MAJ and three XOR2/XNOR2 for the sum's carry and low bits, three AND5 for the
-zero test of bits [12:0], a NOR3 and an AO21. We checked the gates against |θs| < d*8192 for
+zero test of bits [12:0], a NOR3 and an AO21. We checked the gates against ``|θs| < d*8192`` for
 every θs and d before they went into the script.
 
 New cells start at the middle of the 1.0 pins on their nets and are legalized with every 1.0 cell
