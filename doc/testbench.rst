@@ -27,10 +27,13 @@ run                    case          what the run adds to streaming its case
 ``ring_reset``         short         ring resets in mid-packet and during a pending access, with
                                      the core running on
 ``ring_meetings``      short         meetings of requests (Kootenay-SRS interface, Meetings) on
-                                     the ring, the RAMs and the user tables during a slot
-``order_errors``,      their own     the case's slot, every report and counter, and the UE words
-``fullscale``,                       at the end
-``zeros``,
+                                     the ring, the RAMs and the user tables during a slot, and
+                                     from release 1.3 refused reads and the meetings of Slot start
+                                     and stalled symbols
+``order_errors``       order_errors  as the cases below, and from release 1.3 the case
+                                     ``abandoned_slot`` after a core reset (see Abandoned slot)
+``fullscale``,         their own     the case's slot, every report and counter, and the UE words
+``zeros``,                           at the end
 ``r2_leak``,
 ``exact``
 ``r1_gain``            r1_gain       as the cases above, and from release 1.1 a full slot whose
@@ -105,6 +108,56 @@ comb  d   g_t  θs       R        TA   R'       loop
 3     3   3    32,767   -20,000  29   479      step
 3     3   3    -32,767  0        31   -4,096   step
 ====  ==  ===  =======  =======  ===  =======  =====
+
+Abandoned slot
+--------------
+
+An order error abandons the slot, but the users of a comb whose passes have all ended must still
+be reported from that comb's sums (Kootenay-SRS specification, Order checking). From release 1.3
+the ``order_errors`` run checks this against the case ``abandoned_slot`` once its own case and UE
+words are done. A core reset clears the UE RAM first. The case has L = 2, ``CONTROL`` 0x29 and
+twelve users on comb 0 (UE 20 to 31) with windows of one to eight taps.
+
+The bench holds ``rpt_ready`` low from the configuration on and streams comb 0 at one element a
+cycle. The estimator pushes eight reports and then waits for FIFO room, which the bench sees as
+``REPORTS`` at 8 and ``STATUS`` showing the estimator busy. The bench then sends antenna 1 where
+antenna 0 of comb 1 is due, and after that order error the next slot's first four passes. The
+block may hold those elements until the four waiting reports are out. The bench therefore lets
+the reports flow once the four passes have been processed, or after the time that four passes
+take. The last four users must report from the abandoned slot's sums over all 16 passes, exactly
+as the model gives, and the UE words at the end must hold the next slot's four passes summed from
+zero.
+
+Slot start and stalled symbols
+------------------------------
+
+From release 1.3 the ``ring_meetings`` run ends with three more phases. None of them completes a
+pass, so the case's UE words are left as they were.
+
+Each of eight reads that the register map refuses (0x0009, 0x0010, 0x0011, 0x0014, 0x0130,
+0x4003, 0x4007 and 0xFFFE) must be answered with NACK and data 0. Every one follows a read of
+``ID``, so that data left in the node from the previous response would show.
+
+The next phase reads the sequence RAM while the ingest waits in a symbol, which it does without a
+time-out. At the slot boundary the bench writes sequence word 116 and sets L = 64. It sends ten
+elements of the slot's first symbol, holds ``s_axis_tvalid`` low and reads part 1 of the word
+(0x41D1) 200 cycles later. It then leaves that slot through an order error and starts the next
+one with ``s_axis_tvalid`` high, while it writes ``CONTROL`` with enable clear. The symbol starts
+as the write's last byte goes out, so the write lands some elements in, and the bench checks that
+it does. It then reads part 2. Each read must return the written data within 200 ring cycles, the
+interface's bound for a RAM access that waits for the ingest. After the second, a write of
+``CONTROL`` with enable set must be answered, the symbol must go on, and the drop counter must not
+have moved.
+
+The last phase writes ``SEQ_LEN`` as a slot starts. With L = 2 at the boundary, the bench holds
+back the slot's first element, whose symbol has two elements, and writes ``SEQ_LEN`` = 3. It
+releases the element 0 to 63 core cycles after the ring edge that takes the write's last byte,
+one offset a try, and each try starts at a slot boundary with L = 2. The bench cannot see the edge
+at which the write lands, so the sweep carries the element across it. An ACK must come with
+``SEQ_LEN`` reading 3 and a short-symbol error on the two-element symbol, and a NACK with
+``SEQ_LEN`` reading 2 and no error. The sweep must give both answers at least once. Which offsets
+meet the landing edge depends on the phase of the two clocks, so a fault confined to one edge is
+found only by the tries that happen to meet it.
 
 Checks in every run
 -------------------
