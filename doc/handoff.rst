@@ -203,7 +203,7 @@ Not covered
 Release 1.1
 -----------
 
-``make -j 3 eco-handoff`` writes the same twelve views of release 1.1 into ``build/eco/handoff/``
+At commit 7e6e5ea, ``make -j 3 eco-handoff`` writes the same twelve views of release 1.1 into ``build/eco/handoff/``
 from the ECO's final database, its GDS and the extraction of its whole sign-off run
 (``build/signoff/kootenay_srs_eco``), in 3 min 50 s, and ``make eco-handoff-check`` reads them
 back (``HANDOFF CHECK PASS: 12 readers``, 94 s). Ports, pins, LEF and SDC are those of 1.0. The

@@ -649,8 +649,9 @@ takes 364,077 cycles at 8 lanes in the testbench's workload run.
 Release 1.1
 -----------
 
-From release 1.1 the timing loop has a dead zone (see Loops). The change is made as a functional
-ECO on the signed-off 1.0 layout, as the statement of work asks for (Verification and sign-off).
+From release 1.1 the timing loop has a dead zone (see Loops). The make targets that this section
+names are those of commit 7e6e5ea, the last whose Makefile builds the ECO. The change is made as
+a functional ECO on the signed-off 1.0 layout, as the statement of work asks for (Verification and sign-off).
 The 1.0 RTL, constraints and flow scripts are left as they are, so make still rebuilds the 1.0
 database from them. The RTL, model and testbench change is one patch (``eco/dead_zone.patch``)
 that ``make eco-tree`` applies to a copy under ``build/eco/tree``. That copy is synthesized with
@@ -737,8 +738,7 @@ Release 1.2: the 1,228.8 MHz grade
 From release 1.2 the block has a second grade, for a chip variant that clocks its baseband at ten
 times the 122.88 MHz sample clock. The grade has the function of release 1.1, unchanged, and is
 implemented anew at an 813 ps ``core_clk`` (1/1,228.8 MHz = 813.8 ps, rounded down as 904 was)
-as a drop-in for the same place on the chip. The 1,105.92 MHz releases stay as they are and stay
-buildable: ``make signoff`` still builds and signs off 1.0 and 1.1.
+as a drop-in for the same place on the chip. The 1,105.92 MHz releases stay as they are.
 
 Where the grade differs:
 
@@ -794,6 +794,20 @@ writes from the 1.0 configuration with the grade's locked limits, description, f
 ``make grade-handoff`` writes the grade's views with its 813 ps constraints, and shift-mode
 Liberty views besides.
 
-The 1.1 final database's placement and wiring digest is committed (``eco/final.digest``) and
-``make eco-final-check`` compares it before 1.1's sign-off, as ``make eco-base`` does for the 1.0
-base.
+The 1.1 final database's placement and wiring digest is committed (``eco/final.digest``) beside
+the 1.0 base's, with the ECO's other scripts.
+
+Release 1.3: port mends at both grades
+--------------------------------------
+
+Release 1.3 mends four faults at the ports in the patched copy, which therefore holds the dead
+zone and the mends: the window hold after an abandoned slot (Order checking), the sequence RAM
+port claims of the ingest and the load edge of the slot's length (Ingest; Kootenay-SRS interface,
+Meetings), and the zero data of a NACKed read. The function is otherwise release 1.1's.
+
+The mended RTL is laid out anew, not by ECO, at both clocks, by the grade build above: the 1229
+grade at 813 ps as described, and the 1106 grade at 904 ps with ``constraints/func.sdc``, the
+locked limits of 1.0 and ``signoff/kootenay_srs_1106.toml``, under ``build/g1106``. Both take the
+same ``grade/flow`` steps. ``make signoff`` builds and signs off 1.0 and then the 1106 grade;
+``make signoff-1229`` does the same for the 1229 grade. Release 1.1's ECO scripts stay in
+``eco/`` outside the build.

@@ -1,0 +1,111 @@
+Release 1.3: four port mends, and the 1,228.8 MHz grade of the mended RTL
+=========================================================================
+
+Releases 1.1 and 1.2 carry four faults that show at the ports of ``kootenay_srs``. Release 1.3
+mends them in the patched copy (``eco/dead_zone.patch``, which now holds the dead zone and the
+mends), adds a check of each to the bench, and lays the mended RTL out anew at both clocks: the
+1106 grade at 904 ps and the 1229 grade at 813 ps. This record covers the mends, their checks, and
+the first build of the 1229 grade. The 1106 grade has not been built yet.
+
+Faults and mends
+----------------
+
+============================  ===================================================  ==========================================================
+fault                         cause                                                mend
+============================  ===================================================  ==========================================================
+after an abandoned slot, the  the window phase of a comb's first pass takes the    the sequencer holds that window phase while the estimator
+waiting users of a comb       stored sums as zero, and nothing kept it from users  is busy on the same comb (``srs_sequencer.sv``); the element
+report the next slot's sums   whose estimator step was still due                   stream is held meanwhile
+a ring read of the sequence   ``seq_port_busy`` was high for the whole ingest      the ingest claims the port only in the cycle before and the
+RAM waits for the whole       phase, and a pending access makes the node drop      cycle of the read of an element that starts a word
+ingest phase, and can hang    every burst                                          (``srs_ingest.sv``)
+the ring
+a ``SEQ_LEN`` write that      the length reached the ingest through two            the ingest loads the length straight from the register
+lands at edges E-1 to E+1 of  registers, and the NACK rose two edges after the     block's next value at the transfer edge; SEQ_LEN writes are
+the first element's transfer  transfer                                             NACKed from the next edge (``srs_regs.sv``,
+is ACKed but not used                                                              ``srs_ingest.sv``)
+a NACKed read returns the     the DECODE response loaded ``decode_value`` for      a NACKed read loads 0 (``srs_regs.sv``)
+register that the low         every read
+address bits select
+============================  ===================================================  ==========================================================
+
+The twelve runs of the bench passed on the mended copy before the new checks were written (bench
+16 of 16, slot 364,077 cycles, unchanged).
+
+Checks
+------
+
+The bench has its twelve runs already, the most that sign-off takes, so the checks extend two of
+them (Kootenay-SRS testbench description, Abandoned slot; Slot start and stalled symbols). They run
+in a process of their own: inlined into the bench's main sequence they made its one C++ function
+take many times longer to compile (the bench's build in sign-off took over 20 minutes of CPU
+against under 2), and a fork that wrote a task's automatic variable had stopped the bench from
+being inlined at all.
+
+=====================  ===============  ==========================================================  ===========
+fault                  run              unmended RTL (``signoff run --only bench`` on a copy)       mended RTL
+=====================  ===============  ==========================================================  ===========
+NACKed read data       ring_meetings    ``NACKed read of 0x0010 returns 4b535253 instead of 0``,     pass
+                                        also 0x0011, 0x0014, 0x0130, 0x4007 (with +keep_going)
+stalled sequence read  ring_meetings    ``read of 0x41d1 while the front end pauses in a symbol:    pass
+                                        no response within 200 ring cycles``
+``SEQ_LEN`` at the     ring_meetings    with the stalled phase taken out of a copy of the bench,     pass
+first element                           an ACK with ``SEQ_LEN`` 3 and the slot at L = 2
+abandoned slot         order_errors     ``report 8: expected 664e0001f9f67c1c, got                   pass
+                                        66cc00010b0c7c1c``
+=====================  ===============  ==========================================================  ===========
+
+The mended bench passed 16 of 16 at 904 ps (``signoff run signoff/kootenay_srs_1106.toml --only
+design,bench``, 154 s on 6 jobs). The ``CONTROL.enable`` phase of the stalled read and the sweep
+were not seen to fail on the unmended RTL in the bench as committed, since the run stops at its
+first fatal failure. On the unmended RTL the sweep's later tries also report ``ORDER_ERRORS``
+one lower than the bench expects, which was not traced. The sweep finds a fault confined to one
+edge only at the offsets that meet it.
+
+The 1229 grade
+--------------
+
+Built by ``make grade-gds`` on a clean clone of b002f1c with an empty build folder (18:52 to
+22:37, thread counts as committed). The clone was then moved to 6d73ecd, whose grade stage
+commands and stamps are those of b002f1c, and ``make signoff-1229`` ran the sign-off and our own
+checks without redoing a stage. Its bench is that of 6d73ecd, before the new checks.
+
+==========================  ====================================================================
+stage                       figures
+==========================  ====================================================================
+synthesis                   91,938 cells
+placement                   93,412 cells (98,238 with taps)
+clock tree                  added: hold 4,155, tree 1,519, setup 22, slew 12
+global route                no overflow; setup -2.6 ps at SS after repair (flow's estimate);
+                            added: hold 581, setup 73, slew 21
+detailed route              26,984 / 3,754 / 2,597 / 130 / 5 / 1 / 1 / 0 violations, 2 h 31 min
+                            on 14 threads, peak 40.0 GB
+timing ECO (swaps only)     setup 2, hold 173 swaps; after them setup +3.3 ps at SS, hold -8.3 ps
+                            at FF, 18 slew pins; ``ECO_CELLS=0`` adds no cell
+==========================  ====================================================================
+
+Sign-off: ``SIGNOFF FAIL kootenay_srs_1229: 26 passed; failed: slack, electrical, record``.
+
+- slack: setup +2.9 ps at SS (``rpt_ready`` to the FIFO entry 3 clock gate), +69.7 at TT, +101.9
+  at FF; hold -8.3 ps at FF in both modes on one scan path, ``u_regs/seq_ram_write_enable`` to
+  ``u_regs/gen_entry[43].entry[25]/SI`` (+5.1 ps at TT, +22.9 at SS).
+- electrical: 18 scan-enable pins of the ring node over 320 ps at SS, worst 325.7 ps.
+- record: excepted endpoints 5,090 against the 5,108 of release 1.2's row.
+- passed: clocks (port-register spread 29.7 / 23.5 / 20.0 ps, limit 40.65; clock slew 53.7 ps at
+  TT), IR 2.75% VDD and 2.86% VSS, power 106.7 mW, equiv, rtl, gatesim, lvs, drc on its 85
+  windows, coverage 98.3% / 96.7%, mutants 29 of 30 and 19 of 20.
+
+Our own checks: layout FAIL on one item, placed cells with taps 104,620 against 104,000 (99,794
+without taps); insertion and skew 345.4 / 71.7 ps at SS and 226.4 / 50.3 ps at FF; SLVT 3.9%.
+Scan shift (16 chains) and both four-state runs passed.
+
+Release 1.2 had 4,323 hold cells on the same flow against 4,736 here, and no hold or slew miss
+after the route. The misses are listed in ``signoff/pending``. The flow's timing ECO can add cells
+(its cell rounds buffer slew loads and repair hold) but the grade runs it with ``ECO_CELLS=0``;
+those rounds, and the cell count, are the next work.
+
+Not run
+-------
+
+The 1106 grade, ``signoff run --release`` and the hand-off views of the 1229 grade. The new checks
+were not run at 813 ps outside CI.
