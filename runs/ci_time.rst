@@ -247,3 +247,12 @@ and no longer in CI. ``.ci/run`` with an empty HOME (``env -i``, PATH kept) on a
 ae066a1, on an otherwise idle machine, passed all fourteen steps in 967 s (16.1 minutes): eco_tree
 18 s, signoff_function_eco 825 s, signoff_bench 124 s; flow_to_placement 630 s, placement_gates
 123 s, signoff_early 119 s, grade_design 16 s, grade_bench 120 s.
+
+Since 5071e52 the function group signs off the 1106 grade's function (the patched copy at 904 ps:
+lock, design, bench, mutants, coverage) in place of the ECO configuration's, and the first group
+checks the 1106 configuration's generator; fifteen steps in all. With the bench's checks of the
+four port faults (c607172), ``.ci/run`` with an empty HOME on a clean clone of c607172, on a
+machine otherwise running only a gate-level latency check on one core, passed all fifteen steps
+in 1,048 s (17.5 minutes): eco_tree 15 s, grade_1106_design 0 s, signoff_function_1106 715 s,
+signoff_bench 136 s; flow_to_placement 725 s, placement_gates 158 s, signoff_early 151 s,
+grade_design 0 s, grade_bench 166 s.

@@ -37,10 +37,10 @@ Checks
 
 The bench has its twelve runs already, the most that sign-off takes, so the checks extend two of
 them (Kootenay-SRS testbench description, Abandoned slot; Slot start and stalled symbols). They run
-in a process of their own: inlined into the bench's main sequence they made its one C++ function
-take many times longer to compile (the bench's build in sign-off took over 20 minutes of CPU
-against under 2), and a fork that wrote a task's automatic variable had stopped the bench from
-being inlined at all.
+in a process of their own. In a first version the checks sat in the bench's main sequence, with a
+second call site of ``test_case`` and a fork that wrote a task's automatic variable (which stops
+the bench from being inlined), and the bench's C++ build in sign-off took over 20 minutes of CPU,
+against under 2 before. As committed it took about 3 minutes beside other runs.
 
 =====================  ===============  ==========================================================  ===========
 fault                  run              unmended RTL (``signoff run --only bench`` on a copy)       mended RTL
@@ -97,7 +97,8 @@ Sign-off: ``SIGNOFF FAIL kootenay_srs_1229: 26 passed; failed: slack, electrical
 
 Our own checks: layout FAIL on one item, placed cells with taps 104,620 against 104,000 (99,794
 without taps); insertion and skew 345.4 / 71.7 ps at SS and 226.4 / 50.3 ps at FF; SLVT 3.9%.
-Scan shift (16 chains) and both four-state runs passed.
+Scan shift (16 chains), both four-state runs and the bank latency (8 cycles from read to write,
+1,164 reads per transform and bank) passed: ``4 passed, 2 failed`` with the sign-off.
 
 Release 1.2 had 4,323 hold cells on the same flow against 4,736 here, and no hold or slew miss
 after the route. The misses are listed in ``signoff/pending``. The flow's timing ECO can add cells
@@ -107,5 +108,5 @@ those rounds, and the cell count, are the next work.
 Not run
 -------
 
-The 1106 grade, ``signoff run --release`` and the hand-off views of the 1229 grade. The new checks
-were not run at 813 ps outside CI.
+The 1106 grade, ``signoff run --release`` and the hand-off views of the 1229 grade. At 813 ps the
+new checks ran in CI's grade bench on a clean clone of c607172, and passed.

@@ -126,7 +126,8 @@ Open:
 | static IR drop, power | 3% per rail; from the workload | 2.75% VDD, 2.86% VSS; 106.7 mW | whole `signoff run` of the grade |
 | equivalence, gate-level, LVS, DRC | pass | pass (DRC on its 85 windows) | whole `signoff run` of the grade |
 | coverage, mutants | 90%; 85% and 70% | 98.3% / 96.7%; 29 of 30 and 19 of 20 | whole `signoff run` of the grade (bench before the new checks) |
-| bench with the new checks | every run passes | 16 of 16 at 904 ps; each new check fails on the unmended RTL | `signoff run --only design,bench` on the patched copy of c607172 |
+| bank read to write, scan | at most 9 cycles; 16 chains | 8 cycles on the final netlist; all 16 chains shift | `make gatelevel-latency`, `make gatelevel-scan` |
+| bench with the new checks | every run passes | 16 of 16 at 904 ps and at 813 ps; each new check fails on the unmended RTL | `signoff run --only design,bench` on the patched copy of c607172; CI's grade bench |
 
 The build is `make grade-gds` on a clean clone of b002f1c; the sign-off and our own checks ran on
 it at 6d73ecd, whose grade stage inputs are unchanged (runs/release_1_3.rst).
@@ -325,7 +326,10 @@ the machine's 15 cores:
   --only lock,design,bench` at 813 ps on the flow's 7 cores.
 
 Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci/`, and CI fails
-if any step fails or leaves no result. CI_TIME_LINE Earlier CI times are in runs/ci_time.rst.
+if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of c607172, on a machine otherwise running only
+a short gate-level check, passed all fifteen steps in 1,048 s (17.5 minutes): the function group
+took 866 s (the 1106 function sign-off 715 s), the flow group 1,049 s with the 1229 bench at the
+end (166 s). Earlier CI times are in runs/ci_time.rst.
 Other targets:
 
 | target | what it does |
