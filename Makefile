@@ -230,7 +230,9 @@ eco-tree: $(ECO_TREE)/design.json
 # overrides flow/config.mk; the grade's stamps carry GRADE_STAMP, with a
 # digest of the shared scripts that the overrides source (empty in the 1.0
 # build, whose stamps are unchanged by it).
-# The timing ECO stage swaps threshold voltages only (ECO_CELLS=0).
+# The timing ECO stage swaps threshold voltages and, where a miss remains,
+# adds cells in at most two rounds with an incremental route (flow/eco.tcl),
+# as in the 1.0 flow; ECO_CELLS=0 stops it after the swaps.
 GRADE_NAME ?= 1229
 
 # Period, functional SDC, locked limits, sign-off mode and picture names
@@ -262,7 +264,7 @@ GRADE_IMAGES := $(GRADE_IMAGES_$(GRADE_NAME))
 # content alone.
 GRADE_SHARED = $(shell cat $(patsubst grade/flow/%,flow/%,$(shell grep -l '^ *source flow_shared/' grade/flow/*.tcl)) | sha256sum | cut -c1-16)
 GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) \
-  ECO_CELLS=0 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
+  ECO_CELLS=$(ECO_CELLS) 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
   'GRADE_STAMP= grade $(GRADE_PERIOD_PS) ps, shared flow $(GRADE_SHARED)'
 
 # Descriptions

@@ -787,8 +787,9 @@ grade's own step:
   net. The hand-off read-back still counts the inverter's open output as a driver without
   parasitics, so the grade's SPEF views fail it (README, Release 1.2).
 
-Synthesis at 813 ps gives the same netlist as at 904 ps, and the timing ECO stage of the grade
-swaps threshold voltages only (``ECO_CELLS=0``). ``make signoff-1229`` builds all of this from a
+Synthesis at 813 ps gives the same netlist as at 904 ps. In release 1.2 the timing ECO stage of
+the grade swapped threshold voltages only (``ECO_CELLS=0``); from release 1.3 it also adds cells
+where a miss remains, as the 1.0 flow's does. ``make signoff-1229`` builds all of this from a
 clean checkout and signs off ``signoff/kootenay_srs_1229.toml``, which ``grade/signoff_config.py``
 writes from the 1.0 configuration with the grade's locked limits, description, files and SDC.
 ``make grade-handoff`` writes the grade's views with its 813 ps constraints, and shift-mode
