@@ -90,8 +90,9 @@ Closed:
 
 Open:
 - Release 1.3's 1229 grade: the hold path and slew pins above, which the grade's swaps-only
-  timing ECO leaves (`signoff/pending`); the flow's cell rounds are the fix, and from the commit
-  after 207f981 the grades run them, but they have not run yet on any build. Its cells with taps, 104,620 against 104,000, need fewer hold cells (4,736 against
+  timing ECO leaves (`signoff/pending`); the flow's cell rounds are the fix, and since 1b098bb the
+  grades run them; a run of them on the 1229 build was started at 1b098bb and has no result
+  recorded. Its cells with taps, 104,620 against 104,000, need fewer hold cells (4,736 against
   release 1.2's 4,323). Its record row, `--release` run and hand-off views wait for a pass.
 - Release 1.3's 1106 grade: not built. `make signoff` builds and signs it off; its sign-off will
   also need a record row (`signoff run --record`).
