@@ -56,9 +56,13 @@ abandoned slot         order_errors     ``report 8: expected 664e0001f9f67c1c, g
 =====================  ===============  ==========================================================  ===========
 
 The mended bench passed 16 of 16 at 904 ps (``signoff run signoff/kootenay_srs_1106.toml --only
-design,bench``, 154 s on 6 jobs). The ``CONTROL.enable`` phase of the stalled read and the sweep
-were not seen to fail on the unmended RTL in the bench as committed, since the run stops at its
-first fatal failure. On the unmended RTL the sweep's later tries also report ``ORDER_ERRORS``
+design,bench``, 154 s on 6 jobs). The run stops at its first fatal failure, so on the unmended RTL
+``ring_meetings`` stops at the refused reads. The later phases were each seen to fail there in a
+scratch copy of the bench that skips the phases before them (not kept): the read with
+``CONTROL.enable`` cleared (``read of 0x41d2 ... no response within 200 ring cycles``) and the
+sweep (ACK with L = 2 at offsets 35 to 37 at 904 ps and 39 to 41 at 813 ps; the mended RTL gives
+28 ACK and 36 NACK at 904 ps, 24 and 40 at 813 ps). ``ring_meetings`` grows from 151,246 to
+209,388 simulated cycles at 904 ps and ``order_errors`` from 381,799 to 482,142. On the unmended RTL the sweep's later tries also report ``ORDER_ERRORS``
 one lower than the bench expects, which was not traced. The sweep finds a fault confined to one
 edge only at the offsets that meet it.
 
