@@ -57,7 +57,10 @@ step() {
   tail -n 3 "build/signoff/$name.log"
 }
 
-step signoff signoff run "$config" -j "${SIGNOFF_JOBS:-8}" --out "build/signoff/$name"
+# SIGNOFF_ARGS adds options to the sign-off command, such as --record for the first run of a
+# configuration that has no row in runs/signoff.csv yet
+# shellcheck disable=SC2086
+step signoff signoff run "$config" -j "${SIGNOFF_JOBS:-8}" --out "build/signoff/$name" ${SIGNOFF_ARGS:-}
 if [ -n "$grade" ]; then
   step layout make -C "build/g$grade/work" -f "$PWD/Makefile" check-layout CHECK_DB=build/flow/final.odb \
     CHECK_LIMITS="$limits"

@@ -340,7 +340,7 @@ Other targets:
 | `make final-without-eco` | fill, final database and GDS on the route database, skipping the timing ECO, to judge a pass at sign-off while its ECO is not done; the next `make final` builds from the ECO again |
 | `make signoff` | release 1.0 (`make signoff-1.0`: its flow through GDS, the whole `signoff run` and our own layout and gate-level checks) and then the 1106 grade (`make signoff-1106`) (hours) |
 | `make eco-tree` | the patched copy under `build/eco/tree`: the 1.0 sources with `eco/dead_zone.patch` |
-| `make signoff-1106`, `make signoff-1229` | a grade from a clean checkout: the patched copy, its synthesis at the grade's period, the whole flow under `build/g1106/` or `build/g1229/`, then the whole `signoff run` of its configuration and our own checks on its database |
+| `make signoff-1106`, `make signoff-1229` | a grade from a clean checkout: the patched copy, its synthesis at the grade's period, the whole flow under `build/g1106/` or `build/g1229/`, then the whole `signoff run` of its configuration and our own checks on its database; `SIGNOFF_JOBS` sets the sign-off's cores (8) and `SIGNOFF_ARGS` adds options to it, such as `--record` for a configuration with no row in `runs/signoff.csv` yet |
 | `make grade-1106-STEP`, `grade-1229-STEP` (`grade-STEP` for 1229) | a grade's stage (`synth`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`), run by the shared stage rules in its work folder; `estimate`, `budget`, `check-layout`, `images` for its worst endpoints at SS by class, its cells against the ceiling stage by stage, the layout check on one of its databases (`GRADE_CHECK_DB`) and its pictures; `signoff`, `handoff`, `handoff-check` for its whole sign-off with our own checks and its hand-off views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-layout` | utilization, cells, SLVT share, insertion and skew at SS and FF, aspect ratio, pin sides and routing layers of a database (`CHECK_DB`, default the final one) |
