@@ -4,8 +4,9 @@ Release 1.3: four port mends, and the 1,228.8 MHz grade of the mended RTL
 Releases 1.1 and 1.2 carry four faults that show at the ports of ``kootenay_srs``. Release 1.3
 mends them in the patched copy (``eco/dead_zone.patch``, which now holds the dead zone and the
 mends), adds a check of each to the bench, and lays the mended RTL out anew at both clocks: the
-1106 grade at 904 ps and the 1229 grade at 813 ps. This record covers the mends, their checks, and
-the first build of the 1229 grade. The 1106 grade has not been built yet.
+1106 grade at 904 ps and the 1229 grade at 813 ps. This record covers the mends, their checks, the
+first build of the 1229 grade with a stopped run of its ECO cell round, and the first build of the
+1106 grade. Neither grade is signed off yet.
 
 Faults and mends
 ----------------
@@ -109,8 +110,94 @@ after the route. The misses are listed in ``signoff/pending``. The flow's timing
 (its cell rounds buffer slew loads and repair hold) but the grade runs it with ``ECO_CELLS=0``;
 those rounds, and the cell count, are the next work.
 
+The 1229 grade's ECO cell round
+-------------------------------
+
+Since 1b098bb the grades run the timing ECO with ``ECO_CELLS=1``, which changes the ECO stage's
+stamp. ``make grade-gds`` on the same build (clone at e534a91, no earlier stage redone) ran the
+ECO again from the routed database: the same swaps, then round 1 added 2 hold buffers (the
+scan path's hold +8.0 ps after it, on the ECO's estimate) and 3 buffers on the ring node's scan
+enable (no load over the slew limit on its estimate); 7 nets lost their wires. Its detailed route
+reroutes the whole die on this machine: iteration 0 took 34 min, peaked at 40.8 GB and left 994
+violations. It was stopped in iteration 1 (02:47) so that the 1106 grade's route, which needs the
+same memory, could start; the machine has 47 GB. Nothing of that run is signed off, and the
+1229 rows of ``signoff/pending`` stand.
+
+Hold cells by the pins they reach (``python3 grade/hold_sinks.py`` on each grade's final netlist;
+a cell that reaches two kinds counts under both):
+
+==========  ===========  ============  ==========  ==========  =========  ============
+grade       hold cells   flop SI pins  flop D      SRAM pins   ports      other logic
+==========  ===========  ============  ==========  ==========  =========  ============
+1229        4,736        3,645         61          1           36         2,402
+1106        4,762        3,630         88          2           31         2,080
+==========  ===========  ============  ==========  ==========  =========  ============
+
+So most hold cells delay scan links, a flop's QN to the next flop's SI, where a link meets the
+clock tree's skew with no logic between. That is where cells can be saved for the 1229 grade's
+ceiling; it needs the grade's flow from the clock tree again and was not attempted.
+
+The 1106 grade
+--------------
+
+Built by ``make grade-1106-grt`` and then ``make signoff-1106 ECO_CELLS=0`` on a clean clone of
+e534a91 with an empty build folder (01:40 to 06:01; during the route the clone was moved to
+5f6a84e, which changes only the sign-off script and the README, read by no stage). The sign-off ran with ``SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12``, so that it wrote the configuration's first row of ``runs/signoff.csv``.
+
+==========================  ====================================================================
+stage                       figures (``make grade-1106-budget``; the flow's logs)
+==========================  ====================================================================
+synthesis                   91,938 cells
+placement                   89,058 cells (93,884 with taps)
+clock tree                  added: hold 4,215, tree 1,534, slew 13
+global route                no overflow; setup +15.0 ps at SS and hold +7.8 ps after repair
+                            (flow's estimate); added: hold 547, slew 21, setup 3
+detailed route              27,752 / 3,825 / 2,628 / 140 / 18 / 0 violations, 2 h 45 min on 14
+                            threads, peak 39.9 GB
+timing ECO                  160 hold swaps; after them setup +14.9 ps at SS, +133.8 at FF, hold
+                            +24.8 at SS, +7.9 at FF, no slew pin (flow's extraction); 4 register
+                            clock pins over 60 ps at SS
+final                       95,391 cells (100,217 with taps), no cell added after global route
+==========================  ====================================================================
+
+The first run of the ECO stage had ``ECO_CELLS=1``. For the 4 clock pins its round 1 split their
+clock leaves (2 cells, 2 nets lose their wires), and its detailed route would again have rerouted
+the whole die (about 70 min and 41 GB here). That would not have left time for the sign-off in
+this session, so the run was stopped and the stage was run again with ``ECO_CELLS=0``. The
+sign-off's clock slew limit holds at TT, and the ECO applies it at SS, so it was not known
+beforehand whether the pins would fail sign-off. They did.
+
+Sign-off: ``SIGNOFF FAIL kootenay_srs_1106 (not signed off): 27 passed; failed: clocks; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` (1,762 s on 12 jobs).
+
+- clocks: slew 63.95 ps at TT against 60 on 3 of 10,682 register clock pins, worst
+  ``u_regs/gen_entry[11].entry[4]/CLK``, in both modes. Port-register spread 35.6 / 27.3 / 23.0
+  ps at SS / TT / FF (limit 45.2), mean arrival 280.7 / 215.9 / 181.5 ps.
+- slack: setup +14.9 ps at SS (``u_regs/address_q[5]`` to entry 47's clock gate), +93.8 at TT,
+  +133.8 at FF; hold +24.8 / +14.0 / +7.9 ps at SS / TT / FF, in both modes; shift setup +4,087
+  ps or more.
+- electrical: no pin over; worst signal slew 273.8 ps at SS.
+- IR 2.48% VDD (17.3 mV, bank 2), 2.57% VSS (18.0 mV, bank 5); power 96.0 mW on the workload.
+- coverage 98.7% of lines, 97.1% of branches; mutants 29 of 30 and 19 of 20, with the two known
+  survivors; bench 16 of 16 (slot 364,077, transform 1,361 cycles).
+- passed as well: lock, placement, size, structure, grid, design, equiv, crossings, lvs, macros,
+  parasitics, corners, power, constrained, exceptions, sdc, gatesim, drc on its 85 windows, rtl,
+  routing, ir, goals. record wrote 15 figures (not compared).
+
+Our own checks: layout FAIL on one item, ``core_clk`` skew at SS 82.3 ps against 80 (insertion
+344.6 ps), latest sink ``u_regs/gen_entry[11].entry[4]/CLK``, the same leaf; at FF 225.7 / 56.9
+ps. Placed cells 95,391 and 100,217 with taps (ceiling 104,000), SLVT 2.0%, utilization 47.6%.
+Scan shift (16 chains), both four-state runs (control outputs known 3,331 core cycles after
+reset) and the bank latency (8 cycles from read to write, 1,164 reads per transform and bank, on
+the netlist and the RTL) passed: ``4 passed, 2 failed`` with the sign-off (06:48).
+
+The fix of the clock slew and of the skew is the ECO's cell round, which splits the overloaded
+leaf: ``make signoff-1106`` with the default ``ECO_CELLS=1`` (about 1 h 20 min more than this
+run's ECO stage). The misses stand in ``signoff/pending``.
+
 Not run
 -------
 
-The 1106 grade, ``signoff run --release`` and the hand-off views of the 1229 grade. At 813 ps the
-new checks ran in CI's grade bench on a clean clone of c607172, and passed.
+``signoff run --release`` and the hand-off views of either grade. At 813 ps the new checks ran
+in CI's grade bench on a clean clone of c607172, and passed.

@@ -26,11 +26,16 @@ that meets a slot's first element can be ACKed and not used; and a NACKed read r
 data. **Release 1.3**, in progress, mends them in the patched copy (the 1.0 sources with
 `eco/dead_zone.patch`, which now holds the dead zone and the mends), checks each in the bench,
 and lays the mended RTL out anew at both clocks by one grade machinery: the 1106 grade at 904 ps
-and the 1229 grade at 813 ps (runs/release_1_3.rst). Its first 1229 build is routed but **not
-signed off**: `SIGNOFF FAIL kootenay_srs_1229: 26 passed`, with one hold path at FF (-8.3 ps), 18
-scan-enable pins over the slew limit and the record row, and our layout check over the cell
-ceiling with taps (104,620). The 1106 grade has not been built yet. The figures below are those
-of the signed-off releases, each with its run; release 1.3's are in its section.
+and the 1229 grade at 813 ps (runs/release_1_3.rst). Both grades are routed and **neither is
+signed off**. The 1106 grade (clean clone of e534a91, timing ECO without cells): `SIGNOFF FAIL
+kootenay_srs_1106: 27 passed; failed: clocks`, 3 register clock pins at 63.95 ps against 60 at TT,
+and our layout check's skew at SS 82.3 ps against 80, both on one clock leaf of the user table.
+The 1229 grade (build of b002f1c): `SIGNOFF FAIL kootenay_srs_1229: 26 passed`, with one hold
+path at FF (-8.3 ps), 18 scan-enable pins over the slew limit and the record row, and our layout
+check over the cell ceiling with taps (104,620). The timing ECO's cell round is the fix for the
+clock leaf, the hold path and the slew pins; on this machine its detailed route reroutes the whole
+die (about 70 min, 41 GB), and neither grade's run of it has finished. The figures below are
+those of the signed-off releases, each with its run; release 1.3's are in its section.
 
 ## Targets and results
 
@@ -86,16 +91,25 @@ Closed:
   fails on the unmended RTL and passes on the mended one (c607172), the two grades on one
   machinery with `make signoff` signing off 1.0 and the 1106 grade (5071e52), and the documents
   corrected where they were false of the design or left a reader to guess (6d73ecd), with the
-  slot time at 8 and 4 lanes measured by `make slot-time` (runs/slot_time.rst).
+  slot time at 8 and 4 lanes measured by `make slot-time` (runs/slot_time.rst). The first
+  layouts of the mended RTL at both grades, routed clean, and their whole sign-offs with our own
+  checks (runs/release_1_3.rst): every sign-off check but clocks passes on the 1106 grade, and the
+  configuration's record row is written.
 
 Open:
-- Release 1.3's 1229 grade: the hold path and slew pins above, which the grade's swaps-only
-  timing ECO leaves (`signoff/pending`); the flow's cell rounds are the fix, and since 1b098bb the
-  grades run them; a run of them on the 1229 build was started at 1b098bb and has no result
-  recorded. Its cells with taps, 104,620 against 104,000, need fewer hold cells (4,736 against
-  release 1.2's 4,323). Its record row, `--release` run and hand-off views wait for a pass.
-- Release 1.3's 1106 grade: not built. `make signoff` builds and signs it off; its sign-off will
-  also need a record row (`signoff run --record`).
+- Release 1.3's 1106 grade: clock slew at TT (3 pins, 63.95 ps against 60) and our skew at SS
+  (82.3 ps against 80), both on the clock leaf of `u_regs/gen_entry[11]`. The build ran its timing
+  ECO with `ECO_CELLS=0`, since the cell round that splits that leaf would have rerouted the whole
+  die and left no time for the sign-off; `make signoff-1106` with the default `ECO_CELLS=1` is the
+  fix, not yet run to the end. Its record row was written by this sign-off (`SIGNOFF_ARGS=--record`)
+  and its `--release` run and hand-off views wait for a pass.
+- Release 1.3's 1229 grade: the hold path and slew pins above, which the swaps-only timing ECO
+  leaves (`signoff/pending`). Since 1b098bb the grades run the cell rounds; on the 1229 build,
+  round 1 added 2 hold and 3 slew buffers, and its detailed route was stopped in its second
+  iteration to free the memory for the 1106 grade's route. Its cells with taps, 104,620 against
+  104,000, need fewer hold cells: 3,645 of its 4,736 hold cells delay scan links (QN to SI), and a
+  chain order that follows the clock tree is the candidate, not attempted. Its record row,
+  `--release` run and hand-off views wait for a pass.
 - The four faults stay in releases 1.0, 1.1 and 1.2 as built.
 - The sequence RAM port: a stream out of slot order at the boundary (TUSER 0 with TLAST on every
   element) claims the port in every cycle, and a ring access then waits until it stops
@@ -117,21 +131,24 @@ Open:
 
 ## Release 1.3: port mends, at both grades
 
-| target | specification | measured, 1229 grade of b002f1c | source |
-|---|---|---|---|
-| core clock at SS, OCV 5%, setup uncertainty 27 ps | 813 ps, no negative slack | WNS +2.9 ps at SS, +69.7 at TT, +101.9 at FF | whole `signoff run` of the grade |
-| hold at FF, uncertainty 10 ps | no negative slack | **-8.3 ps at FF** in both modes on one scan path; +5.1 at TT, +22.9 at SS | whole `signoff run` of the grade |
-| signal slew | at most 320 ps | **18 pins over**, worst 325.7 ps at SS (scan enable of the ring node) | whole `signoff run` of the grade |
-| clock insertion and skew | at most 350 ps and 80 ps | 345.4 / 71.7 ps at SS, 226.4 / 50.3 ps at FF; port-register spread 29.7 / 23.5 / 20.0 ps (limit 40.65); clock slew 53.7 ps | `make check-layout`; whole `signoff run` |
-| size | ceiling 104,000 placed | 91,938 synthesized; 99,794 placed, **104,620 with taps** | `make check-layout`, `make grade-budget` |
-| static IR drop, power | 3% per rail; from the workload | 2.75% VDD, 2.86% VSS; 106.7 mW | whole `signoff run` of the grade |
-| equivalence, gate-level, LVS, DRC | pass | pass (DRC on its 85 windows) | whole `signoff run` of the grade |
-| coverage, mutants | 90%; 85% and 70% | 98.3% / 96.7%; 29 of 30 and 19 of 20 | whole `signoff run` of the grade (bench before the new checks) |
-| bank read to write, scan | at most 9 cycles; 16 chains | 8 cycles on the final netlist; all 16 chains shift | `make gatelevel-latency`, `make gatelevel-scan` |
-| bench with the new checks | every run passes | 16 of 16 at 904 ps and at 813 ps; each new check fails on the unmended RTL | `signoff run --only design,bench` on the patched copy of c607172; CI's grade bench |
+| target | specification | measured, 1106 grade of e534a91 (904 ps) | measured, 1229 grade of b002f1c (813 ps) | source |
+|---|---|---|---|---|
+| core clock at SS, OCV 5%, setup uncertainty 27 ps | the grade's period, no negative slack | WNS +14.9 ps at SS, +93.8 at TT, +133.8 at FF | WNS +2.9 ps at SS, +69.7 at TT, +101.9 at FF | whole `signoff run` of the grade |
+| hold, uncertainty 10 ps | no negative slack | +7.9 ps at FF, +14.0 at TT, +24.8 at SS, both modes | **-8.3 ps at FF** in both modes on one scan path; +5.1 at TT, +22.9 at SS | whole `signoff run` of the grade |
+| signal slew | at most 320 ps | no pin over; worst 273.8 ps at SS | **18 pins over**, worst 325.7 ps at SS (scan enable of the ring node) | whole `signoff run` of the grade |
+| clock slew | at most 60 ps | **63.95 ps at TT on 3 pins** (one leaf of the user table) | 53.7 ps | whole `signoff run` of the grade |
+| clock insertion and skew | at most 350 ps and 80 ps | 344.6 / **82.3 ps at SS**, 225.7 / 56.9 ps at FF; port-register spread 35.6 / 27.3 / 23.0 ps (limit 45.2) | 345.4 / 71.7 ps at SS, 226.4 / 50.3 ps at FF; port-register spread 29.7 / 23.5 / 20.0 ps (limit 40.65) | `make check-layout`; whole `signoff run` |
+| size | ceiling 104,000 placed | 91,938 synthesized; 95,391 placed, 100,217 with taps | 91,938 synthesized; 99,794 placed, **104,620 with taps** | `make check-layout`, `make grade-budget` |
+| static IR drop, power | 3% per rail; from the workload | 2.48% VDD, 2.57% VSS; 96.0 mW | 2.75% VDD, 2.86% VSS; 106.7 mW | whole `signoff run` of the grade |
+| equivalence, gate-level, LVS, DRC | pass | pass (DRC on its 85 windows) | pass (DRC on its 85 windows) | whole `signoff run` of the grade |
+| coverage, mutants | 90%; 85% and 70% | 98.7% / 97.1%; 29 of 30 and 19 of 20 | 98.3% / 96.7%; 29 of 30 and 19 of 20 (bench before the new checks) | whole `signoff run` of the grade |
+| bank read to write, scan | at most 9 cycles; 16 chains | 8 cycles on the final netlist; all 16 chains shift | 8 cycles on the final netlist; all 16 chains shift | `make gatelevel-latency`, `make gatelevel-scan` |
+| bench with the new checks | every run passes | 16 of 16 | 16 of 16; each new check fails on the unmended RTL | whole `signoff run` of the 1106 grade; `signoff run --only design,bench` on the patched copy of c607172 and CI's grade bench at 813 ps |
 
-The build is `make grade-gds` on a clean clone of b002f1c; the sign-off and our own checks ran on
-it at 6d73ecd, whose grade stage inputs are unchanged (runs/release_1_3.rst).
+The 1106 build is `make grade-1106-grt` and then `make signoff-1106 ECO_CELLS=0` on a clean clone
+of e534a91 (sign-off with `SIGNOFF_ARGS=--record` at 5f6a84e, whose stage inputs are those of
+e534a91). The 1229 build is `make grade-gds` on a clean clone of b002f1c; the sign-off and our own
+checks ran on it at 6d73ecd, whose grade stage inputs are unchanged (runs/release_1_3.rst).
 
 ## Release 1.2: the 1,228.8 MHz grade
 
