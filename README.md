@@ -344,10 +344,9 @@ the machine's 15 cores:
   --only lock,design,bench` at 813 ps on the flow's 7 cores.
 
 Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci/`, and CI fails
-if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of c607172, on a machine otherwise running only
-a short gate-level check, passed all fifteen steps in 1,048 s (17.5 minutes): the function group
-took 866 s (the 1106 function sign-off 715 s), the flow group 1,049 s with the 1229 bench at the
-end (166 s). Earlier CI times are in runs/ci_time.rst.
+if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of 76e61ad, on an otherwise idle machine, passed
+all fifteen steps in 1,000 s (16.7 minutes; the 1106 function sign-off 716 s, the flow to
+placement 660 s, the 1229 bench 183 s). On c607172 it had taken 1,048 s. Earlier CI times are in runs/ci_time.rst.
 Other targets:
 
 | target | what it does |
