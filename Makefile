@@ -95,7 +95,7 @@ $(STAGES)/cts.odb: $(STAGES)/cts.stamp
 	$(call openroad_stage,cts)
 
 $(STAGES)/grt.stamp: $(STAGES)/cts.odb FORCE
-	$(call content_stamp,$< flow/grt.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,$(GRADE_STAMP))
+	$(call content_stamp,$< flow/grt.tcl flow/clock_split.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,$(GRADE_STAMP))
 
 $(STAGES)/grt.odb: $(STAGES)/grt.stamp
 	$(call openroad_stage,grt)
@@ -108,7 +108,7 @@ $(STAGES)/route.odb: $(STAGES)/route.stamp
 
 # Timing ECO on the extracted routing, whose detailed route runs alone too
 $(STAGES)/eco.stamp: $(STAGES)/route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS)$(GRADE_STAMP))
+	$(call content_stamp,$< flow/eco.tcl flow/clock_split.tcl flow/eco_swap.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc,ECO_CELLS=$(ECO_CELLS)$(GRADE_STAMP))
 
 $(STAGES)/eco.odb: $(STAGES)/eco.stamp
 	ECO_CELLS=$(ECO_CELLS) OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit -log $(STAGES)/eco.log flow/eco.tcl
