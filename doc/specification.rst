@@ -778,8 +778,12 @@ grade's own step:
   arrival of all ``core_clk`` registers at both corners and within the 80 ps skew limit, each
   less 6 ps (in the release build, two buffers on entries 1 to 5 and one on entries 6 and 7, 20
   to 44 ps);
-- global route: the route gate's figures in the functional mode, with the test controls held at
-  0 as sign-off holds them;
+- global route: each clock leaf with a register clock pin over 50 ps of slew at SS on the
+  global route's parasitics is split in two, a second buffer of the leaf buffer's cell driving
+  the farther half of its sinks (the timing ECO's split, applied ahead of the detailed route so
+  that it needs no reroute of the die; the ECO still applies its own limit of 60 ps at SS after
+  the route); then the route gate's figures in the functional mode, with the test controls held
+  at 0 as sign-off holds them;
 - final: the shared final stage written out with one step more ahead of the fill: a signal net
   that holds a driver and nothing else is taken off the database (in the release build one,
   ``seq_length[10]``, whose inverter in the register block feeds a bit that the ingest unit

@@ -50,3 +50,19 @@ puts "after repair: cells $cells1, added [expr {$cells1 - $cells0}], hold cells 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Hold endpoints that the repair left below zero, by capturing clock
+set left {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max 0 -sort_by_slack] {
+  set clock [get_name [get_property $path_end endpoint_clock]]
+  set slack [get_property $path_end slack]
+  if {![dict exists $left $clock]} { dict set left $clock [list 0 0.0 0.0] }
+  lassign [dict get $left $clock] count worst total
+  dict set left $clock [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+}
+if {![dict size $left]} { puts "hold endpoints below zero after repair: none" }
+dict for {clock figures} $left {
+  lassign $figures count worst total
+  puts [format "hold endpoints below zero after repair, %s: %d, worst %.1f ps, total %.1f ps" $clock $count $worst $total]
+}

@@ -163,8 +163,8 @@ final                       95,391 cells (100,217 with taps), no cell added afte
 
 The first run of the ECO stage had ``ECO_CELLS=1``. For the 4 clock pins its round 1 split their
 clock leaves (2 cells, 2 nets lose their wires), and its detailed route would again have rerouted
-the whole die (about 70 min and 41 GB here). That would not have left time for the sign-off in
-this session, so the run was stopped and the stage was run again with ``ECO_CELLS=0``. The
+the whole die (about 70 min and 41 GB here). That would not have left time for the sign-off before
+the run's deadline, so the run was stopped and the stage was run again with ``ECO_CELLS=0``. The
 sign-off's clock slew limit holds at TT, and the ECO applies it at SS, so it was not known
 beforehand whether the pins would fail sign-off. They did.
 
@@ -195,6 +195,46 @@ the netlist and the RTL) passed: ``4 passed, 2 failed`` with the sign-off (06:48
 The fix of the clock slew and of the skew is the ECO's cell round, which splits the overloaded
 leaf: ``make signoff-1106`` with the default ``ECO_CELLS=1`` (about 1 h 20 min more than this
 run's ECO stage). The misses stand in ``signoff/pending``.
+
+Scan chains in clock-leaf order: a trial on the 1229 grade's clock tree
+----------------------------------------------------------------------
+
+Most hold cells of both grades delay scan links. ``grade/scan_order.tcl`` restitches the 15
+``core_clk`` chains after the clock tree: each chain keeps its flops, its first flop and its
+last flop, and the flops between are taken by nearest neighbours, preferring a flop of the same
+clock leaf within 10 um of the nearest, and otherwise one whose clock arrives no later than the
+present flop's, since such a link needs no hold delay. ``grade/scan_order_trial.tcl`` applies it
+to the clock tree stage's database before repair (``build/flow/tree.odb``) and then runs that
+stage's repair (``repair_design``, setup, then hold with the delay cells free) on placement
+parasitics, on 4 threads; ``SCAN_ORDER=0`` runs the same repair on the chains as stitched. The
+database is the 1229 grade's, built by ``make grade-1229-cts`` on a clean clone of b587d62 with
+an empty build folder (its stages to the clock tree are those of 344df37).
+
+==============================================  ===================  ===================
+figure                                          chains as stitched   clock-leaf order
+==============================================  ===================  ===================
+links within one leaf (of 10,554)               3,836                7,848
+links into a leaf whose clock arrives later     3,370                795
+link length, centre to centre                   32,700 um            31,948 um
+SI pins moved, buffers of old links removed     --                   9,180, 75
+hold endpoints before repair                    4,623                2,976
+hold cells added by the repair                  4,771                3,367
+all cells added by the repair                   4,792                3,404
+setup after repair (placement parasitics)       WNS -35.8, TNS -257  WNS -36.0, TNS -334
+hold endpoints below zero after repair          none                 44, all ``ring_clk``
+                                                                     (worst -148.5 ps)
+==============================================  ===================  ===================
+
+The clock-leaf order takes 1,404 hold cells off the clock tree's repair. It leaves 44 of the
+ring node's hold endpoints unrepaired (RSZ-0064), as the clock tree stage itself did on 8
+threads (hold -147.4 ps after its repair); the global-route stage repairs the ring clock with 25
+ps more uncertainty and would have to add those cells there, so the net saving is less than the
+table shows. An earlier form, which ordered whole leaves by their flops' mean place in the old
+chain, tripled the link length (32.7 to 98.1 mm, on the clock tree of the build of b002f1c):
+``repair_design`` then added 167 buffers against 12 and setup failed on 1,555 endpoints (WNS
+-160 ps against -120), so it was dropped. The order is not yet part of the flow: taking it in
+changes the clock tree stage of both grades, and the 1229 grade then needs its flow from the
+clock tree again.
 
 Not run
 -------
