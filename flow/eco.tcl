@@ -85,6 +85,10 @@ report_figures "before the ECO, on extracted parasitics"
 # so the routed database stands as it is if they mend every miss.
 source flow/eco_swap.tcl
 swap_round 10 8
+# core_clk skew at the slow corner, against the specification's 80 ps less 3
+# ps for the difference between this session's two-corner timer and the
+# layout check's one-corner sessions
+puts "skew swaps: [swap_skew 77.0 10 8]"
 report_figures "after the swaps, on the same parasitics"
 set spef build/flow/eco_before.spef
 set cells_needed [expr {min([worst_slack slow max], [worst_slack fast max]) < 0

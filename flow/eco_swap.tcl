@@ -270,3 +270,121 @@ proc swap_round {setup_margin hold_margin} {
   puts "threshold-voltage swaps: clock slew $clock, slew $slew, setup $setup, hold $hold"
   return [expr {$clock + $slew + $setup + $hold}]
 }
+
+# Clock skew of core_clk at the slow corner
+# The specification holds core_clk's skew, the latest minus the earliest late
+# clock arrival of its sinks (every register and macro clock pin on it), to
+# 80 ps at every corner; make check-layout measures it on the final database.
+# Where the swaps leave more than the target, one clock cell a round changes
+# flavour: first a cell on the latest sink's clock path one flavour faster,
+# nearest the sink first, and failing that a cell on the earliest sink's
+# clock path one flavour slower, nearest the root first. A cell that a sink
+# at the other end shares (within 10 ps of the other extreme) is left alone,
+# and a swap is kept only if the skew falls, no more register clock pins
+# break the ECO's clock slew limit and the timing floors hold.
+proc core_clock_sinks {} {
+  set sinks [all_registers -clock_pins -edge_triggered -clock core_clk]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin $::skew_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[finite $arrival]} { lappend arrivals [list $arrival $pin] }
+  }
+  if {![llength $arrivals]} { error "no core_clk sink has a clock arrival" }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc core_clock_skew {} {
+  set arrivals [sink_arrivals]
+  return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+}
+
+# The cells of a sink's clock path, from the sink up to the port
+proc clock_path_cells {pin} {
+  set cells {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} break
+    set inst [net_driver $net]
+    if {$inst eq ""} break
+    lappend cells $inst
+    set next [get_pins -quiet -of_objects $inst -filter "direction==input && name==CLK"]
+    if {![llength $next]} { set next [get_pins -quiet -of_objects $inst -filter "direction==input && name==A"] }
+    if {[llength $next] != 1} break
+    set pin $next
+  }
+  return $cells
+}
+
+# Cells of a sink's clock path that no sink within 10 ps of the other
+# extreme shares, in the order given
+proc skew_candidates {pin others step} {
+  set shared {}
+  foreach other $others {
+    foreach cell [clock_path_cells $other] { dict set shared [get_full_name $cell] 1 }
+  }
+  set cells [clock_path_cells $pin]
+  if {$step > 0} { set cells [lreverse $cells] }
+  set result {}
+  foreach cell $cells {
+    if {[dict exists $shared [get_full_name $cell]]} continue
+    set master [swap_master $cell $step]
+    if {$master ne ""} { lappend result [list $cell $master] }
+  }
+  return $result
+}
+
+proc swap_skew {target setup_margin hold_margin} {
+  set swaps 0
+  lassign [floors $setup_margin $hold_margin] setup_floor hold_floor
+  set ::skew_sinks [core_clock_sinks]
+  set tried {}
+  for {set round 1} {$round <= 16} {incr round} {
+    set arrivals [sink_arrivals]
+    set early [lindex $arrivals 0 0]
+    set late [lindex $arrivals end 0]
+    set skew [expr {$late - $early}]
+    if {$skew <= $target} break
+    set early_sinks {}
+    set late_sinks {}
+    foreach entry $arrivals {
+      if {[lindex $entry 0] <= $early + 10.0} { lappend early_sinks [lindex $entry 1] }
+      if {[lindex $entry 0] >= $late - 10.0} { lappend late_sinks [lindex $entry 1] }
+    }
+    set candidates [concat [skew_candidates [lindex $arrivals end 1] $early_sinks -1] \
+                      [skew_candidates [lindex $arrivals 0 1] $late_sinks 1]]
+    set kept 0
+    foreach candidate $candidates {
+      lassign $candidate cell master
+      set key "[get_full_name $cell] [$master getName]"
+      if {[dict exists $tried $key]} continue
+      dict set tried $key 1
+      set old [get_property $cell ref_name]
+      set check "\[core_clock_skew\] < $skew && \[llength \[clock_pins_over_limit\]\] <= [llength [clock_pins_over_limit]]"
+      if {[try_swap $cell $master $check $setup_floor $hold_floor]} {
+        incr swaps
+        set kept 1
+        puts [format "  skew: %s %s to %s, skew %.1f -> %.1f ps" [get_full_name $cell] $old [$master getName] \
+          $skew [core_clock_skew]]
+        break
+      }
+      puts [format "  skew: %s %s to %s not kept" [get_full_name $cell] $old [$master getName]]
+    }
+    if {!$kept} {
+      puts [format "  skew: %.1f ps; no swap on the extreme sinks' clock paths lowers it" $skew]
+      break
+    }
+  }
+  puts [format "core_clk skew at the slow corner after the skew swaps: %.1f ps (target %.1f ps)" [core_clock_skew] $target]
+  return $swaps
+}
