@@ -88,8 +88,12 @@ place: $(STAGES)/place.odb
 
 # Clock tree and repair at both corners, global route, detailed route, timing
 # ECO, fill and GDS
+# GRADE_SCAN_ORDER=1 (the 1229 grade) restitches the scan chains in the
+# grade's clock tree stage, and adds its script and a word to the stamp.
+export GRADE_SCAN_ORDER ?=
+SCAN_ORDER_ON = $(filter 1,$(GRADE_SCAN_ORDER))
 $(STAGES)/cts.stamp: $(STAGES)/place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc,$(GRADE_STAMP))
+	$(call content_stamp,$< flow/cts.tcl flow/corners.tcl flow/setup.tcl flow/reports.tcl constraints/func.sdc$(if $(SCAN_ORDER_ON), grade/scan_order.tcl),$(GRADE_STAMP)$(if $(SCAN_ORDER_ON), scan order))
 
 $(STAGES)/cts.odb: $(STAGES)/cts.stamp
 	$(call openroad_stage,cts)
@@ -237,6 +241,11 @@ GRADE_NAME ?= 1229
 
 # Period, functional SDC, locked limits, sign-off mode and picture names
 GRADE_PERIOD_PS_1229 := 813
+# The 1229 grade restitches its scan chains in clock-leaf order after the
+# clock tree (grade/flow/cts.tcl), for its cell ceiling; the 1106 grade
+# keeps them as flow/scan.tcl stitched them.
+GRADE_SCAN_ORDER_1229 := 1
+GRADE_SCAN_ORDER_1106 := 0
 GRADE_SDC_1229 := constraints/func_1229.sdc
 GRADE_LIMITS_1229 := signoff/kootenay_srs_1229.limits.toml
 GRADE_SIGNOFF_MODE_1229 := grade
@@ -264,7 +273,7 @@ GRADE_IMAGES := $(GRADE_IMAGES_$(GRADE_NAME))
 # content alone.
 GRADE_SHARED = $(shell cat $(patsubst grade/flow/%,flow/%,$(shell grep -l '^ *source flow_shared/' grade/flow/*.tcl)) | sha256sum | cut -c1-16)
 GRADE_MAKE = $(MAKE) -C $(GRADE_WORK) -f $(CURDIR)/Makefile ABC_CLOCK_PERIOD_IN_PS=$(GRADE_PERIOD_PS) \
-  ECO_CELLS=$(ECO_CELLS) 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
+  ECO_CELLS=$(ECO_CELLS) GRADE_SCAN_ORDER=$(GRADE_SCAN_ORDER_$(GRADE_NAME)) 'GRADE_SYNTH_STAMP= grade $(GRADE_PERIOD_PS) ps' \
   'GRADE_STAMP= grade $(GRADE_PERIOD_PS) ps, shared flow $(GRADE_SHARED)'
 
 # Descriptions

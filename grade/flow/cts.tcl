@@ -1,6 +1,7 @@
-# Kootenay-SRS 1,228.8 MHz grade: clock tree
-# The shared stage (tree, repair at both corners), then the grade's own step
-# on the report FIFO's clock gates, which global-route repair then times.
+# Kootenay-SRS grades: clock tree
+# The shared stage (tree, repair at both corners), then the grade's own steps:
+# the report FIFO's clock gates, which global-route repair then times, and,
+# where the grade asks for it, the scan chains in clock-leaf order.
 
 # GRADE_FIFO_TRIAL=1 runs the grade's step alone on the shared stage's
 # database of an earlier run and writes no database.
@@ -148,6 +149,32 @@ puts "report FIFO clock buffers added: $added"
 if {$fifo_trial} {
   report_worst_slack -max -digits 1
   exit
+}
+
+# Scan chains in clock-leaf order, where the grade asks for it
+# (GRADE_SCAN_ORDER=1 from the Makefile, the 1229 grade). The core_clk chains
+# are restitched on the repaired tree (grade/scan_order.tcl), so that a link
+# runs within a clock leaf or from a later to an earlier arrival where it
+# can; the delay cells of an old link go with it once they lose their last
+# load, and hold repair then serves the new links. On the 1229 grade's tree
+# before repair, the order took the repair's hold cells from 4,771 to 3,367
+# (runs/release_1_3.rst).
+if {[info exists ::env(GRADE_SCAN_ORDER)] && $::env(GRADE_SCAN_ORDER) eq "1"} {
+  source grade/scan_order.tcl
+  proc hold_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} { incr count }
+    }
+    return $count
+  }
+  set hold_before [hold_cell_count]
+  estimate_parasitics -placement
+  scan_order::restitch_all 10.0
+  set hold_restitched [hold_cell_count]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 8 -repair_tns 100
+  puts "scan order: hold cells $hold_before before, $hold_restitched after the restitch, [hold_cell_count] after hold repair"
 }
 detailed_placement
 check_placement -verbose
