@@ -777,7 +777,11 @@ grade's own step:
   added one a round while each entry's registers stay within 5% of the period of the mean
   arrival of all ``core_clk`` registers at both corners and within the 80 ps skew limit, each
   less 6 ps (in the release build, two buffers on entries 1 to 5 and one on entries 6 and 7, 20
-  to 44 ps);
+  to 44 ps); and, in the 1229 grade alone, the scan chains restitched in clock-leaf order
+  (``grade/scan_order.tcl``): each ``core_clk`` chain keeps its flops and its ends, and the flops
+  between follow by nearest neighbour, preferring the same clock leaf and then a flop whose clock
+  arrives no later, so that fewer links need a hold delay; the delay cells of old links go, and a
+  hold repair serves the new ones;
 - global route: each clock leaf with a register clock pin over 50 ps of slew at SS on the
   global route's parasitics is split in two, a second buffer of the leaf buffer's cell driving
   the farther half of its sinks (the timing ECO's split, applied ahead of the detailed route so
@@ -793,7 +797,10 @@ grade's own step:
 
 Synthesis at 813 ps gives the same netlist as at 904 ps. In release 1.2 the timing ECO stage of
 the grade swapped threshold voltages only (``ECO_CELLS=0``); from release 1.3 it also adds cells
-where a miss remains, as the 1.0 flow's does. ``make signoff-1229`` builds all of this from a
+where a miss remains, as the 1.0 flow's does, and, where the swaps leave ``core_clk``'s skew at
+SS over 77 ps (the 80 ps limit less 3), it swaps clock cells one flavour faster on the latest
+sink's clock path or one slower on the earliest's, keeping a swap only if the skew falls and the
+timing holds (``swap_skew`` in ``flow/eco_swap.tcl``). ``make signoff-1229`` builds all of this from a
 clean checkout and signs off ``signoff/kootenay_srs_1229.toml``, which ``grade/signoff_config.py``
 writes from the 1.0 configuration with the grade's locked limits, description, files and SDC.
 ``make grade-handoff`` writes the grade's views with its 813 ps constraints, and shift-mode

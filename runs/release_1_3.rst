@@ -5,8 +5,10 @@ Releases 1.1 and 1.2 carry four faults that show at the ports of ``kootenay_srs`
 mends them in the patched copy (``eco/dead_zone.patch``, which now holds the dead zone and the
 mends), adds a check of each to the bench, and lays the mended RTL out anew at both clocks: the
 1106 grade at 904 ps and the 1229 grade at 813 ps. This record covers the mends, their checks, the
-first build of the 1229 grade with a stopped run of its ECO cell round, and the first build of the
-1106 grade. Neither grade is signed off yet.
+first build of the 1229 grade with a stopped run of its ECO cell round, the first build of the
+1106 grade, the second build of the 1106 grade, which is signed off, and the scan chains in
+clock-leaf order for the 1229 grade, taken into its flow and built to global route. The 1229
+grade is not signed off.
 
 Faults and mends
 ----------------
@@ -196,6 +198,84 @@ The fix of the clock slew and of the skew is the ECO's cell round, which splits 
 leaf: ``make signoff-1106`` with the default ``ECO_CELLS=1`` (about 1 h 20 min more than this
 run's ECO stage). The misses stand in ``signoff/pending``.
 
+The 1106 grade, second build
+----------------------------
+
+The build folders of the first builds were lost with a change of machine, so the 1106 grade was
+built again from an empty build folder on a clean clone: ``make grade-1106-place`` and
+``make grade-1106-cts`` at b587d62, then ``make grade-1106-route`` at 344df37, whose global-route
+stage splits clock leaves over 50 ps of slew at SS before the detailed route (its earlier stages
+are those of b587d62). The stages to global route repeated the first build's figures exactly.
+
+==========================  ====================================================================
+stage                       figures (``make grade-1106-budget``; the flow's logs)
+==========================  ====================================================================
+placement                   89,058 cells (93,884 with taps)
+clock tree                  added: hold 4,215, tree 1,534, slew 13
+global route                no overflow; after repair setup +7.7 ps and hold +7.8 ps (flow's
+                            estimate, both modes' constraints); added: hold 547, slew 21, setup 3
+clock leaf split            6 leaves with a register clock pin over 50 ps at SS on global-route
+                            parasitics, each split in two (6 buffers): ``u_banks`` bank 4 write
+                            clock, ``u_engine`` datapath clock, ``u_ingest`` select clock, and
+                            the user-table staging clocks 7, 11 and 14 (11 is the leaf of the
+                            first build's clock slew miss); worst clock pin after it 47.9 ps;
+                            route gate (functional mode) setup +15.0 ps, hold +3.7 ps
+detailed route              27,689 / 3,715 / 2,380 / 96 / 19 / 6 / 6 / 0 violations, 1 h 32 min
+                            on 14 threads, peak 39.1 GB; 0 antenna violations
+final                       95,397 cells (100,223 with taps), no cell added after global route
+==========================  ====================================================================
+
+The timing ECO at 344df37 swapped 163 cells for hold and 1 for setup, after which setup was +12.7
+ps at SS and hold +7.9 ps at FF on its extraction, with no slew pin and no register clock pin over
+60 ps at SS, so it added no cell and rerouted nothing. ``make signoff-1106`` with
+``SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` then gave ``SIGNOFF FAIL kootenay_srs_1106 (not signed
+off): 27 passed; failed: clocks``, and clocks failed only on its two pending rows: nothing failed
+under them (clock slew 47.2 ps at TT against 60, 0 of 10,682 pins over). Setup +13.4 ps at SS,
+hold +7.7 ps at FF; port-register spread 35.3 ps at SS (limit 45.2). Our own layout check failed
+on the skew at SS, 84.2 ps against 80 (insertion 346.0 ps): the earliest sink was the report FIFO's
+output register ``u_estimator/u_fifo/rpt_data[42]`` at 261.8 ps and the latest
+``u_regs/gen_entry[21].entry[13]`` at 346.0 ps, on a user-table leaf whose whole clock path was
+already SLVT. Scan shift, both four-state runs and the bank latency passed.
+
+The timing ECO then got a skew step (ff97a3b, ``swap_skew`` in ``flow/eco_swap.tcl``): while
+``core_clk``'s skew at the slow corner is over 77 ps (80 less 3 for the ECO's two-corner timer),
+one clock cell a round goes one flavour faster on the latest sink's path or one slower on the
+earliest's, if no sink at the other extreme shares it, and it is kept only if the skew falls, no
+more clock pins break 60 ps and the setup and hold floors hold. ``make signoff-1106`` at ff97a3b
+on the same build reran the ECO from the routed database: the same swaps, then 5 skew swaps, all
+on the earliest sinks' clock paths and all SLVT to LVT (two ``core_clk`` tree buffers ahead of
+the report FIFO, a staging-clock buffer of user-table entry 38, the report FIFO entry 0's clock
+gate and the window unit's finish gate; 6 more were tried and not kept). The ECO's estimate of
+the skew went from 84.2 to 76.1 ps, with setup +19.0 ps at SS and hold +7.9 ps at FF; no cell
+was added.
+
+Sign-off of ff97a3b: ``SIGNOFF PASS kootenay_srs_1106: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` (1,275 s on 12 jobs; record wrote the configuration's
+15 figures again, not compared, since this build's layout is not the first build's).
+
+- slack: setup +19.0 ps at SS (``u_window/window_user_index[4]`` to ``u_window/entry[15]``),
+  +95.4 at TT, +134.0 at FF; hold +24.6 / +13.1 / +8.0 ps at SS / TT / FF, in both modes; shift
+  setup +4,087 ps or more.
+- clocks: clock slew 47.2 ps at TT, 0 of 10,682 pins over 60; port-register spread 35.9 / 27.2 /
+  21.9 ps at SS / TT / FF (limit 45.2), the report FIFO's entry 2 being the farthest from the
+  mean; mean arrival 280.7 ps at SS.
+- electrical: no pin over; worst signal slew 285.3 ps at SS (a register block scan enable).
+- IR 2.48% VDD (17.3 mV, bank 2), 2.57% VSS (18.0 mV, bank 5); power 96.0 mW on the workload.
+- coverage 98.7% of lines, 97.1% of branches; mutants 29 of 30 and 19 of 20, with the two known
+  survivors; bench 16 of 16.
+- passed as well: lock, placement, size, design, structure, grid, equiv, crossings, lvs,
+  parasitics, corners, macros, power, exceptions, constrained, sdc, gatesim, drc on its 85
+  windows, rtl, routing, goals.
+
+Our own checks on the same database: ``6 passed, 0 failed``. Layout 14 of 14: ``core_clk``
+insertion and skew 346.0 / 76.1 ps at SS (earliest sink ``rpt_data[42]`` now at 269.8 ps) and
+223.9 / 53.8 ps at FF; placed cells 95,397 and 100,223 with taps (ceiling 104,000); SLVT 2.0%
+(1,926 cells); aspect 1.500:1; pins 164 of 164 on their sides; signals on M2 to M7. Scan shift
+(16 chains), both four-state runs (control outputs known 3,331 core cycles after reset) and the
+bank latency (8 cycles from read to write, 1,164 reads per transform and bank, on the netlist and
+the RTL) passed. The pictures ``runs/grade_1106_final_layout.png`` and
+``runs/grade_1106_final_clock.png`` are of this database (``make grade-1106-images``).
+
 Scan chains in clock-leaf order: a trial on the 1229 grade's clock tree
 ----------------------------------------------------------------------
 
@@ -232,12 +312,34 @@ ps more uncertainty and would have to add those cells there, so the net saving i
 table shows. An earlier form, which ordered whole leaves by their flops' mean place in the old
 chain, tripled the link length (32.7 to 98.1 mm, on the clock tree of the build of b002f1c):
 ``repair_design`` then added 167 buffers against 12 and setup failed on 1,555 endpoints (WNS
--160 ps against -120), so it was dropped. The order is not yet part of the flow: taking it in
-changes the clock tree stage of both grades, and the 1229 grade then needs its flow from the
-clock tree again.
+-160 ps against -120), so it was dropped.
+
+In the flow (e814fd7) the order is a step of the grades' clock tree stage (``grade/flow/cts.tcl``)
+that only the 1229 grade takes (``GRADE_SCAN_ORDER_1229 := 1`` in the Makefile). It runs after
+the shared stage's repair and the report FIFO step, so that the shared clock tree script stays as
+it is: the restitch drops the delay cells of old links once they lose their last load, and a
+hold repair then serves the new links. The 1229 grade's build in the clone of the trial (floorplan
+to placement of b587d62, clock tree and global route with e814fd7's scripts, whose stage inputs
+to global route are those of e814fd7) gave:
+
+==========================  ====================================================================
+stage                       figures (``make grade-1229-budget``; the flow's logs)
+==========================  ====================================================================
+clock tree                  restitch: links within a leaf 3,836 to 7,848, to a later leaf 3,387
+                            to 790, 9,293 SI pins moved, 1,964 cells removed; hold cells 4,155
+                            after the shared repair, 2,266 after the restitch, 3,363 after the
+                            new hold repair; 103,079 cells with taps
+global route                no overflow; after repair setup +7.0 ps and hold +8.0 ps; added:
+                            hold 322 (581 in the build of b002f1c), setup 75, slew 28; 2 clock
+                            leaves split; route gate setup +7.0 ps, hold +2.2 ps; 103,505 cells
+                            with taps (98,679 without)
+==========================  ====================================================================
+
+That build is not routed. Its final count, the hold path and the slew pins of the b002f1c build
+wait for its route and timing ECO.
 
 Not run
 -------
 
-``signoff run --release`` and the hand-off views of either grade. At 813 ps the new checks ran
-in CI's grade bench on a clean clone of c607172, and passed.
+The hand-off views of either grade, and ``signoff run --release`` of the 1229 grade. At 813 ps
+the new checks ran in CI's grade bench on a clean clone of c607172, and passed.

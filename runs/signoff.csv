@@ -16,19 +16,19 @@ kootenay_srs,timed_endpoints,45844
 kootenay_srs,wire_length_um,607781
 kootenay_srs_1106,bench_slot_cycles,364077
 kootenay_srs_1106,bench_transform_cycles,1361
-kootenay_srs_1106,cell_area_um2,13219.1
+kootenay_srs_1106,cell_area_um2,13220.5
 kootenay_srs_1106,core_area_um2,38668.5
 kootenay_srs_1106,die_area_um2,40422.8
 kootenay_srs_1106,excepted_endpoints,5090
 kootenay_srs_1106,exceptions,14
-kootenay_srs_1106,hold_slack_ns,0.007904
+kootenay_srs_1106,hold_slack_ns,0.008005
 kootenay_srs_1106,max_delays_ns,10.904
 kootenay_srs_1106,period_ns,0.904
-kootenay_srs_1106,power_mw,96.0352
-kootenay_srs_1106,setup_slack_ns,0.014938
+kootenay_srs_1106,power_mw,96.0375
+kootenay_srs_1106,setup_slack_ns,0.019007
 kootenay_srs_1106,synth_cells,91928
 kootenay_srs_1106,timed_endpoints,45856
-kootenay_srs_1106,wire_length_um,598660
+kootenay_srs_1106,wire_length_um,598631
 kootenay_srs_1229,bench_slot_cycles,364077
 kootenay_srs_1229,bench_transform_cycles,1361
 kootenay_srs_1229,cell_area_um2,13526.8

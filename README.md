@@ -26,16 +26,14 @@ that meets a slot's first element can be ACKed and not used; and a NACKed read r
 data. **Release 1.3**, in progress, mends them in the patched copy (the 1.0 sources with
 `eco/dead_zone.patch`, which now holds the dead zone and the mends), checks each in the bench,
 and lays the mended RTL out anew at both clocks by one grade machinery: the 1106 grade at 904 ps
-and the 1229 grade at 813 ps (runs/release_1_3.rst). Both grades are routed and **neither is
-signed off**. The 1106 grade (clean clone of e534a91, timing ECO without cells): `SIGNOFF FAIL
-kootenay_srs_1106: 27 passed; failed: clocks`, 3 register clock pins at 63.95 ps against 60 at TT,
-and our layout check's skew at SS 82.3 ps against 80, both on one clock leaf of the user table.
-The 1229 grade (build of b002f1c): `SIGNOFF FAIL kootenay_srs_1229: 26 passed`, with one hold
-path at FF (-8.3 ps), 18 scan-enable pins over the slew limit and the record row, and our layout
-check over the cell ceiling with taps (104,620). The timing ECO's cell round is the fix for the
-clock leaf, the hold path and the slew pins; on this machine its detailed route reroutes the whole
-die (about 70 min, 41 GB), and neither grade's run of it has finished. The figures below are
-those of the signed-off releases, each with its run; release 1.3's are in its section.
+and the 1229 grade at 813 ps (runs/release_1_3.rst). **The 1106 grade is signed off**: `make
+signoff-1106` at ff97a3b on a build of the grade from an empty build folder gave `SIGNOFF PASS
+kootenay_srs_1106: 28 passed`, and our own layout, scan-shift, four-state and bank-latency checks
+passed (`6 passed, 0 failed`). **The 1229 grade is not**: its only routed build (b002f1c) failed
+on one hold path, 18 slew pins and the cell ceiling, and its build with the scan chains in
+clock-leaf order (e814fd7) has reached global route, 103,505 cells with taps against 104,000, and
+is not yet routed. The figures below are those of the signed-off releases 1.0 to 1.2, each with
+its run; release 1.3's are in its section.
 
 ## Targets and results
 
@@ -91,25 +89,24 @@ Closed:
   fails on the unmended RTL and passes on the mended one (c607172), the two grades on one
   machinery with `make signoff` signing off 1.0 and the 1106 grade (5071e52), and the documents
   corrected where they were false of the design or left a reader to guess (6d73ecd), with the
-  slot time at 8 and 4 lanes measured by `make slot-time` (runs/slot_time.rst). The first
-  layouts of the mended RTL at both grades, routed clean, and their whole sign-offs with our own
-  checks (runs/release_1_3.rst): every sign-off check but clocks passes on the 1106 grade, and the
-  configuration's record row is written.
-
+  slot time at 8 and 4 lanes measured by `make slot-time` (runs/slot_time.rst).
+- Release 1.3's 1106 grade, signed off at ff97a3b (runs/release_1_3.rst, The 1106 grade, second
+  build): the grades' global-route stage splits clock leaves over 50 ps of slew at SS (344df37),
+  which closed the first build's clock slew miss (47.2 ps at TT against 60), and the timing ECO's
+  skew swaps (ff97a3b) took our skew at SS from 84.2 to 76.1 ps. Its record row in
+  `runs/signoff.csv` is this build's (written with `SIGNOFF_ARGS=--record`).
 Open:
-- Release 1.3's 1106 grade: clock slew at TT (3 pins, 63.95 ps against 60) and our skew at SS
-  (82.3 ps against 80), both on the clock leaf of `u_regs/gen_entry[11]`. The build ran its timing
-  ECO with `ECO_CELLS=0`, since the cell round that splits that leaf would have rerouted the whole
-  die and left no time for the sign-off; `make signoff-1106` with the default `ECO_CELLS=1` is the
-  fix, not yet run to the end. Its record row was written by this sign-off (`SIGNOFF_ARGS=--record`)
-  and its `--release` run and hand-off views wait for a pass.
-- Release 1.3's 1229 grade: the hold path and slew pins above, which the swaps-only timing ECO
-  leaves (`signoff/pending`). Since 1b098bb the grades run the cell rounds; on the 1229 build,
-  round 1 added 2 hold and 3 slew buffers, and its detailed route was stopped in its second
-  iteration to free the memory for the 1106 grade's route. Its cells with taps, 104,620 against
-  104,000, need fewer hold cells: 3,645 of its 4,736 hold cells delay scan links (QN to SI), and a
-  chain order that follows the clock tree is the candidate, not attempted. Its record row,
-  `--release` run and hand-off views wait for a pass.
+- Release 1.3's 1106 grade: its `--release` run and its hand-off views were not run on the
+  signed-off build. The stage inputs at HEAD differ from ff97a3b's in the clock tree stage's
+  script (e814fd7 adds a scan-order step that the 1106 grade skips), so `make signoff-1106` at
+  HEAD would redo the grade from its clock tree; that was not run.
+- Release 1.3's 1229 grade (`signoff/pending`): its only routed build, of b002f1c, failed on one
+  hold path at FF (-8.3 ps), 18 scan-enable pins of the ring node over the slew limit (325.7 ps),
+  its record row and our cell ceiling (104,620 with taps against 104,000). Since e814fd7 the grade
+  restitches its scan chains in clock-leaf order after the clock tree: its build of e814fd7
+  reached global route with 103,505 cells with taps, no overflow and route gate setup +7.0 ps and
+  hold +2.2 ps, and is not yet routed. The hold path and slew pins wait for a routed build and,
+  if the swaps leave them, the ECO's cell round, whose detailed route reroutes the whole die here.
 - The four faults stay in releases 1.0, 1.1 and 1.2 as built.
 - The sequence RAM port: a stream out of slot order at the boundary (TUSER 0 with TLAST on every
   element) claims the port in every cycle, and a ring access then waits until it stops
@@ -131,24 +128,29 @@ Open:
 
 ## Release 1.3: port mends, at both grades
 
-| target | specification | measured, 1106 grade of e534a91 (904 ps) | measured, 1229 grade of b002f1c (813 ps) | source |
+| target | specification | measured, 1106 grade of ff97a3b (904 ps) | measured, 1229 grade of b002f1c (813 ps) | source |
 |---|---|---|---|---|
-| core clock at SS, OCV 5%, setup uncertainty 27 ps | the grade's period, no negative slack | WNS +14.9 ps at SS, +93.8 at TT, +133.8 at FF | WNS +2.9 ps at SS, +69.7 at TT, +101.9 at FF | whole `signoff run` of the grade |
-| hold, uncertainty 10 ps | no negative slack | +7.9 ps at FF, +14.0 at TT, +24.8 at SS, both modes | **-8.3 ps at FF** in both modes on one scan path; +5.1 at TT, +22.9 at SS | whole `signoff run` of the grade |
-| signal slew | at most 320 ps | no pin over; worst 273.8 ps at SS | **18 pins over**, worst 325.7 ps at SS (scan enable of the ring node) | whole `signoff run` of the grade |
-| clock slew | at most 60 ps | **63.95 ps at TT on 3 pins** (one leaf of the user table) | 53.7 ps | whole `signoff run` of the grade |
-| clock insertion and skew | at most 350 ps and 80 ps | 344.6 / **82.3 ps at SS**, 225.7 / 56.9 ps at FF; port-register spread 35.6 / 27.3 / 23.0 ps (limit 45.2) | 345.4 / 71.7 ps at SS, 226.4 / 50.3 ps at FF; port-register spread 29.7 / 23.5 / 20.0 ps (limit 40.65) | `make check-layout`; whole `signoff run` |
-| size | ceiling 104,000 placed | 91,938 synthesized; 95,391 placed, 100,217 with taps | 91,938 synthesized; 99,794 placed, **104,620 with taps** | `make check-layout`, `make grade-budget` |
+| core clock at SS, OCV 5%, setup uncertainty 27 ps | the grade's period, no negative slack | WNS +19.0 ps at SS, +95.4 at TT, +134.0 at FF | WNS +2.9 ps at SS, +69.7 at TT, +101.9 at FF | whole `signoff run` of the grade |
+| hold, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +13.1 at TT, +24.6 at SS, both modes | **-8.3 ps at FF** in both modes on one scan path; +5.1 at TT, +22.9 at SS | whole `signoff run` of the grade |
+| signal slew | at most 320 ps | no pin over; worst 285.3 ps at SS | **18 pins over**, worst 325.7 ps at SS (scan enable of the ring node) | whole `signoff run` of the grade |
+| clock slew | at most 60 ps | 47.2 ps at TT | 53.7 ps | whole `signoff run` of the grade |
+| clock insertion and skew | at most 350 ps and 80 ps | 346.0 / 76.1 ps at SS, 223.9 / 53.8 ps at FF; port-register spread 35.9 / 27.2 / 21.9 ps (limit 45.2) | 345.4 / 71.7 ps at SS, 226.4 / 50.3 ps at FF; port-register spread 29.7 / 23.5 / 20.0 ps (limit 40.65) | `make check-layout`; whole `signoff run` |
+| size | ceiling 104,000 placed | 91,938 synthesized; 95,397 placed, 100,223 with taps | 91,938 synthesized; 99,794 placed, **104,620 with taps** | `make check-layout`, `make grade-budget` |
 | static IR drop, power | 3% per rail; from the workload | 2.48% VDD, 2.57% VSS; 96.0 mW | 2.75% VDD, 2.86% VSS; 106.7 mW | whole `signoff run` of the grade |
 | equivalence, gate-level, LVS, DRC | pass | pass (DRC on its 85 windows) | pass (DRC on its 85 windows) | whole `signoff run` of the grade |
 | coverage, mutants | 90%; 85% and 70% | 98.7% / 97.1%; 29 of 30 and 19 of 20 | 98.3% / 96.7%; 29 of 30 and 19 of 20 (bench before the new checks) | whole `signoff run` of the grade |
 | bank read to write, scan | at most 9 cycles; 16 chains | 8 cycles on the final netlist; all 16 chains shift | 8 cycles on the final netlist; all 16 chains shift | `make gatelevel-latency`, `make gatelevel-scan` |
 | bench with the new checks | every run passes | 16 of 16 | 16 of 16; each new check fails on the unmended RTL | whole `signoff run` of the 1106 grade; `signoff run --only design,bench` on the patched copy of c607172 and CI's grade bench at 813 ps |
 
-The 1106 build is `make grade-1106-grt` and then `make signoff-1106 ECO_CELLS=0` on a clean clone
-of e534a91 (sign-off with `SIGNOFF_ARGS=--record` at 5f6a84e, whose stage inputs are those of
-e534a91). The 1229 build is `make grade-gds` on a clean clone of b002f1c; the sign-off and our own
-checks ran on it at 6d73ecd, whose grade stage inputs are unchanged (runs/release_1_3.rst).
+The 1106 build: `make grade-1106-place` and `make grade-1106-cts` at b587d62 and `make
+grade-1106-route` at 344df37 on a clean clone with an empty build folder, then `make
+signoff-1106` with `SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` at ff97a3b, which redid the timing ECO
+with its skew swaps and ran the sign-off (`SIGNOFF PASS kootenay_srs_1106: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, 1,275 s) and our own checks on the
+same database. The stages before the ECO have the same inputs at all three commits but the
+global-route stage's, which 344df37 changed. The 1229 build is `make grade-gds` on a clean clone
+of b002f1c; the sign-off and our own checks ran on it at 6d73ecd, whose grade stage inputs are
+unchanged (runs/release_1_3.rst).
 
 ## Release 1.2: the 1,228.8 MHz grade
 
