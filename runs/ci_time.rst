@@ -256,3 +256,10 @@ machine otherwise running only a gate-level latency check on one core, passed al
 in 1,048 s (17.5 minutes): eco_tree 15 s, grade_1106_design 0 s, signoff_function_1106 715 s,
 signoff_bench 136 s; flow_to_placement 725 s, placement_gates 158 s, signoff_early 151 s,
 grade_design 0 s, grade_bench 166 s.
+
+On 38a9adb (the 1106 grade's sign-off and the 1229 grade's scan order, with no change to a CI
+step), ``.ci/run`` with an empty HOME on a clean clone, beside a ``signoff run --release`` of the
+1106 grade on 12 jobs, passed all fifteen steps in 780 s (13.0 minutes): eco_tree 12 s,
+grade_1106_design 11 s, signoff_function_1106 540 s, signoff_bench 97 s; flow_to_placement 567 s,
+placement_gates 99 s, signoff_early 89 s, grade_design 0 s, grade_bench 114 s. Why it took less
+time than on c607172 with more load beside it was not looked into.

@@ -95,6 +95,7 @@ Closed:
   which closed the first build's clock slew miss (47.2 ps at TT against 60), and the timing ECO's
   skew swaps (ff97a3b) took our skew at SS from 84.2 to 76.1 ps. Its record row in
   `runs/signoff.csv` is this build's (written with `SIGNOFF_ARGS=--record`).
+
 Open:
 - Release 1.3's 1106 grade: its `--release` run and its hand-off views were not run on the
   signed-off build. The stage inputs at HEAD differ from ff97a3b's in the clock tree stage's
@@ -346,9 +347,10 @@ the machine's 15 cores:
   --only lock,design,bench` at 813 ps on the flow's 7 cores.
 
 Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci/`, and CI fails
-if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of 76e61ad, on an otherwise idle machine, passed
-all fifteen steps in 1,000 s (16.7 minutes; the 1106 function sign-off 716 s, the flow to
-placement 660 s, the 1229 bench 183 s). On c607172 it had taken 1,048 s. Earlier CI times are in runs/ci_time.rst.
+if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of 38a9adb passed all fifteen steps in 780 s (13
+minutes; the 1106 function sign-off 540 s, the flow to placement 567 s, the 1229 bench 114 s),
+beside a `signoff run --release` of the 1106 grade on 12 jobs. On 76e61ad, on an otherwise idle
+machine, it had taken 1,000 s. Earlier CI times are in runs/ci_time.rst.
 Other targets:
 
 | target | what it does |
