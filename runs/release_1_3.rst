@@ -341,5 +341,30 @@ wait for its route and timing ECO.
 Not run
 -------
 
-The hand-off views of either grade, and ``signoff run --release`` of the 1229 grade. At 813 ps
-the new checks ran in CI's grade bench on a clean clone of c607172, and passed.
+Release bars of the 1106 grade
+------------------------------
+
+``signoff run signoff/kootenay_srs_1106.toml --release -j 12 --out build/signoff/release_1106``
+on the same build and clone (ff97a3b, with the record row that the sign-off had just written),
+beside CI's run on a clean clone of 38a9adb: ``SIGNOFF PASS kootenay_srs_1106: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, ``release`` true in its ``report.json``
+and nothing not run; record 17 of 17 against the row; about 24 minutes.
+
+Hand-off views of the 1106 grade
+--------------------------------
+
+``make grade-1106-handoff`` (ff97a3b, ``GRADE_SHIFT_VIEWS`` at its default SS TT FF) wrote the
+fifteen views from the signed-off final database and the sign-off's extraction, and ``make
+grade-1106-handoff-check`` read them back: ``HANDOFF CHECK PASS: 15 readers``. Netlist (164
+ports, 95,407 cells), physical netlist, LEF, GDS (166 pin labels, 250,051 instances of 205
+masters), SPEF SS, TT and FF (every driver annotated), Liberty SS, TT and FF, the shift-mode
+Liberty views at the same corners, and the SDC of both modes. In the comparison of the SS view
+with the block's own timing every listed arc lies within 2.2 ps of the nominal figure (for
+example ``rpt_data[0]`` clock to rise 438.1 ps against 440.3, ``rpt_ready`` setup rise 79.0 ps
+in both), and OCV adds 22.1 to 52.1 ps.
+
+Not run
+-------
+
+The hand-off views and ``signoff run --release`` of the 1229 grade. At 813 ps the new checks ran
+in CI's grade bench on a clean clone of c607172, and passed.

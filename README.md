@@ -94,13 +94,15 @@ Closed:
   build): the grades' global-route stage splits clock leaves over 50 ps of slew at SS (344df37),
   which closed the first build's clock slew miss (47.2 ps at TT against 60), and the timing ECO's
   skew swaps (ff97a3b) took our skew at SS from 84.2 to 76.1 ps. Its record row in
-  `runs/signoff.csv` is this build's (written with `SIGNOFF_ARGS=--record`).
+  `runs/signoff.csv` is this build's (written with `SIGNOFF_ARGS=--record`), and `signoff run
+  signoff/kootenay_srs_1106.toml --release` on the same build passed (29 passed, record 17 of
+  17, nothing not run). Its fifteen hand-off views, with shift-mode Liberty at SS, TT and FF,
+  read back clean (`make grade-1106-handoff-check`: 15 readers passed).
 
 Open:
-- Release 1.3's 1106 grade: its `--release` run and its hand-off views were not run on the
-  signed-off build. The stage inputs at HEAD differ from ff97a3b's in the clock tree stage's
-  script (e814fd7 adds a scan-order step that the 1106 grade skips), so `make signoff-1106` at
-  HEAD would redo the grade from its clock tree; that was not run.
+- Release 1.3's 1106 grade: the stage inputs at HEAD differ from ff97a3b's in the clock tree
+  stage's script (e814fd7 adds a scan-order step that the 1106 grade skips), so `make
+  signoff-1106` at HEAD would redo the grade from its clock tree; that was not run.
 - Release 1.3's 1229 grade (`signoff/pending`): its only routed build, of b002f1c, failed on one
   hold path at FF (-8.3 ps), 18 scan-enable pins of the ring node over the slew limit (325.7 ps),
   its record row and our cell ceiling (104,620 with taps against 104,000). Since e814fd7 the grade
