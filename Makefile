@@ -240,6 +240,7 @@ eco-tree: $(ECO_TREE)/design.json
 GRADE_NAME ?= 1229
 
 # Period, functional SDC, locked limits, sign-off mode and picture names
+# (runs/grade_final_*.png are release 1.2's pictures of the 1229 grade)
 GRADE_PERIOD_PS_1229 := 813
 # The 1229 grade restitches its scan chains in clock-leaf order after the
 # clock tree (grade/flow/cts.tcl), for its cell ceiling; the 1106 grade
@@ -249,7 +250,7 @@ GRADE_SCAN_ORDER_1106 := 0
 GRADE_SDC_1229 := constraints/func_1229.sdc
 GRADE_LIMITS_1229 := signoff/kootenay_srs_1229.limits.toml
 GRADE_SIGNOFF_MODE_1229 := grade
-GRADE_IMAGES_1229 := grade
+GRADE_IMAGES_1229 := grade_1229
 
 GRADE_PERIOD_PS_1106 := 904
 GRADE_SDC_1106 := constraints/func.sdc

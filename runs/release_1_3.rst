@@ -6,9 +6,9 @@ mends them in the patched copy (``eco/dead_zone.patch``, which now holds the dea
 mends), adds a check of each to the bench, and lays the mended RTL out anew at both clocks: the
 1106 grade at 904 ps and the 1229 grade at 813 ps. This record covers the mends, their checks, the
 first build of the 1229 grade with a stopped run of its ECO cell round, the first build of the
-1106 grade, the second build of the 1106 grade, which is signed off, and the scan chains in
-clock-leaf order for the 1229 grade, taken into its flow and built to global route. The 1229
-grade is not signed off.
+1106 grade, the second build of the 1106 grade, which is signed off, the scan chains in
+clock-leaf order for the 1229 grade, taken into its flow, and the build of the 1229 grade with
+them, which is signed off; then the release bars and hand-off views of both grades.
 
 Faults and mends
 ----------------
@@ -335,11 +335,58 @@ global route                no overflow; after repair setup +7.0 ps and hold +8.
                             with taps (98,679 without)
 ==========================  ====================================================================
 
-That build is not routed. Its final count, the hold path and the slew pins of the b002f1c build
-wait for its route and timing ECO.
+The 1229 grade signed off
+-------------------------
 
-Not run
--------
+The same build folder, on a clean clone of 504d50a whose grade stage inputs are those of e814fd7
+(every stamp up to global route unchanged), went on by ``make grade-1229-gds`` and then
+``make signoff-1229`` with ``SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` and an empty
+``signoff/pending``:
+
+==========================  ====================================================================
+stage                       figures (``make grade-1229-budget``; the flow's logs)
+==========================  ====================================================================
+detailed route              26,802 / 3,898 / 2,947 / 148 / 20 / 16 / 16 / 0 violations, 1 h 57
+                            min on 14 threads, peak 39.0 GB; 0 antenna violations
+timing ECO                  before it, on extracted parasitics: setup +15.5 ps at SS, hold -3.2
+                            ps at FF (``u_regs/seq_ram_write_enable`` to the sequence RAM's
+                            ``we_in``), no slew or clock-slew miss; 78 hold swaps, no skew swap
+                            (skew at SS 68.5 ps); after them setup +12.7 ps at SS, hold +6.6 ps
+                            at FF, scan shift hold +3.0 ps at FF; no cell added, no net routed
+                            again (449 s)
+final                       98,679 placed cells, 103,505 with taps (ceiling 104,000); 3,685 hold
+                            cells, 2,080 of them on scan links (4,736 and 3,645 in the build of
+                            b002f1c, ``python3 grade/hold_sinks.py``)
+==========================  ====================================================================
+
+Sign-off: ``SIGNOFF PASS kootenay_srs_1229: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`` (record wrote the configuration's 15 figures to ``runs/signoff.csv``).
+
+- slack: setup +12.7 ps at SS (``u_window/u_taps/slope_rows_i[69]`` to ``slope_product_i[44]``),
+  +86.5 at TT and +119.9 at FF (``rpt_ready`` to the report FIFO's clock gates); output setup
+  +16.2 ps at SS (``rpt_data[38]``); hold +6.6 ps at FF (the sequence RAM's write enable), +12.6
+  at TT, +22.6 at SS, the same in shift mode; shift setup +4,075 ps or more.
+- electrical: no pin over; worst signal slew 319.8 ps at SS against 320, on the ring node's
+  scan enable pins (``u_ring_node/in_data[1]/SE``), 291.1 ps at TT.
+- clocks: clock slew 42.4 ps at TT; port-register spread 28.8 / 23.0 / 20.2 ps at SS / TT / FF
+  (limit 40.65).
+- IR 2.75% VDD (19.3 mV, bank 2), 2.86% VSS (20.0 mV, bank 5); power 106.7 mW on the workload.
+- coverage 98.7% of lines, 97.1% of branches; mutants 29 of 30 and 19 of 20, with the two known
+  survivors; bench 16 of 16 with the new checks (slot 364,077, transform 1,361 cycles).
+- routing 0 opens, 0 shorts, 0 violations; drc on its 85 windows (48,687 markers in rules that
+  stock blocks also break, not judged); lvs, equiv and rtl pass.
+
+Our own checks: ``6 passed, 0 failed``. Layout: placed cells 98,679 and 103,505 with taps
+(104,000), utilization 48.3%, SLVT 4.1%, ``core_clk`` insertion and skew 339.6 / 68.5 ps at SS
+and 224.1 / 51.2 ps at FF, signals on M2 to M7 only. Scan shift (16 chains), both four-state runs
+and the bank latency (8 cycles from read to write) passed.
+
+So the b002f1c build's three misses do not recur in this build, without the ECO's cell round:
+the scan path's hold was mended by swaps, and the ceiling by the hold cells that the scan order
+saved. The ring node's scan-enable pins are driven by a placement buffer (``place24010``, BUFx6f) on a
+net of 90 pins and came out at 319.8 ps, against 325.7 in the b002f1c build; the two builds were
+not compared net by net, so the cause of the difference was not traced, and the margin is 0.2 ps. The pictures ``runs/grade_1229_final_layout.png``
+and ``runs/grade_1229_final_clock.png`` are of this database (``make grade-1229-images``).
 
 Release bars of the 1106 grade
 ------------------------------
@@ -363,8 +410,16 @@ with the block's own timing every listed arc lies within 2.2 ps of the nominal f
 example ``rpt_data[0]`` clock to rise 438.1 ps against 440.3, ``rpt_ready`` setup rise 79.0 ps
 in both), and OCV adds 22.1 to 52.1 ps.
 
+Release bars of the 1229 grade
+------------------------------
+
+``signoff run signoff/kootenay_srs_1229.toml --release -j 12 --out build/signoff/release_1229``
+on the same build and clone (504d50a, with the record row that the sign-off had just written and
+an empty ``signoff/pending``), alone on the machine: ``SIGNOFF PASS kootenay_srs_1229: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, ``release`` true in its
+``report.json`` and nothing not run; record 17 of 17 against the row; about 21 minutes.
+
 Not run
 -------
 
-The hand-off views and ``signoff run --release`` of the 1229 grade. At 813 ps the new checks ran
-in CI's grade bench on a clean clone of c607172, and passed.
+The hand-off views of the 1229 grade from its signed-off build.

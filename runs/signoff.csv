@@ -31,19 +31,19 @@ kootenay_srs_1106,timed_endpoints,45856
 kootenay_srs_1106,wire_length_um,598631
 kootenay_srs_1229,bench_slot_cycles,364077
 kootenay_srs_1229,bench_transform_cycles,1361
-kootenay_srs_1229,cell_area_um2,13526.8
+kootenay_srs_1229,cell_area_um2,13497.1
 kootenay_srs_1229,core_area_um2,38668.5
 kootenay_srs_1229,die_area_um2,40422.8
-kootenay_srs_1229,excepted_endpoints,5108
+kootenay_srs_1229,excepted_endpoints,5090
 kootenay_srs_1229,exceptions,14
-kootenay_srs_1229,hold_slack_ns,0.005534
+kootenay_srs_1229,hold_slack_ns,0.006628
 kootenay_srs_1229,max_delays_ns,10.813
 kootenay_srs_1229,period_ns,0.813
-kootenay_srs_1229,power_mw,106.693
-kootenay_srs_1229,setup_slack_ns,0.012526
-kootenay_srs_1229,synth_cells,92019
-kootenay_srs_1229,timed_endpoints,45892
-kootenay_srs_1229,wire_length_um,604040
+kootenay_srs_1229,power_mw,106.666
+kootenay_srs_1229,setup_slack_ns,0.012656
+kootenay_srs_1229,synth_cells,91928
+kootenay_srs_1229,timed_endpoints,45856
+kootenay_srs_1229,wire_length_um,606322
 kootenay_srs_eco,bench_slot_cycles,364077
 kootenay_srs_eco,bench_transform_cycles,1361
 kootenay_srs_eco,cell_area_um2,13147.3

@@ -23,17 +23,16 @@ Releases 1.0 to 1.2 carry four faults that show at the ports: after an abandoned
 users of a comb report the next slot's sums; a ring read of the sequence RAM waits for a whole
 ingest phase, and with the stream stopped inside a symbol it can hang the ring; a `SEQ_LEN` write
 that meets a slot's first element can be ACKed and not used; and a NACKed read returns register
-data. **Release 1.3**, in progress, mends them in the patched copy (the 1.0 sources with
-`eco/dead_zone.patch`, which now holds the dead zone and the mends), checks each in the bench,
-and lays the mended RTL out anew at both clocks by one grade machinery: the 1106 grade at 904 ps
-and the 1229 grade at 813 ps (runs/release_1_3.rst). **The 1106 grade is signed off**: `make
-signoff-1106` at ff97a3b on a build of the grade from an empty build folder gave `SIGNOFF PASS
-kootenay_srs_1106: 28 passed`, and our own layout, scan-shift, four-state and bank-latency checks
-passed (`6 passed, 0 failed`). **The 1229 grade is not**: its only routed build (b002f1c) failed
-on one hold path, 18 slew pins and the cell ceiling, and its build with the scan chains in
-clock-leaf order (e814fd7) has reached global route, 103,505 cells with taps against 104,000, and
-is not yet routed. The figures below are those of the signed-off releases 1.0 to 1.2, each with
-its run; release 1.3's are in its section.
+data. **Release 1.3** mends them in the patched copy (the 1.0 sources with `eco/dead_zone.patch`,
+which now holds the dead zone and the mends), checks each in the bench, and lays the mended RTL
+out anew at both clocks by one grade machinery: the 1106 grade at 904 ps and the 1229 grade at 813
+ps (runs/release_1_3.rst). **Both grades are signed off.** `make signoff-1106` at ff97a3b on a
+build of the grade from an empty build folder gave `SIGNOFF PASS kootenay_srs_1106: 28 passed`,
+and `make signoff-1229` at 504d50a on a build of the grade with its scan chains in clock-leaf
+order (grade stage inputs of e814fd7) gave `SIGNOFF PASS kootenay_srs_1229: 28 passed`; on each,
+our own layout, scan-shift, four-state and bank-latency checks passed (`6 passed, 0 failed`), and
+`signoff run --release` passed. The figures below are those of the signed-off releases 1.0 to
+1.2, each with its run; release 1.3's are in its section.
 
 ## Targets and results
 
@@ -98,18 +97,19 @@ Closed:
   signoff/kootenay_srs_1106.toml --release` on the same build passed (29 passed, record 17 of
   17, nothing not run). Its fifteen hand-off views, with shift-mode Liberty at SS, TT and FF,
   read back clean (`make grade-1106-handoff-check`: 15 readers passed).
+- Release 1.3's 1229 grade, signed off at 504d50a (runs/release_1_3.rst, The 1229 grade signed
+  off): its scan chains are restitched in clock-leaf order after the clock tree (e814fd7), which
+  took the hold cells from 4,736 to 3,685 and the placed cells with taps from 104,620 to 103,505
+  (ceiling 104,000); the timing ECO's swaps closed hold (+6.6 ps at FF) with no cell added, and
+  no signal pin is over the slew limit (worst 319.8 ps against 320). Its record row in
+  `runs/signoff.csv` is this build's, and `signoff run signoff/kootenay_srs_1229.toml --release`
+  on the same build passed (29 passed, record 17 of 17, nothing not run).
 
 Open:
 - Release 1.3's 1106 grade: the stage inputs at HEAD differ from ff97a3b's in the clock tree
   stage's script (e814fd7 adds a scan-order step that the 1106 grade skips), so `make
   signoff-1106` at HEAD would redo the grade from its clock tree; that was not run.
-- Release 1.3's 1229 grade (`signoff/pending`): its only routed build, of b002f1c, failed on one
-  hold path at FF (-8.3 ps), 18 scan-enable pins of the ring node over the slew limit (325.7 ps),
-  its record row and our cell ceiling (104,620 with taps against 104,000). Since e814fd7 the grade
-  restitches its scan chains in clock-leaf order after the clock tree: its build of e814fd7
-  reached global route with 103,505 cells with taps, no overflow and route gate setup +7.0 ps and
-  hold +2.2 ps, and is not yet routed. The hold path and slew pins wait for a routed build and,
-  if the swaps leave them, the ECO's cell round, whose detailed route reroutes the whole die here.
+- Release 1.3's 1229 grade: its hand-off views have not been written from the signed-off build.
 - The four faults stay in releases 1.0, 1.1 and 1.2 as built.
 - The sequence RAM port: a stream out of slot order at the boundary (TUSER 0 with TLAST on every
   element) claims the port in every cycle, and a ring access then waits until it stops
@@ -126,24 +126,34 @@ Open:
   dead zone tested on v, a dead zone without the angle's sign), and it failed on each.
 - A `CONTROL` write that lands between a user's two loop cycles (old g_t, new d and g_f) is stated
   in the interface but cannot be aimed at from the ports, so no run exercises it.
+- The 1229 grade's worst signal slew is 319.8 ps at SS against 320, on the ring node's
+  scan-enable pins (a net of 90 pins behind one placement buffer): a margin of 0.2 ps, which
+  another route of the grade could lose, in which case the timing ECO's cell round would buffer
+  the net and reroute the whole die.
 - The estimator's header comment in the patched RTL still says that a stalled report stream
   never holds the window unit; since the first mend that holds only for the UE RAM port.
 
 ## Release 1.3: port mends, at both grades
 
-| target | specification | measured, 1106 grade of ff97a3b (904 ps) | measured, 1229 grade of b002f1c (813 ps) | source |
+| target | specification | measured, 1106 grade of ff97a3b (904 ps) | measured, 1229 grade of 504d50a (813 ps) | source |
 |---|---|---|---|---|
-| core clock at SS, OCV 5%, setup uncertainty 27 ps | the grade's period, no negative slack | WNS +19.0 ps at SS, +95.4 at TT, +134.0 at FF | WNS +2.9 ps at SS, +69.7 at TT, +101.9 at FF | whole `signoff run` of the grade |
-| hold, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +13.1 at TT, +24.6 at SS, both modes | **-8.3 ps at FF** in both modes on one scan path; +5.1 at TT, +22.9 at SS | whole `signoff run` of the grade |
-| signal slew | at most 320 ps | no pin over; worst 285.3 ps at SS | **18 pins over**, worst 325.7 ps at SS (scan enable of the ring node) | whole `signoff run` of the grade |
-| clock slew | at most 60 ps | 47.2 ps at TT | 53.7 ps | whole `signoff run` of the grade |
-| clock insertion and skew | at most 350 ps and 80 ps | 346.0 / 76.1 ps at SS, 223.9 / 53.8 ps at FF; port-register spread 35.9 / 27.2 / 21.9 ps (limit 45.2) | 345.4 / 71.7 ps at SS, 226.4 / 50.3 ps at FF; port-register spread 29.7 / 23.5 / 20.0 ps (limit 40.65) | `make check-layout`; whole `signoff run` |
-| size | ceiling 104,000 placed | 91,938 synthesized; 95,397 placed, 100,223 with taps | 91,938 synthesized; 99,794 placed, **104,620 with taps** | `make check-layout`, `make grade-budget` |
+| core clock at SS, OCV 5%, setup uncertainty 27 ps | the grade's period, no negative slack | WNS +19.0 ps at SS, +95.4 at TT, +134.0 at FF | WNS +12.7 ps at SS, +86.5 at TT, +119.9 at FF | whole `signoff run` of the grade |
+| hold, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +13.1 at TT, +24.6 at SS, both modes | +6.6 ps at FF, +12.6 at TT, +22.6 at SS, both modes | whole `signoff run` of the grade |
+| signal slew | at most 320 ps | no pin over; worst 285.3 ps at SS | no pin over; worst 319.8 ps at SS (scan enable of the ring node) | whole `signoff run` of the grade |
+| clock slew | at most 60 ps | 47.2 ps at TT | 42.4 ps at TT | whole `signoff run` of the grade |
+| clock insertion and skew | at most 350 ps and 80 ps | 346.0 / 76.1 ps at SS, 223.9 / 53.8 ps at FF; port-register spread 35.9 / 27.2 / 21.9 ps (limit 45.2) | 339.6 / 68.5 ps at SS, 224.1 / 51.2 ps at FF; port-register spread 28.8 / 23.0 / 20.2 ps (limit 40.65) | `make check-layout`; whole `signoff run` |
+| size | ceiling 104,000 placed | 91,938 synthesized; 95,397 placed, 100,223 with taps | 91,938 synthesized; 98,679 placed, 103,505 with taps | `make check-layout`, `make grade-budget` |
 | static IR drop, power | 3% per rail; from the workload | 2.48% VDD, 2.57% VSS; 96.0 mW | 2.75% VDD, 2.86% VSS; 106.7 mW | whole `signoff run` of the grade |
 | equivalence, gate-level, LVS, DRC | pass | pass (DRC on its 85 windows) | pass (DRC on its 85 windows) | whole `signoff run` of the grade |
-| coverage, mutants | 90%; 85% and 70% | 98.7% / 97.1%; 29 of 30 and 19 of 20 | 98.3% / 96.7%; 29 of 30 and 19 of 20 (bench before the new checks) | whole `signoff run` of the grade |
+| coverage, mutants | 90%; 85% and 70% | 98.7% / 97.1%; 29 of 30 and 19 of 20 | 98.7% / 97.1%; 29 of 30 and 19 of 20 | whole `signoff run` of the grade |
 | bank read to write, scan | at most 9 cycles; 16 chains | 8 cycles on the final netlist; all 16 chains shift | 8 cycles on the final netlist; all 16 chains shift | `make gatelevel-latency`, `make gatelevel-scan` |
-| bench with the new checks | every run passes | 16 of 16 | 16 of 16; each new check fails on the unmended RTL | whole `signoff run` of the 1106 grade; `signoff run --only design,bench` on the patched copy of c607172 and CI's grade bench at 813 ps |
+| bench with the new checks | every run passes | 16 of 16 | 16 of 16; each new check fails on the unmended RTL | whole `signoff run` of each grade; `signoff run --only design,bench` on the patched copy of c607172 and on the unmended copies |
+
+![1229 grade of release 1.3, final layout by unit (signed-off build of 504d50a): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_1229_final_layout.png)
+
+The pictures of the signed-off grades are `runs/grade_1229_final_layout.png` and
+`runs/grade_1106_final_layout.png`, with their clock-tree views `runs/grade_1229_final_clock.png`
+and `runs/grade_1106_final_clock.png` (`make grade-1229-images`, `make grade-1106-images`).
 
 The 1106 build: `make grade-1106-place` and `make grade-1106-cts` at b587d62 and `make
 grade-1106-route` at 344df37 on a clean clone with an empty build folder, then `make
@@ -151,9 +161,13 @@ signoff-1106` with `SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` at ff97a3b, which red
 with its skew swaps and ran the sign-off (`SIGNOFF PASS kootenay_srs_1106: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, 1,275 s) and our own checks on the
 same database. The stages before the ECO have the same inputs at all three commits but the
-global-route stage's, which 344df37 changed. The 1229 build is `make grade-gds` on a clean clone
-of b002f1c; the sign-off and our own checks ran on it at 6d73ecd, whose grade stage inputs are
-unchanged (runs/release_1_3.rst).
+global-route stage's, which 344df37 changed. The 1229 build: floorplan to placement by `make
+grade-1229-cts` on a clean clone of b587d62 with an empty build folder, the clock tree and global
+route with e814fd7's scripts, then `make grade-1229-gds` (detailed route, timing ECO, final, GDS)
+and `make signoff-1229` with `SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` on a clean clone of 504d50a
+over the same build folder; the grade's stage inputs are those of e814fd7 at 504d50a and at HEAD,
+so no earlier stage was redone (`SIGNOFF PASS kootenay_srs_1229: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`; runs/release_1_3.rst).
 
 ## Release 1.2: the 1,228.8 MHz grade
 
