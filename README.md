@@ -108,7 +108,10 @@ Closed:
 Open:
 - Release 1.3's 1106 grade: the stage inputs at HEAD differ from ff97a3b's in the clock tree
   stage's script (e814fd7 adds a scan-order step that the 1106 grade skips), so `make
-  signoff-1106` at HEAD would redo the grade from its clock tree; that was not run.
+  signoff-1106` at HEAD would redo the grade from its clock tree; that was not run. The patched
+  RTL at HEAD also differs from ff97a3b's in the estimator's header comment (corrected after
+  that sign-off); synthesis of the grade at HEAD gave the signed-off build's netlist, equal but
+  for the build folder's path in the source attributes.
 - Release 1.3's 1229 grade: its hand-off views have not been written from the signed-off build.
 - The four faults stay in releases 1.0, 1.1 and 1.2 as built.
 - The sequence RAM port: a stream out of slot order at the boundary (TUSER 0 with TLAST on every
@@ -130,8 +133,6 @@ Open:
   scan-enable pins (a net of 90 pins behind one placement buffer): a margin of 0.2 ps, which
   another route of the grade could lose, in which case the timing ECO's cell round would buffer
   the net and reroute the whole die.
-- The estimator's header comment in the patched RTL still says that a stalled report stream
-  never holds the window unit; since the first mend that holds only for the UE RAM port.
 
 ## Release 1.3: port mends, at both grades
 
