@@ -194,7 +194,8 @@ Not covered
 -----------
 
 - The SRAM macros have no layout in the kit, so the GDS holds empty cells for them.
-- There is no shift-mode timing view.
+- The 1.0 and 1.1 hand-offs have no shift-mode timing view; the grades' hand-offs have them from
+  release 1.2.
 - The abstract has no antenna values, so the top's antenna check does not see the gates behind
   the block's pins.
 - The physical netlist is not compared with the GDS by LVS here. The kit has no LVS deck, and
@@ -270,3 +271,15 @@ the SS Liberty view with the block's own timing; that comparison, run by hand on
 1.5 ps of the block's nominal timing (``rpt_ready`` setup rise -13.1 ps in both,
 ``ring_out_valid`` clock to rise 1,025.3 ps against 1,026.8), and the sign-off's OCV adds 17.7
 to 52.9 ps to them, as in 1.0: the grade's views are nominal too.
+
+Release 1.3: both grades
+------------------------
+
+Release 1.3 hands off both grades of the mended RTL by the same targets: ``make
+grade-1106-handoff`` and ``make grade-1229-handoff`` write each grade's fifteen views into
+``build/g1106/handoff/`` and ``build/g1229/handoff/`` from its signed-off final database and the
+extraction of its whole sign-off run, and ``make grade-1106-handoff-check`` and ``make
+grade-1229-handoff-check`` read them back. On the signed-off builds both read-backs passed all 15
+readers, the SPEF readers included (runs/release_1_3.rst, Hand-off views of the 1106 grade and of
+the 1229 grade). The 1106 grade's views carry 904 ps from ``constraints/func.sdc``, the 1229
+grade's 813 ps from ``constraints/func_1229.sdc``; both are nominal, as in earlier releases.

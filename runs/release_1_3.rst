@@ -388,6 +388,16 @@ net of 90 pins and came out at 319.8 ps, against 325.7 in the b002f1c build; the
 not compared net by net, so the cause of the difference was not traced, and the margin is 0.2 ps. The pictures ``runs/grade_1229_final_layout.png``
 and ``runs/grade_1229_final_clock.png`` are of this database (``make grade-1229-images``).
 
+The clone was then moved to e4fc423, which corrects the estimator's header comment in the patched
+RTL (same line count). ``make signoff-1229`` (``SIGNOFF_JOBS=12``, no ``--record``) redid the
+synthesis, whose netlist was byte for byte the old one (the floorplan stage's stamp, which hashes
+it, was not rewritten), so no later stage was redone, and signed off the same database:
+``SIGNOFF PASS kootenay_srs_1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, record 17 of 17 against the row just written, every figure above unchanged; our own
+checks ``6 passed, 0 failed``. On a scratch clone of the same commit, the 1106 grade's synthesis
+gave the netlist of its signed-off build of ff97a3b, equal but for the build folder's path in the
+source attributes.
+
 Release bars of the 1106 grade
 ------------------------------
 
@@ -414,12 +424,29 @@ Release bars of the 1229 grade
 ------------------------------
 
 ``signoff run signoff/kootenay_srs_1229.toml --release -j 12 --out build/signoff/release_1229``
-on the same build and clone (504d50a, with the record row that the sign-off had just written and
-an empty ``signoff/pending``), alone on the machine: ``SIGNOFF PASS kootenay_srs_1229: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults``, ``release`` true in its
-``report.json`` and nothing not run; record 17 of 17 against the row; about 21 minutes.
+on the same build: first on the clone at 504d50a, with the record row that the sign-off had just
+written and an empty ``signoff/pending``, alone on the machine (about 21 minutes), and again at
+e4fc423 after its sign-off, beside the hand-off below. Both ended ``SIGNOFF PASS
+kootenay_srs_1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+``release`` true in ``report.json``, nothing not run and record 17 of 17 against the row.
+
+Hand-off views of the 1229 grade
+--------------------------------
+
+``make grade-1229-handoff`` (e4fc423, ``GRADE_SHIFT_VIEWS`` at its default SS TT FF) wrote the
+fifteen views from the signed-off final database and the extraction of the sign-off of e4fc423,
+and ``make grade-1229-handoff-check`` read them back: ``HANDOFF CHECK PASS: 15 readers``. Netlist
+(164 ports, 98,689 cells), physical netlist, LEF, GDS (166 pin labels, 254,358 instances of 225
+masters), SPEF SS, TT and FF (every driver annotated, where release 1.2's read-back had failed
+on one driver without parasitics), Liberty SS, TT and FF, the shift-mode Liberty views at the same corners,
+and the SDC of both modes. In the comparison of the SS view with the block's own timing every
+listed arc lies within 1.6 ps of the nominal figure (for example ``rpt_data[0]`` clock to rise
+484.8 ps against 486.4, ``rpt_ready`` setup rise -14.8 ps in both), and OCV adds 17.1 to 52.4 ps.
 
 Not run
 -------
 
-The hand-off views of the 1229 grade from its signed-off build.
+``make signoff-1106`` at e814fd7 or later: the clock tree stage's script of the grades changed at
+e814fd7 (the scan-order step, which the 1106 grade skips), so at HEAD that target would rebuild the
+1106 grade from its clock tree. The 1106 grade's figures are those of its build signed off at
+ff97a3b.

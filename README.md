@@ -28,8 +28,8 @@ which now holds the dead zone and the mends), checks each in the bench, and lays
 out anew at both clocks by one grade machinery: the 1106 grade at 904 ps and the 1229 grade at 813
 ps (runs/release_1_3.rst). **Both grades are signed off.** `make signoff-1106` at ff97a3b on a
 build of the grade from an empty build folder gave `SIGNOFF PASS kootenay_srs_1106: 28 passed`,
-and `make signoff-1229` at 504d50a on a build of the grade with its scan chains in clock-leaf
-order (grade stage inputs of e814fd7) gave `SIGNOFF PASS kootenay_srs_1229: 28 passed`; on each,
+and `make signoff-1229` at e4fc423 on a build of the grade with its scan chains in clock-leaf
+order (grade stage inputs of e814fd7) gave `SIGNOFF PASS kootenay_srs_1229: 29 passed`; on each,
 our own layout, scan-shift, four-state and bank-latency checks passed (`6 passed, 0 failed`), and
 `signoff run --release` passed. The figures below are those of the signed-off releases 1.0 to
 1.2, each with its run; release 1.3's are in its section.
@@ -97,13 +97,15 @@ Closed:
   signoff/kootenay_srs_1106.toml --release` on the same build passed (29 passed, record 17 of
   17, nothing not run). Its fifteen hand-off views, with shift-mode Liberty at SS, TT and FF,
   read back clean (`make grade-1106-handoff-check`: 15 readers passed).
-- Release 1.3's 1229 grade, signed off at 504d50a (runs/release_1_3.rst, The 1229 grade signed
+- Release 1.3's 1229 grade, signed off at e4fc423 (runs/release_1_3.rst, The 1229 grade signed
   off): its scan chains are restitched in clock-leaf order after the clock tree (e814fd7), which
   took the hold cells from 4,736 to 3,685 and the placed cells with taps from 104,620 to 103,505
   (ceiling 104,000); the timing ECO's swaps closed hold (+6.6 ps at FF) with no cell added, and
   no signal pin is over the slew limit (worst 319.8 ps against 320). Its record row in
   `runs/signoff.csv` is this build's, and `signoff run signoff/kootenay_srs_1229.toml --release`
-  on the same build passed (29 passed, record 17 of 17, nothing not run).
+  on the same build passed (29 passed, record 17 of 17, nothing not run). Its fifteen hand-off
+  views, with shift-mode Liberty at SS, TT and FF, read back clean (`make
+  grade-1229-handoff-check`: 15 readers passed, every SPEF driver annotated).
 
 Open:
 - Release 1.3's 1106 grade: the stage inputs at HEAD differ from ff97a3b's in the clock tree
@@ -112,7 +114,6 @@ Open:
   RTL at HEAD also differs from ff97a3b's in the estimator's header comment (corrected after
   that sign-off); synthesis of the grade at HEAD gave the signed-off build's netlist, equal but
   for the build folder's path in the source attributes.
-- Release 1.3's 1229 grade: its hand-off views have not been written from the signed-off build.
 - The four faults stay in releases 1.0, 1.1 and 1.2 as built.
 - The sequence RAM port: a stream out of slot order at the boundary (TUSER 0 with TLAST on every
   element) claims the port in every cycle, and a ring access then waits until it stops
@@ -136,7 +137,7 @@ Open:
 
 ## Release 1.3: port mends, at both grades
 
-| target | specification | measured, 1106 grade of ff97a3b (904 ps) | measured, 1229 grade of 504d50a (813 ps) | source |
+| target | specification | measured, 1106 grade of ff97a3b (904 ps) | measured, 1229 grade of e4fc423 (813 ps) | source |
 |---|---|---|---|---|
 | core clock at SS, OCV 5%, setup uncertainty 27 ps | the grade's period, no negative slack | WNS +19.0 ps at SS, +95.4 at TT, +134.0 at FF | WNS +12.7 ps at SS, +86.5 at TT, +119.9 at FF | whole `signoff run` of the grade |
 | hold, uncertainty 10 ps | no negative slack | +8.0 ps at FF, +13.1 at TT, +24.6 at SS, both modes | +6.6 ps at FF, +12.6 at TT, +22.6 at SS, both modes | whole `signoff run` of the grade |
@@ -150,7 +151,7 @@ Open:
 | bank read to write, scan | at most 9 cycles; 16 chains | 8 cycles on the final netlist; all 16 chains shift | 8 cycles on the final netlist; all 16 chains shift | `make gatelevel-latency`, `make gatelevel-scan` |
 | bench with the new checks | every run passes | 16 of 16 | 16 of 16; each new check fails on the unmended RTL | whole `signoff run` of each grade; `signoff run --only design,bench` on the patched copy of c607172 and on the unmended copies |
 
-![1229 grade of release 1.3, final layout by unit (signed-off build of 504d50a): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_1229_final_layout.png)
+![1229 grade of release 1.3, final layout by unit (signed-off build): engine green, window yellow, registers cyan, estimator red, ingest magenta, banks dark green, UE port dark magenta, ring node blue](runs/grade_1229_final_layout.png)
 
 The pictures of the signed-off grades are `runs/grade_1229_final_layout.png` and
 `runs/grade_1106_final_layout.png`, with their clock-tree views `runs/grade_1229_final_clock.png`
@@ -166,9 +167,13 @@ global-route stage's, which 344df37 changed. The 1229 build: floorplan to placem
 grade-1229-cts` on a clean clone of b587d62 with an empty build folder, the clock tree and global
 route with e814fd7's scripts, then `make grade-1229-gds` (detailed route, timing ECO, final, GDS)
 and `make signoff-1229` with `SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` on a clean clone of 504d50a
-over the same build folder; the grade's stage inputs are those of e814fd7 at 504d50a and at HEAD,
-so no earlier stage was redone (`SIGNOFF PASS kootenay_srs_1229: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`; runs/release_1_3.rst).
+over the same build folder, whose grade stage inputs are those of e814fd7 (`SIGNOFF PASS
+kootenay_srs_1229: 28 passed`, record written). The clone was then moved to e4fc423, which
+corrects a comment of the patched RTL: `make signoff-1229` redid synthesis only, whose netlist
+came out byte for byte the same, so no later stage was redone, and signed off the same database
+(`SIGNOFF PASS kootenay_srs_1229: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, record 17 of 17; our own checks 6 of 6). The grade's stage inputs at HEAD are those of
+e4fc423 (runs/release_1_3.rst).
 
 ## Release 1.2: the 1,228.8 MHz grade
 
