@@ -263,3 +263,9 @@ step), ``.ci/run`` with an empty HOME on a clean clone, beside a ``signoff run -
 grade_1106_design 11 s, signoff_function_1106 540 s, signoff_bench 97 s; flow_to_placement 567 s,
 placement_gates 99 s, signoff_early 89 s, grade_design 0 s, grade_bench 114 s. Why it took less
 time than on c607172 with more load beside it was not looked into.
+
+On 05542c5 (both grades signed off, with no change to a CI step since 38a9adb; the patched RTL
+differs in a comment), ``.ci/run`` with an empty HOME on a clean clone, on an otherwise idle
+machine, passed all fifteen steps in 506 s (8.4 minutes): eco_tree 10 s, grade_1106_design 9 s,
+signoff_function_1106 367 s, signoff_bench 86 s; flow_to_placement 328 s, placement_gates 90 s,
+signoff_early 83 s, grade_design 1 s, grade_bench 88 s.
