@@ -84,7 +84,7 @@ Closed:
 - Release 1.2, the 1,228.8 MHz grade, signed off at b3e51f7 (runs/release_1_2_grade.rst), with
   shift-mode Liberty views. The design review's release 1.2 findings G1 to G5 each have a row in
   doc/design_review.rst.
-- Release 1.3 so far: the four port mends in the patch (b002f1c), a bench check of each that
+- Release 1.3: the four port mends in the patch (b002f1c), a bench check of each that
   fails on the unmended RTL and passes on the mended one (c607172), the two grades on one
   machinery with `make signoff` signing off 1.0 and the 1106 grade (5071e52), and the documents
   corrected where they were false of the design or left a reader to guess (6d73ecd), with the
