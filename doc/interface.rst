@@ -218,7 +218,9 @@ ingest reads it                            of an element that starts a word (ind
                                            the two cycles before. Reads are served during a slot. A stream
                                            out of slot order can claim the port in every cycle (TUSER 0
                                            and TLAST on every element, for example), and the access then
-                                           waits until it stops
+                                           waits until it stops. A read served between the elements of
+                                           one word changes none of their products, because the ingest
+                                           keeps the word that it read for the word's first element
 ring write to the sequence RAM during a    answered with NACK from a slot's first element until its last
 slot                                       element is ingested (``STATUS[1]`` low), and so is a write still
                                            waiting for the port when a slot starts. Writes at the slot
@@ -233,6 +235,9 @@ first element or during the slot           slot's first element, or earlier, is 
 ring access to the UE RAM while the        the access waits until no datapath read-modify-write is open on
 window unit or estimator uses it           the UE RAM, from its read to its write-back, even in cycles in
                                            which the port is free; the written word is then final
+window unit or estimator request while a   the request waits until the ring access has read or written
+ring access holds the UE RAM               its word, which it does in the cycle after its grant, and the
+                                           read returns that word
 UE RAM access during the clear after       waits until the clear has finished
 core reset
 window unit and estimator on the UE RAM    the window unit goes first; the other waits for the open

@@ -15,7 +15,9 @@ Runs
 run                    case          what the run adds to streaming its case
 =====================  ============  ==============================================================
 ``workload``           workload      the full slot of 48 users at full rate, with the slot and
-                                     transform cycle figures
+                                     transform cycle figures, and from release 1.3 each element
+                                     of a symbol after the first taken in the cycle after the one
+                                     before
 ``backpressure``       workload      element gaps, long report stalls, the FIFO full, a commit and
                                      an order error while the estimator waits, ring resets during
                                      RAM accesses
@@ -28,14 +30,16 @@ run                    case          what the run adds to streaming its case
                                      the core running on
 ``ring_meetings``      short         meetings of requests (Kootenay-SRS interface, Meetings) on
                                      the ring, the RAMs and the user tables during a slot, and
-                                     from release 1.3 refused reads and the meetings of Slot start
-                                     and stalled symbols
+                                     from release 1.3 refused reads, the meetings of Slot start
+                                     and stalled symbols, and a sequence RAM read inside a word
+                                     (see Held sequence word)
 ``order_errors``       order_errors  as the cases below, and from release 1.3 the case
                                      ``abandoned_slot`` after a core reset (see Abandoned slot)
 ``fullscale``,         their own     the case's slot, every report and counter, and the UE words
 ``zeros``,                           at the end
-``r2_leak``,
-``exact``
+``r2_leak``
+``exact``              exact         as the cases above, and from release 1.3 a UE RAM read swept
+                                     across the estimator's request (see UE port lock)
 ``r1_gain``            r1_gain       as the cases above, and from release 1.1 a full slot whose
                                      combs 1 to 3 check the timing loop's dead zone (see Dead zone)
 =====================  ============  ==============================================================
@@ -158,6 +162,45 @@ at which the write lands, so the sweep carries the element across it. An ACK mus
 ``SEQ_LEN`` reading 2 and no error. The sweep must give both answers at least once. Which offsets
 meet the landing edge depends on the phase of the two clocks, so a fault confined to one edge is
 found only by the tries that happen to meet it.
+
+Held sequence word
+------------------
+
+The ingest reads one sequence RAM word for every four elements, at the word's first element, and
+keeps values 1 to 3 for the next three. From release 1.3 a ring read of the sequence RAM can be
+served between those elements, so the RAM's read data then changes under the kept word. In the
+``ring_meetings`` run the front end pauses after the element with index 28 in the second symbol of
+pass 6, the first of word 7, and the bench reads part 2 of word 8 over the ring before it lets the
+stream go on. The two words differ in values 2 and 3, which the bench checks in the case before it
+pauses. The read must return the written part, and the reports and UE words of the case must come
+out as the model gives them.
+
+UE port lock
+------------
+
+A client of the UE RAM port keeps it from its grant until it drops its request (Kootenay-SRS
+interface, Meetings). For the register block that is two cycles, the cycle in which it sees the
+grant and the cycle of its access, and only a request of the estimator or the window unit in the
+first of them can meet the access. From release 1.3 the ``exact`` run aims the estimator's request
+at that cycle.
+
+In the case's second slot the bench holds ``rpt_ready`` low until the estimator has pushed eight
+reports and waits for FIFO room, with its next user found. Each of 14 tries then reads part 1 of
+UE word 255, which the bench has written beforehand, and lets one report go. The estimator
+requests the port a fixed number of core cycles after that report is taken. The core takes the
+read's request at the first core edge after the ring edge at which the node raises it, whatever
+the phase of the two clocks, so the bench lets the report go 6 core cycles before that edge in the
+first try and one cycle later in each next one. Where the estimator requests first, the read waits
+for the estimator's read-modify-write and is answered two ring cycles later. The sweep must give
+both groups with one change between them, and every read must return the written part. In the
+first try answered early, the estimator requests in the cycle after the register block's grant.
+
+In the function sign-off of both grades' configurations at 56cb9d8 (``signoff run
+signoff/kootenay_srs_1106.toml --only lock,design,bench,mutants,coverage``, and the same for
+1229), tries 0 to 6 were answered 139.2 to 139.9 ns after the core edge that takes the request and
+tries 7 to 13 119.3 to 120.0 ns after it, at 904 ps and at 813 ps. A copy of the bench whose
+first try lets the report go 3 cycles after that edge found only early answers and failed the
+crossing check.
 
 Checks in every run
 -------------------
@@ -290,3 +333,41 @@ window reads of bank 7, and found no difference.
 The extra reads show only at the bank's read-enable pin, which the bench cannot reach, since it
 sees the ports alone and the final netlist has no bank wrappers. The read count of the bank pin
 check fails on the same fault, so the mutant stays a survivor of the draw alone.
+
+One-line faults at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of one line each passed every run of the bench of release 1.3 up to 7e33161. Each was
+made in the 1.0 sources, which the patched copy takes over, and each shows at the ports of
+release 1.3. In the first, the ingest's held sequence word also loads at a word's second element
+(``select_index[1:1]`` for ``select_index[1:0]`` in ``srs_ingest``). In the second, the last AND
+of ``port_free`` in ``srs_ue_port`` is an OR, so the port counts as free while the register block
+holds it, and a request of the estimator or the window unit takes it over. The checks of Held
+sequence word and UE port lock were written for them.
+
+A third fault, mutant 95 of the sign-off's draw (``last_next`` stuck at 1 in the second symbol of a
+pass), had been caught only because it slowed the stream enough to leave fewer than 20 loop-state
+writes in ``ring_meetings``. The pause of Held sequence word lengthens that stream, and the mutant
+then survived, so the ``workload`` run now checks the rate of every ingest phase.
+
+===============  ==================  ============================================================
+fault            run that fails      first failure
+===============  ==================  ============================================================
+held word        ``ring_meetings``   report 0 (UE 200) is 7f5bfe7301c27cc8, expected
+                                     7f9bfe7301bb7cc8
+UE port lock     ``exact``           sweep try 7 reads 5980c946 from part 1 of UE word 255,
+                                     expected c3a52f11
+mutant 95        ``workload``        element 2 of a symbol taken 2 cycles after the one before
+===============  ==================  ============================================================
+
+Each fault was run alone through all twelve runs at 904 ps and at 813 ps, with the bench of 56cb9d8
+built by Verilator as the sign-off builds it, and every other run passed. With the same bench, the
+function sign-off of both grades' configurations catches 29 of 30 mutants over all modules and 19 of
+20 in control logic, with mutants 11 and 92 the survivors as before, and coverage reaches 98.7% of
+lines and 97.1% of branches. The bench of release 1.0 is kept as it was released and passes all
+twelve runs with either of the first two faults. The first cannot show at the ports of release 1.0,
+where the ingest claims the sequence RAM port for the whole of an ingest phase. Only the ingest's
+own word reads then drive the RAM, so its read data cannot change between a word's first and second
+element, and the held word is loaded again with the same value. The second would show in release 1.0
+as in release 1.3, and release 1.0's bench does not find it.
+

@@ -106,6 +106,16 @@ Closed:
   on the same build passed (29 passed, record 17 of 17, nothing not run). Its fifteen hand-off
   views, with shift-mode Liberty at SS, TT and FF, read back clean (`make
   grade-1229-handoff-check`: 15 readers passed, every SPEF driver annotated).
+- Release 1.3's bench from 56cb9d8 finds two one-line faults of the RTL that had passed every
+  run: the ingest's held sequence word loading again at a word's second element, and the UE
+  port letting the estimator or the window unit take the port from the register block in the
+  cycle after its grant. `ring_meetings` reads a sequence word while the stream pauses inside
+  another, and `exact` sweeps the estimator's request across a UE RAM read's grant, one core
+  cycle a try (doc/testbench.rst, Held sequence word and UE port lock). `workload` now also
+  checks that an ingest phase takes one element a cycle, because the pause had left mutant 95
+  of the draw (a half-rate second symbol) caught by nothing. Each of the three faults fails its
+  run at 904 and 813 ps, and the function sign-off of both grades' configurations at 56cb9d8
+  passed with coverage 98.7% / 97.1% and mutants 29 of 30 and 19 of 20, as before.
 
 Open:
 - Release 1.3's 1106 grade: the stage inputs at HEAD differ from ff97a3b's in the clock tree
@@ -115,6 +125,13 @@ Open:
   that sign-off); synthesis of the grade at HEAD gave the signed-off build's netlist, equal but
   for the build folder's path in the source attributes.
 - The four faults stay in releases 1.0, 1.1 and 1.2 as built.
+- The grades were signed off with the bench before 56cb9d8. The sign-off's gate-level runs of the
+  new checks on the grades' netlists, and the whole sign-off at HEAD, were not run; the checks
+  ran on the RTL only.
+- Release 1.0's bench is kept as released and passes all twelve runs with either one-line fault.
+  The held-word fault cannot show at release 1.0's ports, because there the ingest claims the
+  sequence RAM port for a whole ingest phase, so the RAM's read data cannot change under the held
+  word. The UE port fault would show in release 1.0, whose bench does not find it.
 - The sequence RAM port: a stream out of slot order at the boundary (TUSER 0 with TLAST on every
   element) claims the port in every cycle, and a ring access then waits until it stops
   (interface, Meetings).
