@@ -269,3 +269,11 @@ differs in a comment), ``.ci/run`` with an empty HOME on a clean clone, on an ot
 machine, passed all fifteen steps in 506 s (8.4 minutes): eco_tree 10 s, grade_1106_design 9 s,
 signoff_function_1106 367 s, signoff_bench 86 s; flow_to_placement 328 s, placement_gates 90 s,
 signoff_early 83 s, grade_design 1 s, grade_bench 88 s.
+
+On 18c1799 (the bench's held-word, UE port lock and ingest rate checks, in the patched copy's
+bench, with no change to a CI step), ``.ci/run`` with an empty HOME on a clean clone, on an
+otherwise idle machine, passed all fifteen steps in 716 s (11.9 minutes): eco_tree 13 s,
+grade_1106_design 11 s, signoff_function_1106 513 s, signoff_bench 128 s; flow_to_placement
+445 s, placement_gates 137 s, signoff_early 104 s, grade_design 1 s, grade_bench 133 s. The
+machine was a fresh one of the same kind, so the times are not a like-for-like comparison with
+05542c5's.

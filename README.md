@@ -386,9 +386,9 @@ the machine's 15 cores:
   --only lock,design,bench` at 813 ps on the flow's 7 cores.
 
 Each step prints a PASS or FAIL line when it ends and keeps its log in `build/ci/`, and CI fails
-if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of 05542c5,
-on an otherwise idle machine, passed all fifteen steps in 506 s (8.4 minutes; the 1106 function
-sign-off 367 s, the flow to placement 328 s, the 1229 bench 88 s). Earlier CI times are in
+if any step fails or leaves no result. `.ci/run` with an empty HOME on a clean clone of 18c1799,
+on an otherwise idle machine, passed all fifteen steps in 716 s (11.9 minutes; the 1106 function
+sign-off 513 s, the flow to placement 445 s, the 1229 bench 133 s). Earlier CI times are in
 runs/ci_time.rst.
 Other targets:
 
