@@ -337,18 +337,15 @@ check fails on the same fault, so the mutant stays a survivor of the draw alone.
 One-line faults at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two faults of one line each passed every run of the bench of release 1.3 up to 7e33161. Each was
-made in the 1.0 sources, which the patched copy takes over, and each shows at the ports of
-release 1.3. In the first, the ingest's held sequence word also loads at a word's second element
-(``select_index[1:1]`` for ``select_index[1:0]`` in ``srs_ingest``). In the second, the last AND
-of ``port_free`` in ``srs_ue_port`` is an OR, so the port counts as free while the register block
-holds it, and a request of the estimator or the window unit takes it over. The checks of Held
-sequence word and UE port lock were written for them.
-
-A third fault, mutant 95 of the sign-off's draw (``last_next`` stuck at 1 in the second symbol of a
-pass), had been caught only because it slowed the stream enough to leave fewer than 20 loop-state
-writes in ``ring_meetings``. The pause of Held sequence word lengthens that stream, and the mutant
-then survived, so the ``workload`` run now checks the rate of every ingest phase.
+Besides the draw, the bench is run on three faults of one line each, made in the 1.0 sources that
+the patched copy takes over. In the first, the ingest's held sequence word also loads at a word's
+second element (``select_index[1:1]`` for ``select_index[1:0]`` in ``srs_ingest``). In the second,
+the last AND of ``port_free`` in ``srs_ue_port`` is an OR, so the port counts as free while the
+register block holds it, and a request of the estimator or the window unit takes it over. The third
+is mutant 95 of the draw, ``remaining == 10'd1`` stuck at 1 in ``last_next``, which drops ready
+after every element of a pass's second symbol. Each is found only by the check named in the table.
+The third slows the stream of ``ring_meetings``, but that run still makes more than the 20
+loop-state writes it requires, so its count does not find it.
 
 ===============  ==================  ============================================================
 fault            run that fails      first failure

@@ -106,16 +106,16 @@ Closed:
   on the same build passed (29 passed, record 17 of 17, nothing not run). Its fifteen hand-off
   views, with shift-mode Liberty at SS, TT and FF, read back clean (`make
   grade-1229-handoff-check`: 15 readers passed, every SPEF driver annotated).
-- Release 1.3's bench from 56cb9d8 finds two one-line faults of the RTL that had passed every
-  run: the ingest's held sequence word loading again at a word's second element, and the UE
-  port letting the estimator or the window unit take the port from the register block in the
-  cycle after its grant. `ring_meetings` reads a sequence word while the stream pauses inside
-  another, and `exact` sweeps the estimator's request across a UE RAM read's grant, one core
-  cycle a try (doc/testbench.rst, Held sequence word and UE port lock). `workload` now also
-  checks that an ingest phase takes one element a cycle, because the pause had left mutant 95
-  of the draw (a half-rate second symbol) caught by nothing. Each of the three faults fails its
-  run at 904 and 813 ps, and the function sign-off of both grades' configurations at 56cb9d8
-  passed with coverage 98.7% / 97.1% and mutants 29 of 30 and 19 of 20, as before.
+- Release 1.3's bench (from 56cb9d8) reads a sequence word while the stream pauses inside another
+  in `ring_meetings`, sweeps the estimator's request across a UE RAM read's grant, one core cycle
+  a try, in `exact`, and checks in `workload` that an ingest phase takes one element a cycle
+  (doc/testbench.rst, Held sequence word, UE port lock, One-line faults at the ports). These
+  checks fail on three one-line faults that no other run finds: the ingest's held sequence word
+  loading again at a word's second element, the UE port letting the estimator or the window unit
+  take the port from the register block in the cycle after its grant, and mutant 95 of the draw (a
+  half-rate second symbol). Each fails its run at 904 and 813 ps, and the function sign-off of
+  both grades' configurations at 56cb9d8 passed with coverage 98.7% / 97.1% and mutants 29 of 30
+  and 19 of 20.
 
 Open:
 - Release 1.3's 1106 grade: the stage inputs at HEAD differ from ff97a3b's in the clock tree
